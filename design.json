@@ -1,0 +1,56 @@
+{
+  "top": "rob_top",
+  "files": [
+    "rtl/common/rob_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/synchronizer.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/partition/partition_ingress_buffer.sv",
+    "rtl/partition/partition_write_rotator.sv",
+    "rtl/partition/bank_ram.sv",
+    "rtl/partition/partition_read_sequencer.sv",
+    "rtl/partition/partition_read_rotator.sv",
+    "rtl/partition/partition_egress_buffer.sv",
+    "rtl/partition/partition_bist.sv",
+    "rtl/partition/rob_partition.sv",
+    "rtl/top/ingress_port.sv",
+    "rtl/top/descriptor_table.sv",
+    "rtl/top/ingress_lookup.sv",
+    "rtl/top/ingress_distribute.sv",
+    "rtl/top/scoreboard.sv",
+    "rtl/top/schedule_table.sv",
+    "rtl/top/egress_merge.sv",
+    "rtl/top/egress_fifo.sv",
+    "rtl/top/egress_port.sv",
+    "rtl/top/ahb_slave.sv",
+    "rtl/top/ahb_bridge.sv",
+    "rtl/top/core_registers.sv",
+    "rtl/top/bist_control.sv",
+    "rtl/top/test_clocking.sv",
+    "rtl/top/rob_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "test_clk", "period_ns": null, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rob_tb",
+    "files": ["tb/rob_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rob_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram7_256x32", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rob_top.sdc"]},
+  "goal": {"figure": "bench_egress_residues_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

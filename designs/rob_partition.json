@@ -1,0 +1,81 @@
+{
+  "top": "rob_partition",
+  "files": [
+    "rtl/common/rob_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/partition/partition_ingress_buffer.sv",
+    "rtl/partition/partition_write_rotator.sv",
+    "rtl/partition/bank_ram.sv",
+    "rtl/partition/partition_read_sequencer.sv",
+    "rtl/partition/partition_read_rotator.sv",
+    "rtl/partition/partition_egress_buffer.sv",
+    "rtl/partition/partition_bist.sv",
+    "rtl/partition/rob_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rob_tb",
+    "files": [
+      "rtl/common/clock_mux.sv",
+      "rtl/common/synchronizer.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/top/ingress_port.sv",
+      "rtl/top/descriptor_table.sv",
+      "rtl/top/ingress_lookup.sv",
+      "rtl/top/ingress_distribute.sv",
+      "rtl/top/scoreboard.sv",
+      "rtl/top/schedule_table.sv",
+      "rtl/top/egress_merge.sv",
+      "rtl/top/egress_fifo.sv",
+      "rtl/top/egress_port.sv",
+      "rtl/top/ahb_slave.sv",
+      "rtl/top/ahb_bridge.sv",
+      "rtl/top/core_registers.sv",
+      "rtl/top/bist_control.sv",
+      "rtl/top/test_clocking.sv",
+      "rtl/top/rob_top.sv",
+      "tb/rob_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_partition0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rob_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rob_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "utilisation_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,141 @@
+.. ==========================================================================
+.. design_review.rst
+.. Failing cases found in the plan and their fixes
+.. ==========================================================================
+
+==============================
+Beaminster-ROB Design Review
+==============================
+
+The plan was checked by working concrete cases through it, step by step,
+against its data flow, budgets, clocking, power and test architecture. Every
+case in the table below failed the plan as it then stood, and the current
+specification holds its fix or the reason for none. Cases R12 to R17 come
+from a second reading of the plan after the first fixes.
+
+1. Findings
+===========
+
+Severity is high where data is lost, corrupted or a limit is missed in normal
+use, medium where this happens only in a corner case or where a rate or
+margin falls short, and low where the fault is a matter of robustness. The
+findings are listed in the following table. A run or check marked planned
+does not exist yet.
+
+==== ==================================== ======== ==================================== ============================
+Case Failing case                         Severity Fix, or reason for none              Covered by
+==== ==================================== ======== ==================================== ============================
+R1   A one-limb digit on slot 3 is        high     The slot is claimed at the hub by    ``+test=slots`` (planned),
+     followed at once by another digit on          the first beat that passes the       slot lifecycle models by
+     slot 3. The second digit passes a             check, with the owner digit and limb ``make model`` (planned)
+     check made on the landed masks                count. The landed masks decide only
+     before the first digit's bit is set,          the release.
+     and overwrites word 48 of the first
+     digit before it is read.
+R2   A beat requested in cycle t reaches  high     `egress_fifo` of 8 beats on the east ``+test=backpressure``
+     the hub in t+3 and leaves in t+5, so          arm, with credits counted against    (planned), egress rate of
+     three beats of storage give 9.6               its free entries. ``out_ready`` is   ``+test=workload`` (planned)
+     residues per cycle. A registered              an input with a 470 ps budget and
+     ``out_ready`` that is low for one             drives the egress register enable
+     cycle drops one beat and repeats the          and the FIFO pop directly.
+     next.
+R3   A stream of two-limb digits enters   medium   None to the rate. The                ``+test=mixed``, which
+     in 32 beats per digit and leaves in           specification's rate applies to      prints its rate (planned),
+     64 beats of 8 residues, so it runs            four-limb digits, and the egress     beside ``+test=workload``
+     at 8 residues per cycle.                      format keeps a lane for every limb.  (planned)
+                                                   The interface states 4L residues per
+                                                   cycle for an L-limb digit.
+R4   The descriptor entry of a first beat medium   A descriptor lookup stage in         Rate and latency figures of
+     sampled at edge E1 is valid at E1 +           `ingress_lookup`. The entry is read  ``+test=workload`` (planned)
+     240 ps, but the beat was due in the           on a tile's first beat and held for
+     hub register at E1. Either every              the tile.
+     tile loses a cycle (15.06 residues
+     per cycle) or a 640 ps path runs
+     from the macro to the hub enables.
+R5   A 64-bit schedule entry written as   low      The low word is staged and the high  ``+test=tables`` (planned)
+     two 32-bit words is half new in               word writes the whole entry in one
+     between, and a digit claimed then             cycle. A lookup sees the old or the
+     gets the new limb count with the old          new entry, and takes the port ahead
+     egress tag.                                   of an AHB access.
+R6   A core reset during a pending AHB    high     The synchronized core reset is       ``+test=resets`` runs for a
+     write holds ``hreadyout`` low for             carried into the fabric domain and   core reset during a pending
+     the whole reset and performs the              answers core-side accesses with      write, a fabric reset with
+     write into fresh state afterwards. A          ERROR. The handshake is level-based  the acknowledge high and an
+     fabric reset while the acknowledge            with unreset synchronizers, and each access in the first cycle
+     is high lets the next request                 half waits for the other's signal to after each reset (planned)
+     complete on the old acknowledge.              read low after its own reset.
+R7   The partitions leave reset two       medium   The minimum core reset of 16 core    ``+test=resets`` runs at
+     cycles after the top. With a                  and 4 fabric cycles covers the       exactly the minimum length,
+     two-cycle reset, a landed report              registered copy into the partitions  in mid-traffic and from a
+     registered just before the                    and the return path of their         random start state (planned)
+     partitions' reset reaches the                 reports.
+     scoreboard after the top's reset and
+     marks slot 5 for a digit that the
+     reset destroyed, so slot 5 never
+     completes.
+R8   With chains kept inside each level,  medium   Twelve segments in each partition,   Scan chain balance check,
+     four chain counts per partition and           each followed by a 1/48 share of the scan shift simulation
+     the top's must add to 48, and one             top's flops, with a lockup latch at  through every chain,
+     step of buffer depth moves a                  the crossing into the top.           shift-mode STA at both
+     partition by about 1,030 flops. Only                                               corners (all planned)
+     depth 8 balances within 5%, and only
+     with 3,600 to 3,980 top flops, which
+     the egress FIFO alone exceeds.
+R9   Each bank clock pin costs 1.345 pJ   high     Each of the 66 macro clock pins has  Macro figures of the power
+     per edge, so an ungated bank draws            its own clock gate, enabled in the   analysis and the IR check at
+     5.8 mW against the 1.5 mW estimate,           cycles that use that port. The table both levels (planned)
+     and a partition reaches 5 W/mm2.              gates follow the chip enable.
+R10  The density over a partition is 2.4  high     Shares of 0.4% for the partition and IR check at both levels, in
+     W/mm2, and scaling 1.3% at 1.6 W/mm2          2.0% for the top, still 2.4% in all  the functional and shift
+     gives the top about 2.0%, against a           at the workload. The sources are     workloads (planned)
+     share of 1.6%.                                points along the M9 straps under
+                                                   each bump.
+R11  A 24 um arm that holds only a bus is low      The west arm holds `ingress_port`    Floorplan check in CI for
+     a plain channel twice the 12 um               and `ingress_lookup`, the east arm   pin sides, channel widths
+     allowed, and its 530 pins take 61%            holds `egress_fifo` and              and utilization (planned)
+     of the M4 and M6 tracks before                `egress_port`, and the arm height is
+     straps.                                       26 um.
+R12  Digit 7 owns slot 2 with limb 0      high     An accepted-limb mask for each slot  ``+test=slots`` with a
+     accepted, and limb 0 of a later               at the hub. A limb already accepted  repeated digit (planned),
+     digit 7 arrives before slot 2 is              stalls the ingress until the slot is slot lifecycle models by
+     read out. A check of the owner alone          free and then claims it.             ``make model`` (planned)
+     passes it, and it overwrites words
+     32, 36, 40 and 44 of every bank
+     before they are read.
+R13  The test clock divider had no        medium   The divider is held at its first     Scan shift simulation from
+     defined start state, so after                 state while ``test_mode``,           the rise of ``test_mode``
+     ``test_mode`` rose the first shift            synchronized to ``test_clk``, is     (planned)
+     edge could fall on any phase, and             low. The first rising edge of
+     the tester could not place its first          ``shift_clk0`` is the third edge of
+     shift.                                        ``test_clk`` after ``test_mode``
+                                                   rises.
+R14  A lockup latch on the launching      high     Every lockup latch is clocked by     Scan shift simulation
+     phase, transparent while that phase           ``shift_clk0`` and is transparent    through every chain,
+     is low, opens for phase 2 at the              while it is low, so the bit of each  shift-mode STA at both
+     edge at which the top's first flop            phase reaches the top at the next    corners (planned)
+     captures, which is a race. For phase          rising edge of ``shift_clk0``.
+     3 it opens after that edge, and the
+     chain holds one bit more than it has
+     flops.
+R15  Digit 9 waits for slot 4 while       medium   The schedule entry is read once per  ``+test=tables`` with a
+     software rewrites schedule entry 9            digit, at the claim, and its limb    schedule rewrite while a
+     for the next use of the digit. An             count and egress tag are stored in   digit waits (planned)
+     egress tag taken from a later lookup          the slot.
+     gives the waiting digit the next
+     digit's tag.
+R16  A BIST start while digits are stored high     A start is refused, and              ``+test=bist`` and
+     writes March patterns into claimed            ``STATUS.BIST_REFUSED`` set, unless  ``+test=registers``
+     slots, and a digit released                   ``CONTROL.ENABLE`` is 0 and the      (planned)
+     afterwards leaves with test                   block is idle. ``in_ready`` stays
+     patterns.                                     low until software sets
+                                                   ``CONTROL.ENABLE`` again.
+R17  The claim needs the limb count and   medium   A second lookup stage for the        Rate and latency figures of
+     egress tag of the descriptor's                schedule table. The latency becomes  ``+test=workload`` (planned)
+     digit, which is known only after the          17 cycles, and three of the 20
+     descriptor lookup. With one lookup            allowed stay held for wire stages.
+     stage the schedule data arrives 240
+     ps into the hub's cycle, so every
+     tile loses a cycle or that path runs
+     to the hub enables.
+==== ==================================== ======== ==================================== ============================
+

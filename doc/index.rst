@@ -1,0 +1,26 @@
+.. ==========================================================================
+.. index.rst
+.. Document list of Beaminster-ROB
+.. ==========================================================================
+
+==============================
+Beaminster-ROB Documents
+==============================
+
+Beaminster-ROB is the key-switch reorder buffer of the CKKS accelerator,
+built in ASAP7 at 1.06 GHz. Its documents are listed in the following table.
+
+=================================== ===========================================
+Document                            Contents
+=================================== ===========================================
+Beaminster-ROB Interface            Ports, registers and behaviour, enough to
+                                    verify the block from
+Beaminster-ROB Specification        Architecture, pipeline, memories, clocking,
+                                    scan, floorplan, clock tree, power grid and
+                                    power estimate
+Beaminster-ROB Integration Notes    Clocks, resets, port budgets, AHB-Lite
+                                    deviations, traffic rules, test mode, power
+                                    and hand-off views
+Beaminster-ROB Design Review        Failing cases found in the plan, their
+                                    fixes and the runs that cover them
+=================================== ===========================================

@@ -1,0 +1,541 @@
+.. ==========================================================================
+.. specification.rst
+.. Architecture, floorplan and budgets of Beaminster-ROB
+.. ==========================================================================
+
+==============================
+Beaminster-ROB Specification
+==============================
+
+Beaminster-ROB is the key-switch reorder buffer of the CKKS accelerator. It
+takes residues limb-major from the NTT unit and hands them to basis extension
+digit-major, at 16 residues per cycle each way for four-limb digits. The
+block is built in ASAP7 for a core clock of 1.06 GHz (941 ps) at the slow
+corner. Its ports, registers and visible behaviour are given in the
+Beaminster-ROB Interface document, and this document describes how they are
+implemented.
+
+The design has two levels. The partition `rob_partition` is hardened once and
+placed four times, as `u_partition0` to `u_partition3`. The top `rob_top`
+holds the ingress pipeline, the distribution to the partitions, the
+scoreboard, the egress merge, the AHB-Lite slave, BIST control and the test
+clocking. The figures in this document are planned and not yet measured,
+and those that rest on the typical-only SRAM views are estimates.
+
+1. Data Flow
+============
+
+The partitions are sliced by coefficient. Ingress beat ``k`` of every tile is
+written into partition ``k mod 4``, which therefore receives one beat in four
+and holds 64 coefficients of each tile. Egress beat ``j`` comes from
+partition ``(j div 4) mod 4``, so the egress merge visits the partitions in
+groups of four beats.
+
+Each partition stores one partial digit tile for each of the eight scoreboard
+slots. The share of one slot is 64 coefficients of four limbs, or 128 words
+of 64 bits spread over eight banks of 16 words each. The bank mapping of the
+interface document (section 6.2) puts pair ``i`` of limb ``l`` in bank
+``(i + 2l) mod 8``. An ingress beat then writes one address in all eight
+banks with its lanes rotated by the limb, and an egress beat reads one word
+from each bank at eight different addresses. Neither stream ever needs two
+words of one bank in one cycle, so the banks run at the stream rate without
+conflict.
+
+1.1 Partition units
+-------------------
+
+The units of the partition are listed in the following table. The buffer
+depth ``BUFFER_DEPTH`` is set in the package `rob_pkg`.
+
+============================ ===================================================
+Unit                         Function
+============================ ===================================================
+`partition_ingress_buffer`   Elastic buffer of ``BUFFER_DEPTH`` beats (8,
+                             allowed 4 to 12), returns a credit per entry freed
+`partition_write_rotator`    Lane rotation by limb, registered write data,
+                             address and bank enables
+`bank_ram` (8)               Wrapper of `fakeregfile_128x64` with the BIST
+                             port multiplexer and the two port clock gates
+`partition_read_sequencer`   Bank addresses of the 16 local egress beats of a
+                             released slot, drained report
+`partition_read_rotator`     Registered 512-bit read data, lane permutation by
+                             beat phase, zeroing of absent limbs
+`partition_egress_buffer`    Elastic buffer of ``BUFFER_DEPTH`` beats, sends
+                             one beat for each credit from the top
+`partition_bist`             March C- engine over the eight banks in parallel
+============================ ===================================================
+
+1.2 Top units
+-------------
+
+The units of the top are listed in the following table.
+
+============================ ===================================================
+Unit                         Function
+============================ ===================================================
+`ingress_port`               Input and skid registers at the west edge, beat
+                             count within the tile, tag capture
+`descriptor_table`           Wrapper of `fakeram7_256x32`, one entry per limb
+                             tag (digit, slot, limb index, modulus index)
+`ingress_lookup`             Two lookup stages on the west arm, descriptor and
+                             then schedule, made on a tile's first beat and
+                             held for the tile
+`ingress_distribute`         Slot check and claim, accepted-limb masks, hub
+                             register, bus to the four partitions, credit
+                             counters
+`scoreboard`                 Owner, limb count, egress tag, landed mask and
+                             age of each slot, one-cycle release decision
+`schedule_table`             Wrapper of `fakeram_256x64`, limb count and
+                             egress tag of each digit
+`egress_merge`               Credits to the partitions in egress order, merge
+                             by beat group, hub register
+`egress_fifo`                Receive FIFO on the east arm, 8 beats, bypassed
+                             when empty
+`egress_port`                Egress register and skid register at the east
+                             edge, egress tag
+`ahb_slave`, `ahb_bridge`    AHB-Lite slave on the fabric clock, level
+                             handshake to the core clock
+`core_registers`             Register map, table access staging, status
+`bist_control`               BIST of the two tables, start and results of the
+                             four partition engines
+`test_clocking`              Divide-by-four of the test clock, clock muxes,
+                             reset synchronizers
+============================ ===================================================
+
+1.3 Slot lifecycle
+------------------
+
+The lookup of a tile's first beat gives its digit, slot and limb index from
+the descriptor table and then the limb count and egress tag of that digit
+from the schedule table. The slot check is made at the hub against state
+kept there, because the scoreboard's landed masks lag the hub by several
+cycles. Each slot has an owner digit, an accepted-limb mask and the limb
+count and egress tag read at its claim.
+
+A tile that finds its slot free claims it. The claim records the owner, the
+limb count and the egress tag from the tile's own lookup, sets the tile's bit
+in the accepted-limb mask and gives the slot its age for the oldest-ready
+pick. A later tile of the owner digit with a limb not yet accepted sets its
+bit and goes on. A tile whose limb is already accepted, or whose slot is
+owned by another digit, stalls the ingress until the slot is free and then
+claims it. Only the claiming tile's schedule entry is kept, so a rewrite of
+the entry while the digit waits affects only the next use of the digit.
+
+The scoreboard sets a landed bit when a partition reports local beat 3 of a
+limb as written. A slot is ready when every limb below its limb count has
+landed in all four partitions. In each cycle the scoreboard releases the
+oldest ready slot, if any, and sends the slot and its limb count to all four
+partitions. Each partition reads the slot out in release order and reports it
+drained, and the slot is free once all four reports are in. A freed slot can
+be claimed in the next cycle. A released slot stays claimed until it is
+free, so a claim and a release never meet on one slot.
+
+The release decision is one cycle. The all-limbs check is an AND over at most
+16 landed bits of each slot, and the oldest-ready pick uses an 8 by 8 age
+matrix that is updated at each claim. Together with the one-hot to binary
+encoding of the winner this is about ten gate levels, an estimate to be
+confirmed by synthesis.
+
+1.4 Egress
+----------
+
+The egress merge grants credits to the partitions in global egress order,
+four to partition 0, four to partition 1 and so on, and counts the credits
+against free entries of `egress_fifo`. A partition sends a beat for each
+credit once it has the beat, so credits may run ahead of the release. The
+merge register selects the partition of the current beat group, and the FIFO
+feeds the egress register. The input ``out_ready`` drives the egress register
+enable and the FIFO pop directly, so no beat is dropped or repeated when it
+falls. The egress tag of each digit follows the release order to
+`egress_port`.
+
+The credit loop runs from a credit through the partition input register, the
+partition output register and the hub merge register into the FIFO, and back
+to the credit counter when the FIFO entry is freed. It takes five cycles
+without wire stages and one more for each wire stage on it. The FIFO of 8
+beats therefore sustains one beat per cycle with up to three wire stages on
+the loop.
+
+2. Pipeline and Latency
+=======================
+
+The specification's latency limit is 20 cycles from the acceptance of the
+last beat of a digit's last tile to ``out_valid`` with the digit's first
+egress beat, without contention. The last beat goes to partition 3 and the
+first egress beat comes from partition 0, which receives the release in the
+same cycle. The following table gives the clock edge at which each step
+completes, counted from the edge that accepts the last beat.
+
+===== ============================ ============================================
+Cycle Unit                         Step
+===== ============================ ============================================
+0     `ingress_port`               Beat accepted into the input register
+1     `ingress_lookup`             Descriptor lookup stage
+2     `ingress_lookup`             Schedule lookup stage
+3     `ingress_distribute`         Slot check and hub register
+4     `partition_ingress_buffer`   Partition input register
+5     `partition_write_rotator`    Rotated write data and address registered
+6     `bank_ram`                   Bank write
+7     `rob_partition`              Landed report at the partition output
+8     `scoreboard`                 Landed mask updated
+9     `scoreboard`                 Release decision registered
+10    `partition_read_sequencer`   Release at the partition input register
+11    `bank_ram`                   Read address taken by the banks
+12    `partition_read_rotator`     Read data registered
+13    `partition_egress_buffer`    Rotated beat written into the egress buffer
+14    `rob_partition`              Partition output register
+15    `egress_merge`               Hub merge register
+16    `egress_fifo`                FIFO output, bypassed when empty
+17    `egress_port`                Egress register, ``out_valid`` asserted
+===== ============================ ============================================
+
+The latency is 17 cycles, so three cycles of the 20 are held for wire stages
+on the arms and the spine, should placement need them. A wire stage on the
+release or landed path adds to the latency once. A wire stage between the hub
+and a partition also lengthens the ingress credit loop and the egress credit
+loop by one cycle each way.
+
+The ingress credit loop is about five cycles, while a partition takes one
+beat in four, so two credits cover it. Any depth from 4 to 12 therefore keeps
+the sustained rate, and the depth sets only the tolerance to backpressure.
+
+3. Permutation Networks
+=======================
+
+Both rotators are shift-and-select circuits at residue granularity. Each of
+the 16 output lanes (32 bits) chooses among four input lanes, and one 2-bit
+select, common to every lane, picks the case. A general network such as the
+Benes network described in "Bit Permutation Instructions: Architecture,
+Implementation, and Cryptographic Properties", section 3.4.2, would serve any
+permutation, but four cases need only one 4:1 multiplexer stage. The same
+construction, a multiplexer per destination position driven by a source
+index and widened to sub-blocks, is described in "Low-cost Bit Permutation
+Circuit with Concise Configuration Rule", section II. Here one index serves
+all 16 multiplexers, which work in parallel rather than in turn.
+
+The write rotator sends input lane ``r`` to lane ``(r + 4l) mod 16``, a
+rotation by four lanes for each step of the limb index ``l``. Bank ``b``
+then receives its word from lanes ``2b`` and ``2b+1``.
+
+The read rotator takes read lane ``2b+h`` from bank ``b``. For beat phase
+``q``, output lane ``4c+l`` takes read lane ``c + 4((l + q) mod 4)``. This is
+a rotation by ``4q`` lanes followed by a fixed transpose of the 4 by 4 lane
+array, which is wiring only. Lanes of limbs above ``release_limbs`` are then
+forced to zero. The bank addresses of the same beat follow from the mapping,
+with bank ``b`` read at word ``16s + 4m + ((b div 2 - q) mod 4)``.
+
+The delay estimate follows the logical-effort method of "Bit Permutation
+Instructions: Architecture, Implementation, and Cryptographic Properties",
+section 4.1, and the 4:1 multiplexer stage of its two-stage omega-flip
+network, section 4.3.2. In ASAP7 the data path of one output bit is two gate
+levels (AOI22 then NAND2). The select is decoded to four one-hot lines, each
+of which drives 512 multiplexer inputs through a buffer tree of about five
+levels. With the decode this is about eight gate levels, within the 12 to 15
+levels planned for one stage, and leaves the rest of the cycle for the wire
+across the bank rows. These are estimates until the partition's timing is
+measured.
+
+4. Memories
+===========
+
+All 34 macros are kit macros behind wrappers, as listed in the following
+table. Sizes are those of the kit's LEF views.
+
+======================= ===== ================ =========== ======================
+Macro                   Count Size (um)        Clock pins  Use
+======================= ===== ================ =========== ======================
+`fakeregfile_128x64`    32    8.36 x 33.60     64          Banks, eight per
+                                                           partition, 1R1W
+`fakeram7_256x32`       1     8.36 x 42.00     1           Limb descriptor table
+`fakeram_256x64`        1     16.72 x 42.00    1           Digit schedule
+======================= ===== ================ =========== ======================
+
+The bank ports ``rclk`` and ``wclk`` both come from the partition clock, and
+``wmask_in`` is tied high. Each of the 66 macro clock pins is driven through
+its own clock gate, enabled only in a cycle that uses that port. For the two
+tables the gate enable is the macro's chip enable. The gates matter because
+the Liberty views charge 1.345 pJ on every clock edge whatever the enables
+are, so an ungated bank would draw about 5.8 mW instead of the 1.5 mW
+estimate. In both test modes the macro clock gates and enables are held off.
+
+The Liberty views are given at the typical corner only (0.7 V, 25 C). A 10%
+derate is applied to them at both corners, so the clock-to-output time of 218
+ps is taken as 240 ps at the slow corner and 196 ps at the fast corner. The
+read data of every macro is registered before any logic. Every figure that
+rests on these views, macro timing and macro power alike, is an estimate.
+
+5. Clocks, Resets and Modes
+===========================
+
+The clocks are listed in the following table. The SDC clock names equal the
+port names, and the shift clocks are generated clocks of ``test_clk``.
+
+=================== ========= ========= ============= ===========================
+Clock               Source    Period    Uncertainty   Domain
+                                        (setup, hold)
+=================== ========= ========= ============= ===========================
+``core_clk``        pin       941 ps    30 ps, 8 ps   Datapath, scoreboard,
+                                                      tables, BIST
+``fabric_clk``      pin       2.5 ns    75 ps, 8 ps   AHB-Lite slave
+``test_clk``        pin       2.5 ns    30 ps, 8 ps   Divider
+``shift_clk<p>``    divider   10 ns     30 ps, 8 ps   Phase ``p`` rises at
+                                                      ``2.5p`` ns
+=================== ========= ========= ============= ===========================
+
+The fabric clock is asynchronous to the core clock. The only crossings
+between them are the level handshake of `ahb_bridge` and the synchronized
+core reset, and the data of a request is held stable until its handshake
+signal has been synchronized.
+
+The divider is a two-bit Johnson counter, so the four phases have 50% duty.
+It is held at its first state while ``test_mode``, synchronized to
+``test_clk``, is low, and the first rising edge of ``shift_clk0`` is the
+third edge of ``test_clk`` after ``test_mode`` rises. Partition ``p`` runs on
+``shift_clk<p>`` in both test modes and every register of the top runs on
+``shift_clk0``. A clock mux behind the `clock_mux` wrapper selects each of
+these by ``test_mode``. The partition has the one clock port ``clk``.
+
+The modes are listed in the following table.
+
+=========== ============= =========== =========================================
+Mode        ``test_mode`` ``scan_en`` Clocks
+=========== ============= =========== =========================================
+`func`      0             0           ``core_clk``, ``fabric_clk``
+`shift`     1             1           ``shift_clk0`` to ``shift_clk3``
+`capture`   1             0           ``shift_clk0`` to ``shift_clk3``
+=========== ============= =========== =========================================
+
+The resets ``core_rst_n`` and ``fabric_rst_n`` are synchronized in their own
+domains by `reset_sync` and used synchronously, because no ASAP7 scan flop
+has an asynchronous reset. Wide data registers have no reset. The partition
+input ``rst_n`` is a registered copy of the synchronized core reset, one
+register per partition. The synchronized core reset is also carried into the
+fabric domain, where it answers core-side accesses with ERROR and ends a
+handshake in flight. The bridge's synchronizer flops are not reset, and after
+its own reset each half waits until the other half's handshake signal has
+read low for two of its own cycles. In test mode the synchronizers are
+bypassed.
+
+The core reset must outlast every report that a partition launched before it
+entered reset, as counted in the following table.
+
+============================================================ =======
+Path                                                         Cycles
+============================================================ =======
+Pin sampling and synchronizer                                3
+Registered copy into the partition                           1
+Partition input register of ``rst_n``                        1
+Last report in the partition output register                 1
+Wire stages on the return path, at most                      3
+Scoreboard input register                                    1
+Total                                                        10
+============================================================ =======
+
+The specification's 16 core cycles leave 6 cycles of margin. Its 4 fabric
+cycles let the fabric domain see the reset, which it does within 2 to 4
+cycles, so that a bridge transfer in flight ends.
+
+6. Scan Architecture
+====================
+
+There are 48 chains, as the specification requires. Each partition is cut
+into 12 segments of equal length, and chain ``c`` runs from ``scan_in[c]``
+through segment ``c mod 12`` of partition ``c div 12`` on
+``shift_clk<c div 12>``, through a lockup latch and then through a 1/48 share
+of the top's flops on ``shift_clk0`` to ``scan_out[c]``. With ``F`` flops in
+a partition and ``T`` at the top, every chain holds ``F/12 + T/48`` flops.
+The segments differ by at most one flop and so do the top shares, so two
+chains differ by at most two flops. A change of the buffer depth or of the
+FIFO depth moves every chain by the same amount, so the 5% balance holds at
+any depth. The planned figures give ``F`` about 10,400 and ``T`` about
+9,400, or about 1,060 flops and 10.6 us of shift per chain at 100 MHz.
+
+Every lockup latch is clocked by ``shift_clk0`` and is transparent while it
+is low, from 5 to 10 ns of the shift period. The following table shows that
+each phase's bit reaches the top's first flop at the next rising edge of
+``shift_clk0``, so every chain holds exactly as many bits as it has flops.
+
+===== ============ ================= =============== ===========================
+Phase Launch (ns)  Latch open (ns)   Capture (ns)    Setup time (ns)
+===== ============ ================= =============== ===========================
+0     0            5 to 10           10              10
+1     2.5          5 to 10           10              7.5
+2     5            5 to 10           10              5
+3     7.5          5 to 10           10              2.5
+===== ============ ================= =============== ===========================
+
+The latch is closed from 10 to 15 ns, so the bit launched at the next edge of
+any phase cannot reach the top flop before its capture, which is the hold
+check that a quarter-period stagger makes hard. The chains of partition 0 do
+not cross phases, and get the latch for the same hold margin. Scan flops are
+swapped in after floorplan and stitched after placement. Clock gates of the
+logic are enabled in shift by ``scan_en``, and the macro clock gates are held
+off. The latch timing is checked by shift-mode STA at both corners.
+
+7. Floorplan
+============
+
+The die is 1.2 to 1 and wider than tall, with the four partitions in a 2 by 2
+array around a plus-shaped top region. A vertical spine of width ``S`` holds
+the hub, the scoreboard, both tables, the AHB-Lite slave at its north end and
+the test clocking at its south end. Horizontal arms of height ``C`` join the
+spine to the west and east edges. The west arm holds `ingress_port` and
+`ingress_lookup`, whose 512-bit stages also carry the beat across the arm,
+and the east arm holds `egress_fifo` and `egress_port`. Both arms are
+therefore logic regions and not plain channels.
+
+The partitions are placed as listed in the following table.
+
+=============== ============= ============ ====================================
+Instance        Position      Orientation  Pin edge
+=============== ============= ============ ====================================
+`u_partition0`  North-west    R0           East, facing the spine
+`u_partition1`  North-east    MY           West, facing the spine
+`u_partition2`  South-west    MX           East, facing the spine
+`u_partition3`  South-east    R180         West, facing the spine
+=============== ============= ============ ====================================
+
+All signal pins of the partition lie on its spine-facing edge, on M4 and M6,
+with ``clk`` at the middle of that edge. Inside, the data flows from that
+edge through the buffers and rotators to the banks on the far side and back.
+The eight banks stand in two rows of four with their pin edges facing the
+logic. The top's ports lie on the edges that the specification gives to their
+interfaces, as listed in the Beaminster-ROB Integration Notes, section 3.
+
+The sizes are derived in the following table. Track densities are those of
+the kit's layer pitches (M3 27.8, M4 20.8, M5 20.8, M6 15.6 and M7 15.6
+tracks per um), and outlines are rounded to the 0.27 um row height.
+
+==================== ================================================= ===============
+Item                 Derivation                                        Value
+==================== ================================================= ===============
+Partition flops      Two buffers of 8 x 515 bits, four 520-bit         10,400
+                     registers, control
+Partition cells      10,400 SDFHx1 at 0.3645 um2 and 11,600 others at  4,950 um2
+                     0.10 um2
+Partition macros     8 x 8.36 x 33.6 um                                2,247 um2
+Partition core       (4,950 + 2,247) / 0.54 = 13,328 um2, square,      115.56 um
+                     rounded up to 428 rows
+Partition outline    115.56 um core and 1.08 um margin on each side    117.72 um
+Partition pin edge   1,090 pins on 117.72 um of M4 and M6 (36.5        25% of tracks
+                     tracks per um)
+Arm height C         530 pins at the east edge (522 at the west), at   26.09 um
+                     most 60% of the M4 and M6 tracks after straps
+                     (951 tracks, up to 68 for straps)
+Die height           2 x 117.72 + 26.09 + 2 x 1.08, rounded to rows    263.79 um
+Die width            1.2 x 263.79                                      316.55 um
+Spine width S        316.55 - 2 x 117.72 - 2 x 1.08                    78.95 um
+Die area             316.55 x 263.79                                   0.0835 mm2
+Top region           Die less four partition outlines (spine 20,826,   28,070 um2
+                     arms 2 x 3,071)
+Top flops            Port, lookup, hub and merge registers, 8-beat     about 9,400
+                     FIFO, slot state, AHB and BIST
+Top cells            14,000 first estimate, 4,200 FIFO flops, second   about 20,000
+                     lookup stage and slot masks
+East arm flops       FIFO and egress registers, about 5,300 SDFHx1 in  63% of the arm
+                     3,071 um2
+Spine wiring         1,600 vertical wires in each half on M3, M5 and   36% of tracks
+                     M7 (57 tracks per um after straps, 78.95 um)
+==================== ================================================= ===============
+
+The partition outlines lie 26 um apart across an arm and 79 um across the
+spine, and both gaps hold top logic, so there are no plain channels. The east
+arm is the densest top region. Its flops alone fill 63% of the arm before the
+FIFO's read multiplexers, so the FIFO is placed from the spine end of the arm
+and may extend into the east half of the spine. Partitions route on M1 to M6
+and the top on M1 to M7. M8 and M9 carry power only. At most 25% of the cells
+are SLVT.
+
+8. Clock Tree
+=============
+
+The core clock enters at the middle of the south edge, next to the test
+clocking that holds its muxes (`u_test_clocking/u_core_mux_top` and
+`u_core_mux_partition<p>`). A trunk runs up the spine to the hub, and an
+H-tree from there drives the four partition ``clk`` pins and the top
+registers, including the port registers at the ends of both arms. The
+longest top branch is about 290 um, from the pin to the far end of an arm,
+and the path to a partition ``clk`` pin is about 240 um.
+
+The insertion limit is 600 ps from the ``core_clk`` pin to every flop and
+macro clock pin at the slow corner, with all of them within 100 ps. It is
+divided as shown in the following table.
+
+=============================================== =============================
+Segment                                         Budget
+=============================================== =============================
+Pin to partition ``clk``, through the mux        300 ps
+Partition ``clk`` to its flops and macro pins    230 to 280 ps
+Pin to the top's own flops and macro pins        500 to 600 ps
+Every sink of the block                          500 to 600 ps
+=============================================== =============================
+
+The 66 macro clock pins, 16 in each partition and 2 at the top, are sinks
+under the limit like the flops. Each is driven by its own clock gate, and the
+tree balances the pin behind the gate. The margin between the planned 580 ps
+and the limit is 20 ps. Insertion and skew are measured by the project's own
+script after clock tree synthesis (planned).
+
+In test mode the same muxes select the shift clocks, and the tree carries
+``shift_clk<p>`` to partition ``p`` and ``shift_clk0`` to the top. The skew
+within one phase is checked for hold by shift-mode STA.
+
+9. Power Grid and IR Drop
+=========================
+
+Bumps stand on a 50 um grid for each rail over the whole die, the VSS grid
+offset from the VDD grid by 25 um in both directions. M9 and M8 straps lie
+under the bumps, and M7 straps connect down to the partitions' M6 pins and to
+the top's own M5 and M6 straps. The partitions use M1 and M2 rails with M5
+and M6 straps. The IR analysis takes its sources as points along the M9
+straps under each bump.
+
+The specification's limit is 3% static drop per rail at 1.25 times the
+full-rate workload, and at 1.25 times shift power with random fill. Static
+drop scales with current, so the limit is 2.4% at the workload that the
+sign-off measures. The drops of the two levels add, and the limit is divided
+between them as shown in the following table.
+
+========================== ==================================== =============
+Item                       Derivation                           Value
+========================== ==================================== =============
+Limit at the workload      3.0% / 1.25                          2.4%
+Density over a partition   32 mW on 117.72 x 117.72 um          2.3 W/mm2
+Top share                  1.3% at 1.6 W/mm2, scaled to 2.3     2.0%
+                           W/mm2 (1.88%)
+Partition share            2.4% - 2.0%                          0.4%
+========================== ==================================== =============
+
+The starting figure of 1.3% at 1.6 W/mm2 is an estimate for this strap
+pattern with point sources under the bumps, and the scaled drop of 1.88%
+leaves the top a margin of only 0.12%. Both shares are checked by the IR check at
+both levels, in the functional and the shift workloads (planned). In the IR
+analysis a macro draws at least 1.5 mW per bank and 2 mW per top macro, and
+where its Liberty view gives less, the difference is added.
+
+10. Power Estimate
+==================
+
+The power estimate is built up in the following table. The bank figure is
+derived from the Liberty view, and the logic figures are first estimates to be
+replaced by the workload's measured activity (planned).
+
+======================== ================================================ =========
+Item                     Derivation                                       Estimate
+======================== ================================================ =========
+Bank                     2 ports x 2 edges x 1.345 pJ x 25% of cycles x   1.5 mW
+                         1.06 GHz = 1.43 mW
+Banks of a partition     8 x 1.5 mW                                       12 mW
+Partition logic          First estimate for 22,000 cells                  20 mW
+Partition                12 + 20                                          32 mW
+Top macros               2 x 2 mW                                         4 mW
+Top logic                First estimate for about 20,000 cells            25 mW
+Block                    4 x 32 + 4 + 25                                  157 mW
+Average density          157 mW on 0.0835 mm2                             1.9 W/mm2
+======================== ================================================ =========
+
+A partition clocks each bank port in one cycle in four at full rate, because
+it takes one ingress beat and sends one egress beat in every four cycles. The
+tables are read once per tile, so their own figure from the Liberty view is
+well below 2 mW. BIST clocks one port of every bank in every cycle and draws
+about twice the workload's bank power, but it is not a sign-off workload.

@@ -1,0 +1,61 @@
+# ==========================================================================
+# rob_top.toml
+# Sign-off configuration of the top level
+# ==========================================================================
+
+include = "signoff/rob_top.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/rob_top/1_synth.v"
+odb   = "build/rob_top/final.odb"
+gds   = "build/rob_top/final.gds"
+
+# ==========================================================================
+# Macros
+# ==========================================================================
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "rob_partition"
+lef  = "build/rob_partition/rob_partition.lef"
+gds  = "build/rob_partition/final.gds"
+lib  = { slow = "build/rob_partition/rob_partition_slow.lib", fast = "build/rob_partition/rob_partition_fast.lib", typical = "build/rob_partition/rob_partition_typical.lib" }
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/rob_top.sdc"]
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after placement"
