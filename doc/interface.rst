@@ -225,7 +225,9 @@ old entry, and one in any later cycle returns the new entry.
 Software programs both tables and then sets ``CONTROL.ENABLE``. The producer
 must send the limbs of a digit before any limb of a later digit on the same
 slot, because a limb for a busy slot stalls the ingress (section 4.2) until
-that slot is read out. A digit's limbs must each arrive once. A table entry
+that slot is read out. A digit's limbs must each arrive once. A digit sent
+again, with the same tags, counts as a later digit on its slot, so all limbs of
+the first copy must be sent before any limb of the second. A table entry
 may be rewritten at any time, and takes effect for tiles whose first beat is
 looked up after the write.
 
