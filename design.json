@@ -32,25 +32,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "test_clk", "period_ns": null, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rob_tb",
-    "files": ["tb/rob_tb.sv"],
+    "files": [
+      "tb/rob_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=mixed",
+      "+test=slots",
+      "+test=tables",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_random",
+      "+test=bist",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rob_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "rob_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rob_top.sdc"]},
-  "goal": {"figure": "bench_egress_residues_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rob_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_residues_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

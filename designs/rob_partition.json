@@ -55,7 +55,16 @@
     "seconds": 40,
     "instance": "dut.u_partition0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=mixed",
+      "+test=slots",
+      "+test=tables",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_random",
+      "+test=bist",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

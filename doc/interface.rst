@@ -161,7 +161,10 @@ OKAY response with no wait state.
 -------------
 
 The following transfers end with the two-cycle ERROR response. A write with
-an ERROR response changes nothing.
+an ERROR response changes nothing, with one exception. A table write in
+flight when the core enters reset may already have reached the macro, which
+no reset clears, so the entry then holds either its old or its new value.
+Registers are reset in either case.
 
 * ``hsize`` other than 2 (word), or ``haddr[1:0]`` other than 0.
 * An address that no register or table entry occupies.

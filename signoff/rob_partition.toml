@@ -13,6 +13,159 @@ odb   = "build/rob_partition/final.odb"
 gds   = "build/rob_partition/final.gds"
 
 # ==========================================================================
+# Port budgets
+# ==========================================================================
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "landed_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "release_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "drained_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "bist_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "landed_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "release_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "drained_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "bist_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ==========================================================================
 # Macros
 # ==========================================================================
 

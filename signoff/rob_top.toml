@@ -13,6 +13,58 @@ odb   = "build/rob_top/final.odb"
 gds   = "build/rob_top/final.gds"
 
 # ==========================================================================
+# Port budgets in test modes
+# ==========================================================================
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "h*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*_rst_n"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ==========================================================================
 # Macros
 # ==========================================================================
 
