@@ -8,7 +8,7 @@ package rob_pkg;
   // --------------------------------------------------------------------------
   // Structure
   // --------------------------------------------------------------------------
-  localparam int BUFFER_DEPTH       = 8;
+  localparam int BUFFER_DEPTH       = 5;
   localparam int SLOTS              = 8;
   localparam int BANKS              = 8;
   localparam int PARTITIONS         = 4;
