@@ -29,13 +29,21 @@ module egress_merge
   output logic                                  merge_idle
 );
 
-  localparam int QUEUE_WIDTH = $clog2(SLOTS);
-  localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
+  // A slot is freed when the partitions have read it into their egress
+  // buffers, which can be before its last credit, so it can be claimed and
+  // released again while its previous digit still waits here. A digit behind
+  // the head has had no credit and keeps its slot unless a partition buffer
+  // holds all its local beats, so one entry more than SLOTS is enough.
+  localparam int QUEUE_DEPTH = SLOTS + 1 + BUFFER_DEPTH / LOCAL_EGRESS_BEATS;
+  localparam int QUEUE_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
   localparam int SLICE_WIDTH = BEAT_WIDTH / SLICES;
 
-  logic [SLOTS-1:0][EGRESS_TAG_WIDTH-1:0] queue_tag;
+  logic [EGRESS_TAG_WIDTH-1:0]            queue_tag [QUEUE_DEPTH];
   logic [QUEUE_WIDTH-1:0]                 queue_write;
   logic [QUEUE_WIDTH-1:0]                 queue_read;
+  logic [QUEUE_WIDTH-1:0]                 queue_write_next;
+  logic [QUEUE_WIDTH-1:0]                 queue_read_next;
   logic [COUNT_WIDTH-1:0]                 queue_count;
   logic                                   digit_active;
   logic                                   digit_done;
@@ -57,11 +65,10 @@ module egress_merge
   // --------------------------------------------------------------------------
   // Released digits
   // --------------------------------------------------------------------------
-  // At most one digit per slot waits here, so SLOTS entries never overflow
   assign digit_active = (queue_count != '0);
   assign digit_done   = credit_grant & (egress_beat == 6'd63);
 
-  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_queue
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     logic entry_clock;
 
     clock_gate u_entry_gate (
@@ -80,6 +87,9 @@ module egress_merge
     assign queue_tag[entry] = tag;
   end
 
+  assign queue_write_next = (queue_write == QUEUE_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : queue_write + QUEUE_WIDTH'(1);
+  assign queue_read_next  = (queue_read == QUEUE_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : queue_read + QUEUE_WIDTH'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= '0;
@@ -87,10 +97,10 @@ module egress_merge
       queue_count <= '0;
     end else begin
       if (release_valid) begin
-        queue_write <= queue_write + QUEUE_WIDTH'(1);
+        queue_write <= queue_write_next;
       end
       if (digit_done) begin
-        queue_read <= queue_read + QUEUE_WIDTH'(1);
+        queue_read <= queue_read_next;
       end
       if (release_valid && !digit_done) begin
         queue_count <= queue_count + COUNT_WIDTH'(1);
@@ -214,6 +224,13 @@ module egress_merge
   end
 
   assign write_enable = write_enable_copy;
+
+  // Queue has room for every released digit
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!release_valid || digit_done || (queue_count != COUNT_WIDTH'(QUEUE_DEPTH)));
+    end
+  end
 
   // Partitions that share a merge register never return in the same cycle,
   // because a grant for an entry waits until its previous beat has left.
