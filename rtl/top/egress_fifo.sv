@@ -44,21 +44,26 @@ module egress_fifo
   // --------------------------------------------------------------------------
   // Reservation
   // --------------------------------------------------------------------------
-  // An entry stays reserved from its credit until it is popped, so a pop is
-  // seen by the credit side one cycle late.
+  // An entry stays reserved from its credit until the cycle after its pop.
+  // The pop is registered before it frees the entry, to keep out_ready, which
+  // arrives late, off the count and the credit path.
+  logic pop_registered;
+
   assign reserve_ready = (reserved_count != 4'd8);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve_pointer <= '0;
       reserved_count  <= '0;
+      pop_registered  <= 1'b0;
     end else begin
+      pop_registered <= pop;
       if (reserve_valid) begin
         reserve_pointer <= reserve_pointer + 3'd1;
       end
-      if (reserve_valid && !pop) begin
+      if (reserve_valid && !pop_registered) begin
         reserved_count <= reserved_count + 4'd1;
-      end else if (pop && !reserve_valid) begin
+      end else if (pop_registered && !reserve_valid) begin
         reserved_count <= reserved_count - 4'd1;
       end
     end
