@@ -44,7 +44,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 2.5,
       "target_ns": 2.5
     }
   ],
@@ -79,8 +79,10 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_random",
+      "+test=reset_random +seed=2",
       "+test=bist",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

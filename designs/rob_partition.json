@@ -28,6 +28,8 @@
   "bench": {
     "top": "rob_tb",
     "files": [
+      "rtl/macros/fakeram7_256x32.v",
+      "rtl/macros/fakeram_256x64.v",
       "rtl/common/clock_mux.sv",
       "rtl/common/synchronizer.sv",
       "rtl/common/reset_sync.sv",
@@ -63,8 +65,10 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_random",
+      "+test=reset_random +seed=2",
       "+test=bist",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -31,6 +31,8 @@ import rob_model as rm  # noqa: E402
 
 DESC, SCHED, TILE, DIGIT, BEAT, WINDOW, LIMBERR, END = 1, 2, 3, 4, 5, 6, 7, 15
 
+INSTANCE_STEP = 1367
+
 WAIT_DRAIN = 1 << 16
 HOLD_OUT = 1 << 17
 DISCARD = 1 << 18
@@ -83,8 +85,9 @@ class Case:
         return inst
 
     def new_inst(self):
+        """Instance numbers spread over 12 bits, so every residue bit toggles."""
         self.inst += 1
-        return self.inst
+        return (self.inst * INSTANCE_STEP) % 4096
 
     def tile(self, digit, limb, inst, flags=0, hold=0):
         tag8 = self.tag_of[(digit, limb)]

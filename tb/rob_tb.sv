@@ -39,14 +39,24 @@ module rob_tb;
 
   localparam int VECTOR_DEPTH = 8192;
   localparam int INSTANCES    = 4096;
+  localparam int INSTANCE_STEP = 1367;
 
   localparam int WAIT_DRAIN = 1;
   localparam int HOLD_OUT   = 2;
   localparam int DISCARD    = 4;
+  localparam int OUT_OF_ORDER = 8;
 
   // Cycles after a reset pin falls within which its outputs must be quiet
   localparam int CORE_RESET_ENTRY   = 6;
   localparam int FABRIC_RESET_ENTRY = 4;
+
+  // A transfer driven up to this many core cycles after the core pin falls
+  // can still be accepted before the synchronized reset takes the core
+  localparam int CORE_ENTRY_MARGIN = 3;
+
+  // A March C- makes ten accesses to each entry, and a table has a single
+  // port, so no BIST of the 256-entry tables can end sooner
+  localparam int BIST_MIN_CYCLES = 10 * 256;
 
   // Cycles from a tile's first beat to its table lookups, used to bound
   // the window in which a rewritten schedule entry may give either tag
@@ -224,7 +234,7 @@ module rob_tb;
     logic [7:0]  tag;
     logic [1:0]  limb;
     logic [11:0] inst;
-    logic [2:0]  flags;
+    logic [3:0]  flags;
     logic [15:0] hold;
   } tile_t;
 
@@ -232,6 +242,8 @@ module rob_tb;
   tile_t       cur_tile;
   bit          cur_active;
   bit          cur_discard;
+  bit          cur_blocked;
+  int          cur_blocked_slot;
   bit          cur_hold_started;
   int          cur_k;
   int          cur_inst;
@@ -294,6 +306,10 @@ module rob_tb;
   longint      window_cycle [4];
   longint      window_residues [2];
 
+  // test mode
+  bit          test_clock_run;
+  int          test_edges;
+
   // reset bookkeeping
   bit          core_reset_window;
   bit          fabric_reset_window;
@@ -302,6 +318,7 @@ module rob_tb;
   function automatic void tracker_flush();
     tile_q.delete();
     cur_active = 0;
+    cur_blocked = 0;
     exp_q.delete();
     out_beat = 0;
     for (int s = 0; s < 8; s++) slot_owner[s] = -1;
@@ -337,6 +354,7 @@ module rob_tb;
     cur_inst = t.inst;
     cur_limb = l;
     cur_discard = 0;
+    cur_blocked = 0;
     if (l != int'(t.limb)) bench_error($sformatf("tag %02h is limb %0d, tile data is limb %0d", t.tag, l, t.limb));
     if (l >= limbs) begin
       cur_discard = 1;
@@ -345,6 +363,11 @@ module rob_tb;
     end
     owner = slot_owner[s];
     if (owner >= 0 && !inst_complete[owner]) begin
+      if ((t.flags & OUT_OF_ORDER) && inst_digit[owner] != d) begin
+        cur_blocked = 1;
+        cur_blocked_slot = s;
+        return;
+      end
       if (inst_digit[owner] != d || (inst_mask[owner] >> l) & 1)
         bench_error($sformatf("tag %02h on slot %0d owned by digit %0d", t.tag, s, inst_digit[owner]));
       if (owner != int'(t.inst)) bench_error("tile instance differs from the slot owner");
@@ -375,6 +398,10 @@ module rob_tb;
   // be taken before that digit has left a beat.
   function automatic void tile_end(longint accept_cycle);
     if (cur_discard) return;
+    if (cur_blocked) begin
+      fail($sformatf("whole tile taken on slot %0d, which another digit holds incomplete", cur_blocked_slot));
+      return;
+    end
     if (cur_reuse_owner >= 0) begin
       if (inst_beats_out[cur_reuse_owner] == 0)
         fail($sformatf("whole tile taken on slot %0d while digit %0d (instance %0d) there had left no beat",
@@ -572,7 +599,7 @@ module rob_tb;
       core_snapshot = {in_ready, out_valid, out_tag, out_data};
       @(negedge core_clk);
       #(core_low_ns * 0.5);
-      if (core_snapshot !== {in_ready, out_valid, out_tag, out_data}) fail("core output changed after an input, between clock edges");
+      if (armed && core_snapshot !== {in_ready, out_valid, out_tag, out_data}) fail("core output changed after an input, between clock edges");
     end
   end
 
@@ -584,7 +611,7 @@ module rob_tb;
       fabric_snapshot = {hreadyout, hresp, hrdata};
       @(negedge fabric_clk);
       #(fabric_low_ns * 0.5);
-      if (fabric_snapshot !== {hreadyout, hresp, hrdata}) fail("AHB output changed after an input, between clock edges");
+      if (armed && fabric_snapshot !== {hreadyout, hresp, hrdata}) fail("AHB output changed after an input, between clock edges");
     end
   end
 
@@ -871,15 +898,22 @@ module rob_tb;
     t.tag = 8'(tag_for[d][l]);
     t.limb = 2'(l);
     t.inst = 12'(inst);
-    t.flags = 3'(flags);
+    t.flags = 4'(flags);
     t.hold = 16'(hold);
     return t;
   endfunction
 
+  // Instance numbers are spread over the whole field, so that the top bits
+  // of every residue toggle. An odd step visits each number once.
   function automatic int new_inst();
-    next_inst++;
-    if (next_inst >= INSTANCES) next_inst = 1;
-    return next_inst;
+    for (int n = 0; n < INSTANCES; n++) begin
+      int candidate;
+      next_inst++;
+      candidate = (next_inst * INSTANCE_STEP) % INSTANCES;
+      if (candidate != 0 && !inst_used[candidate]) return candidate;
+    end
+    bench_error("every instance number is used");
+    return 0;
   endfunction
 
   function automatic int send_digit(int d, int flags = 0, int hold = 0, bit shuffle = 0);
@@ -1006,7 +1040,7 @@ module rob_tb;
       @(negedge fabric_clk);
       if (!fabric_rst_n) low_cycles++;
       else low_cycles = 0;
-      if (low_cycles > FABRIC_RESET_ENTRY && hreadyout) fail("hreadyout high while the fabric domain is in reset");
+      if (armed && low_cycles > FABRIC_RESET_ENTRY && hreadyout) fail("hreadyout high while the fabric domain is in reset");
     end
   end
 
@@ -1017,7 +1051,7 @@ module rob_tb;
       @(negedge core_clk);
       if (!core_rst_n) low_cycles++;
       else low_cycles = 0;
-      if (low_cycles > CORE_RESET_ENTRY && (in_ready || out_valid)) fail("in_ready or out_valid high during core reset");
+      if (armed && low_cycles > CORE_RESET_ENTRY && (in_ready || out_valid)) fail("in_ready or out_valid high during core reset");
     end
   end
 
@@ -1068,7 +1102,7 @@ module rob_tb;
           t.tag = value[7:0];
           t.limb = value[9:8];
           t.inst = aux;
-          t.flags = value[18:16];
+          t.flags = {1'b0, value[18:16]};
           t.hold = value[47:32];
           tile_q.push_back(t);
         end
@@ -1205,6 +1239,85 @@ module rob_tb;
     $display("FIGURE slot_reuse_stall_cycles %0d", first_reuse_stall);
     $display("longest stall on a busy slot %0d cycles", worst_reuse_stall);
     if (reuse_stalls < 4) fail($sformatf("only %0d slot reuses seen", reuse_stalls));
+    vector_mode = 0;
+    producer_order_broken();
+  endtask
+
+  // A limb of a later digit on a slot, sent before the earlier digit is
+  // complete, stalls the ingress for good, because the missing limb waits
+  // behind it.
+  // Neither software nor a fabric reset may clear it, only a core reset.
+  task automatic producer_order_broken();
+    int          x;
+    int          y;
+    int          n;
+    logic [31:0] data;
+    program_digit(42, 2, 6);
+    program_digit(43, 1, 6);
+    reg_write(REG_ERROR, 32'h1);
+    enable_traffic();
+    x = new_inst();
+    y = new_inst();
+    tile_q.push_back(make_tile(42, 0, x));
+    tile_q.push_back(make_tile(43, 0, y, OUT_OF_ORDER));
+    tile_q.push_back(make_tile(42, 1, x));
+
+    // stall sets in within the tile of digit 43
+    n = 0;
+    while (!cur_blocked && n < 400) begin
+      @(negedge core_clk);
+      n++;
+    end
+    if (!cur_blocked) fail("tile of the later digit never reached the slot check");
+    n = 0;
+    while (in_ready && n < 16) begin
+      @(negedge core_clk);
+      n++;
+    end
+    $display("producer order broken: in_ready low %0d cycles after the first beat, %0d beats taken", n, cur_k);
+
+    // held for 1000 cycles through software accesses and a fabric reset
+    fork
+      begin
+        repeat (1000) begin
+          @(negedge core_clk);
+          if (in_ready) fail("in_ready high while a later digit waits on an incomplete slot");
+        end
+      end
+      begin
+        core_cycles(100);
+        reg_check(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS with the ingress stalled");
+        reg_check(REG_SLOTS, 32'h0040, 32'hFFFF_FFFF, "SLOTS with the ingress stalled");
+        reg_write(REG_CONTROL, 32'h0);
+        core_cycles(20);
+        reg_write(REG_BIST_CONTROL, 32'h1);
+        core_cycles(20);
+        reg_check(REG_STATUS, STATUS_REFUSED, 32'hFFFF_FFFF, "STATUS after BIST start with the ingress stalled");
+        enable_traffic();
+        fabric_reset_pulse(6);
+        fabric_cycles(10);
+        reg_check(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after fabric reset with the ingress stalled");
+        reg_check(REG_SLOTS, 32'h0040, 32'hFFFF_FFFF, "SLOTS after fabric reset with the ingress stalled");
+        reg_check(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR with the ingress stalled");
+      end
+    join
+    if (!cur_active || !cur_blocked || tile_q.size() != 1) fail("stalled tile or the limb behind it has moved");
+    reg_read(REG_STATUS, data);
+    if (data[0]) fail($sformatf("STATUS %08h after 1000 stalled cycles, expected IDLE 0", data));
+
+    // core reset clears the stall, then both digits pass in order
+    core_reset_pulse(16);
+    while (core_reset_window) @(negedge core_clk);
+    fabric_cycles(8);
+    check_after_core_reset("core reset after a broken producer order");
+    enable_traffic();
+    x = send_digit(42);
+    y = send_digit(43);
+    wait_drained(2000, "traffic after a broken producer order");
+    if (inst_tag_out[x] != standard_tag(42) || inst_tag_out[y] != standard_tag(43))
+      fail("digits after a broken producer order left with wrong tags");
+    reg_check(REG_SLOTS, 32'h0, 32'hFFFF_FFFF, "SLOTS after traffic");
+    reg_check(REG_STATUS, STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after traffic");
   endtask
 
   // ------------------------------------------------------------------------
@@ -1320,6 +1433,37 @@ module rob_tb;
     for (int n = 0; n < count; n++) void'(send_digit(first_digit + n % digits, 0, 0, 1));
   endtask
 
+  // Descriptor entry after its write met a core reset. A write answered
+  // with ERROR but accepted before the core entered reset may already have
+  // reached the macro, so the entry holds the old or the new value. It must
+  // then stay put, and the next write must win.
+  task automatic check_reset_write(int t, logic [31:0] old_value, logic [31:0] new_value, int status,
+                                   longint start_cycle, string what);
+    logic [31:0] data;
+    logic [31:0] probe;
+    bit          in_flight;
+    in_flight = start_cycle <= core_fall_cycle + CORE_ENTRY_MARGIN;
+    reg_read(DESCRIPTOR_BASE + 16'(4 * t), data);
+    case (status)
+      AHB_OKAY:
+        if (data != new_value) fail($sformatf("%s: write OKAY, descriptor %0d reads %08h, expected %08h", what, t, data, new_value));
+      AHB_ERROR:
+        if (data != old_value && !(in_flight && data == new_value))
+          fail($sformatf("%s: write ERROR %s, descriptor %0d reads %08h, expected %08h%s", what,
+                         in_flight ? "in flight at reset" : "after reset entry", t, data, old_value,
+                         in_flight ? $sformatf(" or %08h", new_value) : ""));
+      default:
+        fail($sformatf("%s: write %s", what, status_name(status)));
+    endcase
+    shadow_desc[t] = data;
+    core_cycles(40);
+    reg_check(DESCRIPTOR_BASE + 16'(4 * t), data, 32'hFFFF_FFFF, {what, ": descriptor later"});
+    probe = ~data;
+    write_descriptor(t, probe);
+    core_cycles(40);
+    reg_check(DESCRIPTOR_BASE + 16'(4 * t), probe, 32'hFFFF_FFFF, {what, ": descriptor rewritten"});
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     int          status;
@@ -1399,12 +1543,13 @@ module rob_tb;
     // core reset during a pending write: ERROR, and no write afterwards
     reg_write(REG_CONTROL, 32'h0);
     core_cycles(20);
-    old_value = shadow_desc[251];
     for (int n = 0; n < 2; n++) begin
+      old_value = shadow_desc[251];
+      new_value = 32'hDEAD_0251;
       fork
         begin
           if (n == 0) ahb_write(REG_CONTROL, 32'h1, status);
-          else ahb_write(DESCRIPTOR_BASE + 16'(4 * 251), 32'hDEAD_0251, status);
+          else ahb_write(DESCRIPTOR_BASE + 16'(4 * 251), new_value, status);
         end
         begin
           while (!ahb_data_phase) @(negedge core_clk);
@@ -1417,7 +1562,7 @@ module rob_tb;
       if (status != AHB_ERROR) fail($sformatf("transfer pending at core reset: %s, expected ERROR", status_name(status)));
       core_cycles(60);
       check_after_core_reset("core reset during a pending write");
-      reg_check(DESCRIPTOR_BASE + 16'(4 * 251), old_value, 32'hFFFF_FFFF, "descriptor after its write met a core reset");
+      if (n == 1) check_reset_write(251, old_value, new_value, status, x_start_core[0], "write pending at core reset");
     end
 
     // core reset swept over each cycle of a bridge transfer, from before
@@ -1438,11 +1583,26 @@ module rob_tb;
       join
       while (core_reset_window) @(negedge core_clk);
       fabric_cycles(8);
-      case (status)
-        AHB_OKAY:  reg_check(DESCRIPTOR_BASE + 16'(4 * 251), new_value, 32'hFFFF_FFFF, $sformatf("write OKAY, reset at %0d", k));
-        AHB_ERROR: reg_check(DESCRIPTOR_BASE + 16'(4 * 251), old_value, 32'hFFFF_FFFF, $sformatf("write ERROR, reset at %0d", k));
-        default:   fail($sformatf("write with reset at %0d: %s", k, status_name(status)));
-      endcase
+      check_reset_write(251, old_value, new_value, status, x_start_core[0], $sformatf("reset at %0d", k));
+    end
+
+    // register write swept the same way, where CONTROL must read 0 whatever
+    // the response because a late write would set it again
+    for (int k = 0; k < 44; k += 2) begin
+      fork
+        ahb_write(REG_CONTROL, 32'h1, status);
+        begin
+          core_cycles(k);
+          core_reset_pulse(20);
+        end
+      join
+      if (status != AHB_OKAY && status != AHB_ERROR) fail($sformatf("CONTROL write with reset at %0d: %s", k, status_name(status)));
+      while (core_reset_window) @(negedge core_clk);
+      fabric_cycles(8);
+      reg_check(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, $sformatf("CONTROL written %s, reset at %0d", status_name(status), k));
+      core_cycles(40);
+      reg_check(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, $sformatf("CONTROL later, reset at %0d", k));
+      if (in_ready) fail($sformatf("in_ready high after a CONTROL write met a core reset at %0d", k));
     end
     for (int k = 0; k < 44; k += 3) begin
       fork
@@ -1613,11 +1773,15 @@ module rob_tb;
       while (core_reset_window || fabric_reset_window) @(negedge core_clk);
       fabric_cycles(8);
       $display("random reset %0d: kind %0d length %0d, write %s", n, kind, length, status_name(status));
-      reg_read(DESCRIPTOR_BASE + 16'(4 * t), data);
-      if (status == AHB_OKAY && data != new_value) fail($sformatf("write OKAY before reset, entry reads %08h", data));
-      if (status == AHB_ERROR && data != old_value) fail($sformatf("write ERROR before reset, entry reads %08h", data));
-      if (data != new_value && data != old_value) fail($sformatf("entry reads %08h, neither old nor new", data));
-      shadow_desc[t] = data;
+      if (kind != 1) begin
+        check_reset_write(t, old_value, new_value, status, x_start_core[0], $sformatf("random reset %0d", n));
+      end else begin
+        reg_read(DESCRIPTOR_BASE + 16'(4 * t), data);
+        if (status == AHB_OKAY && data != new_value) fail($sformatf("write OKAY before reset, entry reads %08h", data));
+        if (status == AHB_ERROR && data != old_value) fail($sformatf("write ERROR before reset, entry reads %08h", data));
+        if (data != new_value && data != old_value) fail($sformatf("entry reads %08h, neither old nor new", data));
+        shadow_desc[t] = data;
+      end
       if (kind != 1) check_after_core_reset($sformatf("random reset %0d", n));
       in_gap_percent = 0;
       out_mode = 0;
@@ -1626,6 +1790,141 @@ module rob_tb;
       wait_drained(8000, $sformatf("random reset %0d", n));
       reg_check(REG_SLOTS, 32'h0, 32'hFFFF_FFFF, "SLOTS after traffic");
     end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Run: test mode
+  // ------------------------------------------------------------------------
+
+  // shift_clk0 rises at the third test_clk edge after test_mode rises and
+  // every fourth after it. Inputs are driven and outputs sampled half way
+  // between two of its edges, which leaves a test_clk cycle of slack either
+  // side of the edge that the bench derives.
+  always @(posedge test_clk) test_edges <= test_mode ? test_edges + 1 : 0;
+
+  task automatic shift_cycles(int n);
+    repeat (n) begin
+      do @(negedge test_clk);
+      while (test_edges % 4 != 1);
+    end
+  endtask
+
+  // Single transfer clocked by shift_clk0, which clocks the AHB-Lite slave
+  task automatic shift_transfer(logic [15:0] addr, bit write, logic [31:0] wdata, output int status,
+                                output logic [31:0] rdata);
+    int waits;
+    status = AHB_TIMEOUT;
+    rdata = 'x;
+    waits = 0;
+    while (!hreadyout && waits < 20) begin
+      shift_cycles(1);
+      waits++;
+    end
+    hsel <= 1'b1;
+    haddr <= addr;
+    htrans <= 2'b10;
+    hwrite <= write;
+    hsize <= 3'd2;
+    hburst <= 3'd0;
+    hprot <= 4'($urandom);
+    shift_cycles(1);
+    drive_bus_idle();
+    hwdata <= write ? wdata : 32'($urandom);
+    waits = 0;
+    do begin
+      shift_cycles(1);
+      waits++;
+    end while (!hreadyout && waits < AHB_LIMIT);
+    if (hreadyout) begin
+      status = hresp ? AHB_ERROR : AHB_OKAY;
+      rdata = hrdata;
+    end
+    shift_cycles(1);
+  endtask
+
+  task automatic shift_check(logic [15:0] addr, bit write, logic [31:0] wdata, int expected_status,
+                             logic [31:0] expected_rdata, string what);
+    int          status;
+    logic [31:0] rdata;
+    shift_transfer(addr, write, wdata, status, rdata);
+    if (status != expected_status)
+      fail($sformatf("test mode %s: %s, expected %s", what, status_name(status), status_name(expected_status)));
+    else if (status == AHB_OKAY && !write && rdata !== expected_rdata)
+      fail($sformatf("test mode %s: reads %08h, expected %08h", what, rdata, expected_rdata));
+  endtask
+
+  task automatic run_test_mode();
+    int a;
+
+    // tables programmed in functional mode
+    program_digit(20, 2);
+    reg_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before test mode");
+    armed = 0;
+    core_reset_window = 1;
+    fabric_reset_window = 1;
+    @(negedge core_clk);
+    core_rst_n <= 1'b0;
+    fabric_rst_n <= 1'b0;
+    core_cycles(20);
+    test_mode = 1;
+    test_clock_run = 1;
+
+    // resets from the pins, on shift_clk0
+    shift_cycles(4);
+    if (in_ready || out_valid || hreadyout) fail("test mode: in_ready, out_valid or hreadyout high in reset");
+    fabric_rst_n <= 1'b1;
+    shift_cycles(4);
+    if (!hreadyout) fail("test mode: hreadyout low after the fabric reset");
+    shift_check(REG_ID, 0, 0, AHB_ERROR, 0, "read of ID with the core in reset");
+    core_rst_n <= 1'b1;
+    shift_cycles(4);
+
+    // register map on shift_clk0
+    shift_check(REG_ID, 0, 0, AHB_OKAY, ID_VALUE, "ID");
+    shift_check(REG_CONTROL, 0, 0, AHB_OKAY, 32'h0, "CONTROL after reset");
+    shift_check(REG_STATUS, 0, 0, AHB_OKAY, STATUS_IDLE, "STATUS after reset");
+    shift_check(REG_CONTROL, 1, 32'hFFFF_FFFF, AHB_OKAY, 0, "write of CONTROL");
+    shift_check(REG_CONTROL, 0, 0, AHB_OKAY, 32'h1, "CONTROL after write");
+    shift_cycles(2);
+    if (!in_ready) fail("test mode: in_ready low with ENABLE set and no traffic");
+    shift_check(16'h0020, 0, 0, AHB_ERROR, 0, "unmapped read");
+    shift_check(REG_CONTROL, 1, 32'h0, AHB_OKAY, 0, "clear of CONTROL");
+    shift_cycles(2);
+    if (in_ready) fail("test mode: in_ready high with ENABLE clear");
+
+    // core reset from the pin clears CONTROL
+    shift_check(REG_CONTROL, 1, 32'h1, AHB_OKAY, 0, "second write of CONTROL");
+    core_rst_n <= 1'b0;
+    shift_cycles(3);
+    if (in_ready) fail("test mode: in_ready high in core reset");
+    shift_check(REG_CONTROL, 0, 0, AHB_ERROR, 0, "read of CONTROL in core reset");
+    core_rst_n <= 1'b1;
+    shift_cycles(4);
+    shift_check(REG_CONTROL, 0, 0, AHB_OKAY, 32'h0, "CONTROL after core reset");
+
+    // back to functional mode through both resets
+    core_rst_n <= 1'b0;
+    fabric_rst_n <= 1'b0;
+    shift_cycles(2);
+    @(negedge core_clk);
+    test_mode = 0;
+    test_clock_run = 0;
+    core_cycles(40);
+    core_rst_n <= 1'b1;
+    fabric_rst_n <= 1'b1;
+    tracker_flush();
+    fabric_cycles(8);
+    core_reset_window = 0;
+    fabric_reset_window = 0;
+    prev_hreadyout = hreadyout;
+    prev_hresp = hresp;
+    armed = 1;
+    check_after_core_reset("functional mode after test mode");
+    reg_check(SCHEDULE_BASE + 16'(8 * 20 + 4), shadow_sched[20][63:32], 32'hFFFF_FFFF, "schedule kept over test mode");
+    reg_check(DESCRIPTOR_BASE + 16'(4 * 80), shadow_desc[80], 32'hFFFF_FFFF, "descriptor kept over test mode");
+    enable_traffic();
+    a = send_digit(20);
+    wait_drained(2000, "traffic after test mode");
   endtask
 
   // ------------------------------------------------------------------------
@@ -1650,6 +1949,7 @@ module rob_tb;
     logic [31:0] data;
     int          status;
     int          a;
+    longint      started;
 
     for (int d = 0; d < 4; d++) program_digit(d, 2);
     reg_check(REG_STATUS, STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after reset");
@@ -1678,6 +1978,7 @@ module rob_tb;
 
     // full run, with accesses while busy
     reg_write(REG_BIST_CONTROL, 32'h1);
+    started = x_start_core[0];
     reg_check(REG_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_BIST_DONE, "STATUS.BIST_BUSY");
     set_xfer(0, REG_CONTROL, 1, 32'h1);
     ahb_run(1);
@@ -1689,6 +1990,10 @@ module rob_tb;
     expect_error(SCHEDULE_BASE + 16'h0C, 1, 3'd2, "during BIST");
     reg_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during BIST");
     wait_bist_done(4000, "first BIST");
+    $display("BIST done within %0d core cycles of its start", core_cycle - started);
+    if (core_cycle - started < BIST_MIN_CYCLES)
+      fail($sformatf("BIST done within %0d cycles, a March C- of the tables takes at least %0d", core_cycle - started,
+                     BIST_MIN_CYCLES));
     reg_check(REG_STATUS, STATUS_IDLE | STATUS_BIST_DONE | STATUS_BIST_PASS, 32'h0F, "STATUS after BIST");
     reg_check(REG_BIST_BANKS, 32'h0, 32'hFFFF_FFFF, "BIST_BANKS");
     reg_check(REG_BIST_TABLES, 32'h0, 32'hFFFF_FFFF, "BIST_TABLES");
@@ -1940,6 +2245,8 @@ module rob_tb;
     core_clk = 0;
     fabric_clk = 0;
     test_clk = 0;
+    test_clock_run = 0;
+    test_edges = 0;
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
@@ -2013,6 +2320,10 @@ module rob_tb;
           #(fabric_low_ns);
         end
       end
+      forever begin
+        #(1.25);
+        if (test_clock_run || test_clk) test_clk = !test_clk;
+      end
       begin
         #(watchdog_us * 1000.0);
         $display("ERROR [%s] watchdog: run not finished after %0.0f us", test_name, watchdog_us);
@@ -2043,6 +2354,7 @@ module rob_tb;
       "reset_random": run_reset_random();
       "bist":         run_bist();
       "registers":    run_registers();
+      "test_mode":    run_test_mode();
       default:        bench_error({"unknown test ", test_name});
     endcase
 

@@ -170,6 +170,22 @@ def test_deadlock_when_rule_broken():
         m.offer(8, data(2, 0))
 
 
+def test_core_reset_clears_broken_order():
+    m = rm.RobModel()
+    program(m, 1, 4, 2, 0xB1)
+    program(m, 2, 4, 1, 0xB2)
+    m.offer(4, data(1, 0), 1)
+    assert m.tile(8, data(2, 0), 2) == "stall"
+    assert not m.idle() and m.slots_register() == 1 << 4
+    m.core_reset()
+    assert m.idle() and m.slots_register() == 0 and m.enable == 0
+    assert m.descriptor[4] == rm.descriptor_entry(1, 4, 0)
+    assert m.offer(4, data(3, 0), 3) == "claimed"
+    assert m.offer(5, data(3, 1), 3) == "accepted"
+    assert m.offer(8, data(4, 0), 4) == "claimed"
+    assert [d.inst for d in m.drain()] == [3, 4]
+
+
 def test_tag_taken_at_claim():
     m = rm.RobModel()
     program(m, 3, 0, 2, 0x0AAA)
