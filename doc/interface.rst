@@ -362,7 +362,11 @@ Port                Dir   Width  Function
 The top sends a beat with ``in_valid`` only while it holds a credit for the
 partition. It holds ``BUFFER_DEPTH`` credits after reset and gets one back
 with each ``in_credit`` pulse. The four local beats of one limb arrive in
-order, ``in_beat`` 0 to 3.
+order, ``in_beat`` 0 to 3. A beat passes the ingress buffer in the cycle it
+arrives unless the banks are busy with BIST. Beats that arrive while BIST
+runs wait in the buffer, in order, and are written once it ends. The top of
+this design starts BIST only when the block is idle, so inside `rob_top` the
+buffer holds a beat only in a partition bench.
 
 6.2 Bank mapping
 ----------------

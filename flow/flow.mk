@@ -137,8 +137,11 @@ $(partition_dir)/rob_partition.lef $(partition_dir)/rob_partition_slow.lib &: $(
 $(partition_dir)/rob_partition_fast.lib: $(partition_dir)/views.stamp
 	$(partition_env) CORNER=fast $(OPENROAD_RUN) -log $(partition_dir)/views_fast.log $(FLOW_DIR)/scripts/abstract.tcl
 
+$(partition_dir)/rob_partition_typical.lib: $(partition_dir)/views.stamp
+	$(partition_env) CORNER=typical $(OPENROAD_RUN) -log $(partition_dir)/views_typical.log $(FLOW_DIR)/scripts/abstract.tcl
+
 .PHONY: views-rob_partition
-views-rob_partition: $(partition_dir)/rob_partition.lef $(partition_dir)/rob_partition_slow.lib $(partition_dir)/rob_partition_fast.lib
+views-rob_partition: $(partition_dir)/rob_partition.lef $(partition_dir)/rob_partition_slow.lib $(partition_dir)/rob_partition_fast.lib $(partition_dir)/rob_partition_typical.lib
 
 # ==========================================================================
 # Early sign-off of the constraints
@@ -147,7 +150,7 @@ views-rob_partition: $(partition_dir)/rob_partition.lef $(partition_dir)/rob_par
 # The partition is judged on its placed database, the top on its netlist,
 # because the flow in CI places only the partition.
 early_input_rob_partition := $(BUILD_ROOT)/rob_partition/4_place.odb
-early_input_rob_top       := $(BUILD_ROOT)/rob_top/1_synth.v
+early_input_rob_top       := $(BUILD_ROOT)/rob_top/1_synth.v views-rob_partition
 
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(early_input_%) constraints/%.sdc

@@ -1,0 +1,91 @@
+# ==========================================================================
+# rob_partition.tcl
+# Floorplan, grid and placement settings of the partition
+# ==========================================================================
+
+set design_name       rob_partition
+set vt_list           {RVT}
+set kit_macros        {fakeregfile_128x64}
+set hard_blocks       {}
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# Outline: 3,612 um2 of synthesized cells, 541 um2 more for the scan swap
+# of 7,416 flops, 42 um2 of taps and 2,247 um2 of banks make 6,442 um2.
+# At 54% the core side is 109.2 um, and 405 rows of 0.27 um give 109.35 um
+# (53.9%). The die adds a margin of 1.08 um for the pins.
+set site_name         asap7sc7p5t
+set row_height        0.27
+set core_side         109.35
+set core_margin       1.08
+set die_side          111.51
+set core_utilization  0.54
+set utilization_band  0.02
+
+# Banks: two rows of four along the west edge, pins facing east. The
+# channel between two banks is two halos wide, so it holds wires only.
+set bank_master       fakeregfile_128x64
+set bank_orient       MY
+set bank_columns      4
+set bank_channel      4.32
+set macro_halo        2.16
+
+# A row piece shorter than 14 um beside a bank gets no tap, so it is removed.
+set row_min_width     14.0
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# Pins: every signal on the east edge, clk at its middle
+set pin_edge          east
+set pin_layers        {M4 M6}
+set pin_length        0.24
+set clock_port        clk
+
+# Pin order from south to north. Control sits at the south end, which is
+# the corner nearest the hub in every copy, and the ingress and egress data
+# bits alternate over the rest.
+set pin_order {
+  {clk} {rst_n} {in_valid} {in_slot*} {in_limb*} {in_beat*} {in_credit}
+  {landed_*} {release_*} {drained_*} {out_credit} {out_valid} {bist_*}
+  {test_mode} {scan_en} {scan_in*} {scan_out*}
+  {in_data* out_data*}
+}
+
+# ==========================================================================
+# Power grid
+# ==========================================================================
+set rail_width        0.018
+set rail_pitch        0.54
+set m5_width          0.12
+set m5_spacing        0.072
+set m5_pitch          5.4
+set m5_offset         0.3
+set m6_width          0.288
+set m6_spacing        0.096
+set m6_pitch          5.4
+set m6_offset         0.513
+set supply_pin_layer  M6
+
+# ==========================================================================
+# Placement and routing layers
+# ==========================================================================
+set place_density     0.62
+set max_utilization   0.70
+set min_route_layer   M2
+set max_route_layer   M6
+set min_clock_layer   M4
+
+# ==========================================================================
+# Clock tree, repair and routing
+# ==========================================================================
+
+# Hold inside the partition reads 4 to 6 ps worse in flat timing than
+# alone, so the partition is repaired to a 10 ps hold margin.
+set setup_margin          5
+set hold_margin           10
+set layer_adjustment      {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set diode_master          ""
+set route_setup_floor     -25
+set droute_iterations     40

@@ -1,0 +1,112 @@
+# ==========================================================================
+# rob_top.tcl
+# Floorplan, grid and placement settings of the top
+# ==========================================================================
+
+set design_name       rob_top
+set vt_list           {RVT}
+set kit_macros        {fakeram7_256x32 fakeram_256x64}
+set hard_blocks       {rob_partition}
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# Outline: two partitions of 111.51 um and an arm of at least 26 um give
+# the height, rounded up to 924 rows of core, and the width is 1.2 times
+# the height. The spine takes the width that the partitions leave.
+set site_name         asap7sc7p5t
+set row_height        0.27
+set die_width         301.968
+set die_height        251.64
+set core_margin       1.08
+set aspect_ratio      1.2
+set partition_side    111.51
+set arm_height        26.088
+set spine_width       76.788
+
+# Partition copies: lower left corner and orientation by index. The y of
+# an R0 or MY copy is a multiple of 0.192 um, and that of an MX or R180
+# copy is 0.024 um less the partition side, modulo 0.192 um. Both put the
+# M4 and M6 pins on the top's tracks.
+set partition_master  rob_partition
+set partition_place {
+  0 {1.08    138.816 R0}
+  1 {189.378 138.816 MY}
+  2 {1.08    1.218   MX}
+  3 {189.378 1.218   R180}
+}
+
+# Tables in the spine, north of the hub, pins facing each other
+set table_place {
+  fakeram7_256x32 {130.626 158.832 MY}
+  fakeram_256x64  {162.972 158.832 R0}
+}
+set macro_halo        2.16
+set row_min_width     14.0
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# Pins by edge, in order from west to east or south to north
+set pin_groups {
+  west  {in_valid in_tag* in_data* in_ready}
+  east  {out_valid out_tag* out_data* out_ready}
+  north {fabric_clk fabric_rst_n h*}
+  south {test_clk test_mode scan_en scan_in* core_clk core_rst_n scan_out*}
+}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers   {M5 M7}
+set pin_length        0.24
+set clock_port        core_clk
+set clock_edge        south
+
+# ==========================================================================
+# Power grid
+# ==========================================================================
+set rail_width        0.018
+set rail_pitch        0.54
+set m5_width          0.12
+set m5_spacing        0.072
+set m5_pitch          5.4
+set m5_offset         0.3
+set m6_width          0.288
+set m6_spacing        0.096
+set m6_pitch          5.4
+set m6_offset         0.513
+set m7_width          0.544
+set m7_spacing        0.544
+set m7_pitch          10.8
+set m7_offset         2.0
+
+# Bumps at 50 um for each rail, VSS 25 um from VDD in both directions
+set bump_pitch        50.0
+set bump_offset       12.5
+set m8_width          1.6
+set m9_width          1.6
+set supply_pin_layer  M9
+
+# ==========================================================================
+# Placement and routing layers
+# ==========================================================================
+set place_density     0.60
+set max_utilization   0.70
+set min_route_layer   M2
+set max_route_layer   M7
+set min_clock_layer   M4
+set max_channel       12.0
+
+# ==========================================================================
+# Clock tree, repair and routing
+# ==========================================================================
+set setup_margin          5
+set hold_margin           5
+set layer_adjustment      {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set diode_master          ""
+set route_setup_floor     -25
+set droute_iterations     40
+
+# Partition clock branches from the muxes to the hub and out to each clk
+# pin, buffered every 80 um, and the delay of one balancing buffer
+set partition_clock_pin   clk
+set trunk_buffer_distance 80.0
+set delay_buffer_ps       25.0

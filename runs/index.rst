@@ -1,0 +1,31 @@
+.. ==========================================================================
+.. index.rst
+.. Table of flow and sign-off runs
+.. ==========================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record of its own. The runs are
+listed in the following table. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and ideal clocks before the clock tree, and area is the
+placed standard-cell area without macros.
+
+======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
+Run                      Level     Stage   WNS (ps) TNS (ps) Hold   Overflow  DRC    Area (um2)   Commit
+======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
+synth-depth-8            partition synth   --       --       --     --        --     4,910        4f4a2ce
+place-scratch-depth-8    partition place   -3.0     -5.4     --     --        --     --           4f4a2ce
+synth-depth-4-5-6        partition synth   --       --       --     --        --     3,190-4,260  4f4a2ce
+place-rob_partition-1    partition place   +47.2    0.0      --     --        --     4,338        f12b07b
+place-rob_top-1          top       place   +6.9     0.0      --     --        --     5,256        8162347
+======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
+
+Hold, overflow and DRC are not measured before the clock tree and routing,
+so those columns are empty until the back end runs.
+
+The records are:
+
+* :doc:`buffer_depth` (the synthesis study that set ``BUFFER_DEPTH``)
+* :doc:`first_placement` (both levels placed at 941 ps)
