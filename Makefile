@@ -4,6 +4,11 @@
 # ==========================================================================
 
 include flow/flow.mk
+include flow/scan.mk
+include flow/backend.mk
+
+# The clock tree starts from the stitched chains
+CTS_SOURCE := 5_scan
 -include formal/model.mk
 
 PYTHON ?= python3
@@ -14,7 +19,7 @@ PYTHON ?= python3
 
 .PHONY: function-rob_partition function-rob_top function
 function-rob_partition function-rob_top: function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff_function_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_function_$*
 
 function: function-rob_top function-rob_partition
 

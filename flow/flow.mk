@@ -120,28 +120,32 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ==========================================================================
-# Partition views for the top
+# Partition views from placement
 # ==========================================================================
 
-# One corner in each session, so that the fast view keeps its own
-# clock-to-output.
-partition_dir := $(BUILD_ROOT)/rob_partition
-partition_env  = LEVEL=rob_partition BUILD_DIR=$(partition_dir)
+# Views of the placed partition let the top's constraints be judged before
+# the partition is routed. The hand-off views come from the final database
+# (backend.mk). One corner in each session, so that the fast view keeps its
+# own clock-to-output.
+partition_dir       := $(BUILD_ROOT)/rob_partition
+partition_env        = LEVEL=rob_partition BUILD_DIR=$(partition_dir)
+place_views_dir     := $(partition_dir)/place_views
+place_views         := $(place_views_dir)/rob_partition.lef \
+                       $(foreach corner,slow fast typical,$(place_views_dir)/rob_partition_$(corner).lib)
 
 $(partition_dir)/views.stamp: $(partition_dir)/4_place.odb force
 	$(call write_stamp,$(partition_dir)/4_place.odb $(FLOW_DIR)/scripts/abstract.tcl $(call stage_common,rob_partition),$(THREADS) $(ASAP7_USE_VT))
 
-$(partition_dir)/rob_partition.lef $(partition_dir)/rob_partition_slow.lib &: $(partition_dir)/views.stamp
-	$(partition_env) CORNER=slow $(OPENROAD_RUN) -log $(partition_dir)/views_slow.log $(FLOW_DIR)/scripts/abstract.tcl
+$(place_views_dir)/rob_partition.lef $(place_views_dir)/rob_partition_slow.lib &: $(partition_dir)/views.stamp
+	mkdir -p $(place_views_dir)
+	$(partition_env) VIEWS_DIR=$(place_views_dir) CORNER=slow $(OPENROAD_RUN) -log $(partition_dir)/place_views_slow.log $(FLOW_DIR)/scripts/abstract.tcl
 
-$(partition_dir)/rob_partition_fast.lib: $(partition_dir)/views.stamp
-	$(partition_env) CORNER=fast $(OPENROAD_RUN) -log $(partition_dir)/views_fast.log $(FLOW_DIR)/scripts/abstract.tcl
+$(place_views_dir)/rob_partition_fast.lib $(place_views_dir)/rob_partition_typical.lib: $(place_views_dir)/rob_partition_%.lib: $(partition_dir)/views.stamp
+	mkdir -p $(place_views_dir)
+	$(partition_env) VIEWS_DIR=$(place_views_dir) CORNER=$* $(OPENROAD_RUN) -log $(partition_dir)/place_views_$*.log $(FLOW_DIR)/scripts/abstract.tcl
 
-$(partition_dir)/rob_partition_typical.lib: $(partition_dir)/views.stamp
-	$(partition_env) CORNER=typical $(OPENROAD_RUN) -log $(partition_dir)/views_typical.log $(FLOW_DIR)/scripts/abstract.tcl
-
-.PHONY: views-rob_partition
-views-rob_partition: $(partition_dir)/rob_partition.lef $(partition_dir)/rob_partition_slow.lib $(partition_dir)/rob_partition_fast.lib $(partition_dir)/rob_partition_typical.lib
+.PHONY: place-views-rob_partition
+place-views-rob_partition: $(place_views)
 
 # ==========================================================================
 # Early sign-off of the constraints
@@ -150,11 +154,11 @@ views-rob_partition: $(partition_dir)/rob_partition.lef $(partition_dir)/rob_par
 # The partition is judged on its placed database, the top on its netlist,
 # because the flow in CI places only the partition.
 early_input_rob_partition := $(BUILD_ROOT)/rob_partition/4_place.odb
-early_input_rob_top       := $(BUILD_ROOT)/rob_top/1_synth.v views-rob_partition
+early_input_rob_top       := $(BUILD_ROOT)/rob_top/1_synth.v place-views-rob_partition
 
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(early_input_%) constraints/%.sdc
-	$(SIGNOFF) run signoff/$*.toml --early $< --out $(BUILD_ROOT)/signoff_early_$*
+	$(SIGNOFF) run signoff/$*.toml --early $< -D partition_views=$(place_views_dir) --out $(BUILD_ROOT)/signoff_early_$*
 
 # ==========================================================================
 # Groups

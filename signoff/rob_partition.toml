@@ -166,6 +166,46 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # ==========================================================================
+# Partition benches
+# ==========================================================================
+
+# The partition's own bench reaches its ingress buffer and credit stall,
+# which rob_top never uses outside BIST
+[[extra_bench]]
+top      = "partition_tb"
+files    = ["rtl/common/rob_pkg.sv",
+            "rtl/common/clock_gate.sv",
+            "rtl/partition/partition_ingress_buffer.sv",
+            "rtl/partition/partition_write_rotator.sv",
+            "rtl/partition/bank_ram.sv",
+            "rtl/partition/partition_read_sequencer.sv",
+            "rtl/partition/partition_read_rotator.sv",
+            "rtl/partition/partition_egress_buffer.sv",
+            "rtl/partition/partition_bist.sv",
+            "rtl/partition/rob_partition.sv",
+            "rtl/macros/fakeregfile_128x64.v",
+            "tb/partition_tb.sv"]
+plusargs = ["+test=traffic", "+test=bist", "+test=reset"]
+
+# The same bench on a register file model with a stuck read bit, for the
+# BIST fail bits
+[[extra_bench]]
+top      = "partition_tb"
+files    = ["rtl/common/rob_pkg.sv",
+            "rtl/common/clock_gate.sv",
+            "rtl/partition/partition_ingress_buffer.sv",
+            "rtl/partition/partition_write_rotator.sv",
+            "rtl/partition/bank_ram.sv",
+            "rtl/partition/partition_read_sequencer.sv",
+            "rtl/partition/partition_read_rotator.sv",
+            "rtl/partition/partition_egress_buffer.sv",
+            "rtl/partition/partition_bist.sv",
+            "rtl/partition/rob_partition.sv",
+            "tb/faulty/fakeregfile_128x64.v",
+            "tb/partition_tb.sv"]
+plusargs = ["+test=bist_fault"]
+
+# ==========================================================================
 # Macros
 # ==========================================================================
 
@@ -197,4 +237,4 @@ sdc  = ["constraints/rob_partition.sdc"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after floorplan and stitched after placement"
+reason = "scan flops are swapped in after floorplan and the twelve segments are stitched after placement, so scan_in is read and scan_out driven only in the layout"

@@ -7,6 +7,9 @@ include = "signoff/rob_top.limits.toml"
 design = "design.json"
 patience = 6
 
+[vars]
+partition_views = "build/rob_partition"
+
 [files]
 synth = "build/rob_top/1_synth.v"
 odb   = "build/rob_top/final.odb"
@@ -80,11 +83,13 @@ model = ["rtl/macros/fakeram7_256x32.v"]
 name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
+# The hand-off views of the routed partition; CI points the early run at
+# the placed partition's views instead.
 [[macro]]
 name = "rob_partition"
-lef  = "build/rob_partition/rob_partition.lef"
+lef  = "$partition_views/rob_partition.lef"
 gds  = "build/rob_partition/final.gds"
-lib  = { slow = "build/rob_partition/rob_partition_slow.lib", fast = "build/rob_partition/rob_partition_fast.lib", typical = "build/rob_partition/rob_partition_typical.lib" }
+lib  = { slow = "$partition_views/rob_partition_slow.lib", fast = "$partition_views/rob_partition_fast.lib", typical = "$partition_views/rob_partition_typical.lib" }
 
 # ==========================================================================
 # Modes
@@ -110,4 +115,9 @@ sdc  = ["constraints/rob_top.sdc"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after floorplan and stitched after placement"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after placement, so scan_out is driven and the clock gates inferred by synthesis take scan_en as test enable only in the layout"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where each chain crosses from its partition into the top, clocked by shift_clk0 and transparent while it is low"

@@ -17,9 +17,10 @@ set sdc_file $repo_dir/constraints/${design_name}_views.sdc
 load_constraints
 estimate_parasitics -placement
 
+set views_dir $::env(VIEWS_DIR)
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
-  $build_dir/${design_name}_$corner.lib
+  $views_dir/${design_name}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
 }
