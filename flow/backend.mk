@@ -1,0 +1,109 @@
+# ==========================================================================
+# backend.mk
+# Clock tree, routing, finishing and partition views
+# ==========================================================================
+
+# Read after flow.mk, whose stamps, directories and settings it uses. The
+# back-end scripts are stage scripts of their own, so that a change to one
+# of them reruns its own stage and not the floorplan.
+backend_scripts := $(addprefix $(FLOW_DIR)/scripts/,cts.tcl clock_trunk.tcl route.tcl \
+                     finish.tcl views.tcl corners.tcl)
+stage_scripts   += $(backend_scripts)
+backend_common   = $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/config/$(1).tcl constraints/$(1).sdc
+
+# The clock tree starts from the placed database until the scan chains
+# are stitched, and from the scan stage after that.
+CTS_SOURCE ?= 4_place
+
+CORNER_VIEWS := slow fast typical
+
+# The top reads the routed partition's views and layout.
+backend_blocks_rob_partition :=
+backend_blocks_rob_top       := $(BUILD_ROOT)/rob_partition/rob_partition.lef \
+                                $(foreach corner,$(CORNER_VIEWS),$(BUILD_ROOT)/rob_partition/rob_partition_$(corner).lib) \
+                                $(BUILD_ROOT)/rob_partition/rob_partition_clock_slow.txt \
+                                $(BUILD_ROOT)/rob_partition/final.gds
+
+# ==========================================================================
+# Stage rules
+# ==========================================================================
+
+# $(call backend_rules,LEVEL)
+define backend_rules
+
+# Clock tree and repair
+$$($(1)_dir)/6_cts.stamp: $$($(1)_dir)/$$(CTS_SOURCE).odb $$(backend_blocks_$(1)) force
+	$$(call write_stamp,$$($(1)_dir)/$$(CTS_SOURCE).odb $$(FLOW_DIR)/scripts/cts.tcl $$(FLOW_DIR)/scripts/clock_trunk.tcl $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT) $$(CTS_SOURCE))
+
+$$($(1)_dir)/6_cts.odb: $$($(1)_dir)/6_cts.stamp
+	$$($(1)_env) CTS_SOURCE=$$(CTS_SOURCE) $$(OPENROAD_RUN) -log $$($(1)_dir)/6_cts.log $$(FLOW_DIR)/scripts/cts.tcl
+
+# Global routing, repair, antennas and detailed routing
+$$($(1)_dir)/7_route.stamp: $$($(1)_dir)/6_cts.odb force
+	$$(call write_stamp,$$($(1)_dir)/6_cts.odb $$(FLOW_DIR)/scripts/route.tcl $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT))
+
+$$($(1)_dir)/7_route.odb: $$($(1)_dir)/7_route.stamp
+	$$($(1)_env) $$(OPENROAD_RUN) -log $$($(1)_dir)/7_route.log $$(FLOW_DIR)/scripts/route.tcl
+
+# Fill, final database, netlist, parasitics and GDS
+$$($(1)_dir)/final.stamp: $$($(1)_dir)/7_route.odb force
+	$$(call write_stamp,$$($(1)_dir)/7_route.odb $$(FLOW_DIR)/scripts/finish.tcl $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT))
+
+$$($(1)_dir)/final.odb $$($(1)_dir)/final.def $$($(1)_dir)/final.v $$($(1)_dir)/final.spef $$($(1)_dir)/final.gds &: $$($(1)_dir)/final.stamp
+	$$($(1)_env) $$(OPENROAD_RUN) -log $$($(1)_dir)/final.log $$(FLOW_DIR)/scripts/finish.tcl
+
+.PHONY: cts-$(1) route-$(1) finish-$(1)
+cts-$(1):    $$($(1)_dir)/6_cts.odb
+route-$(1):  $$($(1)_dir)/7_route.odb
+finish-$(1): $$($(1)_dir)/final.gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# ==========================================================================
+# Hand-off views of the partition
+# ==========================================================================
+
+# One corner in each session, so that the fast view keeps its own
+# clock-to-output. These rules replace those that write the views from
+# the placed database. The slow session also measures the partition's
+# clock latency, to which the top balances its branches.
+partition_dir := $(BUILD_ROOT)/rob_partition
+partition_env  = LEVEL=rob_partition BUILD_DIR=$(partition_dir)
+
+$(partition_dir)/final_views.stamp: $(partition_dir)/final.odb force
+	$(call write_stamp,$(partition_dir)/final.odb $(partition_dir)/final.spef $(FLOW_DIR)/scripts/views.tcl $(call backend_common,rob_partition) constraints/rob_partition_views.sdc,$(THREADS) $(ASAP7_USE_VT))
+
+$(partition_dir)/rob_partition.lef $(partition_dir)/rob_partition_slow.lib $(partition_dir)/rob_partition_clock_slow.txt &: $(partition_dir)/final_views.stamp
+	$(partition_env) CORNER=slow $(OPENROAD_RUN) -log $(partition_dir)/views_slow.log $(FLOW_DIR)/scripts/views.tcl
+
+$(partition_dir)/rob_partition_fast.lib $(partition_dir)/rob_partition_typical.lib: $(partition_dir)/rob_partition_%.lib: $(partition_dir)/final_views.stamp
+	$(partition_env) CORNER=$* $(OPENROAD_RUN) -log $(partition_dir)/views_$*.log $(FLOW_DIR)/scripts/views.tcl
+
+.PHONY: final-views-rob_partition
+final-views-rob_partition: $(backend_blocks_rob_top)
+
+# ==========================================================================
+# Clock tree check
+# ==========================================================================
+
+# Flat, both levels from their final netlists and parasitics, one session
+# for each corner
+CLOCK_CHECK_CORNERS := slow fast
+
+.PHONY: check-clock-tree
+check-clock-tree: $(BUILD_ROOT)/rob_top/final.v $(BUILD_ROOT)/rob_top/final.spef \
+                  $(partition_dir)/final.v $(partition_dir)/final.spef scripts/check_clock_tree.tcl
+	status=0; \
+	for corner in $(CLOCK_CHECK_CORNERS); do \
+	  CORNER=$$corner BUILD_ROOT=$(BUILD_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD_RUN) -log $(BUILD_ROOT)/rob_top/check_clock_tree_$$corner.log \
+	    scripts/check_clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# ==========================================================================
+# Groups
+# ==========================================================================
+.PHONY: backend
+backend: finish-rob_partition final-views-rob_partition finish-rob_top check-clock-tree

@@ -1,0 +1,239 @@
+# ==========================================================================
+# cts.tcl
+# Clock tree and timing repair of a level
+# ==========================================================================
+
+source [file dirname [info script]]/corners.tcl
+
+read_db $build_dir/$::env(CTS_SOURCE).odb
+load_constraints
+restrict_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+  -clock $min_clock_layer-$max_route_layer
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+set clock_buffer BUFx12_ASAP7_75t_$vt_suffix
+
+# ==========================================================================
+# Macro clock pins
+# ==========================================================================
+
+# The tree builder balances a clock gate as a sink with the insertion delay
+# of the tree behind it, and a macro pin or a gate that drives only macro
+# pins gets a delay chain of its own, hundreds of picoseconds off the
+# registers. Every such gate is therefore taken off the clock net here and
+# hung on the register tree once that is built.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $kit_macros} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {[get_property $pin clocks] eq ""} continue
+    set gate [[driver_of [[$inst findITerm [get_property $pin lib_pin_name]] getNet]] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 43 "[get_full_name $pin] is not driven by a clock gate"
+    }
+    if {$gate in $macro_gates} continue
+
+    # A gate that drives a macro pin alone drives 31 fF and the wire, so
+    # it is sized up and moved beside the pin, just outside the halo.
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt_suffix]
+    set pin_box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set macro_box [$inst getBBox]
+    set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
+    if {[$pin_box xMax] >= [$macro_box xMax]} {
+      set gate_x [expr {[$macro_box xMax] + $offset}]
+    } else {
+      set gate_x [expr {[$macro_box xMin] - $offset - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $gate_x [$pin_box yMin]
+    set clock_pin [$gate findITerm CLK]
+    lappend macro_gates $gate [$clock_pin getNet]
+    $clock_pin disconnect
+  }
+}
+utl::info FLW 41 "[expr {[llength $macro_gates] / 2}] macro clock gates taken off the tree"
+
+# ==========================================================================
+# Top clock muxes and partition clock pins
+# ==========================================================================
+
+# The core clock muxes stand beside the core_clk pin at the south end of
+# the spine, where the test clocking is. The partition clock pins are left
+# off the tree builder's nets and get the branches of their own once the
+# register tree is built.
+set partition_pins {}
+if {$level eq "rob_top"} {
+  set pin_box [[$block findBTerm $clock_port] getBBox]
+  set mux_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set mux_y [expr {[[$block getCoreArea] yMin] + [um 1.0]}]
+  set muxes {}
+  foreach inst [$block getInsts] {
+    if {[string match u_test_clocking/u_core_mux_* [$inst getName]]} {
+      lappend muxes $inst
+    }
+  }
+  set column 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $muxes] {
+    $inst setLocation [expr {$mux_x + [um [expr {($column % 8 - 4) * 1.0}]]}] \
+      [expr {$mux_y + [um [expr {($column / 8) * $row_height}]]}]
+    $inst setPlacementStatus FIRM
+    incr column
+  }
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hard_blocks} continue
+    set iterm [$inst findITerm $partition_clock_pin]
+    lappend partition_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+
+  # The tree builder takes the gates on the clock port net as sinks and
+  # would delay the partition muxes to match the top's registers. Their
+  # inputs are left off the port net until the tree is built.
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set partition_mux_inputs {}
+  foreach iterm [$port_net getITerms] {
+    if {[string match *u_core_mux_partition* [[$iterm getInst] getName]]} {
+      lappend partition_mux_inputs $iterm
+    }
+  }
+  foreach iterm $partition_mux_inputs {
+    $iterm disconnect
+  }
+}
+
+# ==========================================================================
+# Register tree
+# ==========================================================================
+set cts_args [list \
+  -root_buf $clock_buffer \
+  -buf_list [list $clock_buffer] \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none]
+clock_tree_synthesis {*}$cts_args
+
+# Each macro gate goes two buffer levels above the registers, on the input
+# net of the driver of the nearest leaf buffer whose branch no other gate
+# controls. The two buffers' delay roughly equals that of the gate and its
+# wire, which puts the macro pin among the registers.
+proc ungated_leaf {buffer root_net} {
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne $root_net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+foreach {gate root_net} $macro_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $best_distance && [ungated_leaf $leaf $root_net]} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 44 "no leaf buffer of [$root_net getName] for [$gate getName]"
+  }
+  set upper [[driver_of [[$best findITerm A] getNet]] getInst]
+  [$gate findITerm CLK] connect [[$upper findITerm A] getNet]
+}
+
+# ==========================================================================
+# Partition branches of the top
+# ==========================================================================
+if {$level eq "rob_top"} {
+  foreach iterm $partition_mux_inputs {
+    $iterm connect $port_net
+  }
+
+  # Held in place while the tree was built, which otherwise moves a root
+  # gate to the middle of its sinks
+  foreach inst $muxes {
+    $inst setPlacementStatus PLACED
+  }
+  source $script_dir/clock_trunk.tcl
+}
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+
+# ==========================================================================
+# Timing repair
+# ==========================================================================
+set ::clock_tree_built 1
+load_constraints
+estimate_parasitics -placement
+report_stage 6_cts_tree
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -max_utilization [repair_limit]
+
+# Hold is repaired with scan_en free once the chains are stitched, so that
+# the shift paths get the same margin as the functional ones. Before that
+# every scan input takes its own flop's output, and buffers there would be
+# wasted.
+set unstitched 0
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL" \
+        && [$scan_input getNet] eq [[$inst findITerm QN] getNet]} {
+    incr unstitched
+  }
+}
+if {$unstitched == 0} {
+  unset_case_analysis [get_ports scan_en]
+} else {
+  utl::warn FLW 42 "$unstitched scan inputs are not stitched, shift paths get no hold repair"
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit]
+set_case_analysis [dict get {func 0 shift 1 capture 0} $::env(SIGNOFF_MODE)] [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+report_stage 6_cts
+report_clock_latency >> $build_dir/6_cts.rpt
+
+write_db $build_dir/6_cts.odb

@@ -1,0 +1,83 @@
+# ==========================================================================
+# finish.tcl
+# Fill, final database, netlist, parasitics and GDS
+# ==========================================================================
+
+source [file dirname [info script]]/corners.tcl
+
+read_db $build_dir/7_route.odb
+set ::clock_tree_built 1
+load_constraints
+
+# ==========================================================================
+# Fill
+# ==========================================================================
+
+# Decap cells carry M1 shapes that can meet the router's wires, so the
+# routed rows are filled with plain fillers only.
+filler_placement [list FILLER_ASAP7_75t_$vt_suffix FILLERxp5_ASAP7_75t_$vt_suffix]
+global_connect
+check_placement -verbose
+
+# ==========================================================================
+# Database, layout and netlist
+# ==========================================================================
+
+# Written ahead of extraction, which drops the router's patches.
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# ==========================================================================
+# Parasitics and final timing
+# ==========================================================================
+set rcx_rules $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final.spef
+
+# The kit has one extraction corner, read for each timing corner.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
+report_stage final
+
+# ==========================================================================
+# GDS
+# ==========================================================================
+
+# The technology file names its LEF views relative to the DEF's folder,
+# and KLayout drops the vias of a LEF that it cannot find with a warning
+# only. The kit macros have no layout and stay empty cells.
+set lyt_file $build_dir/final.lyt
+set lef_files [list $lef_dir/asap7_tech_1x_201209.lef]
+foreach vt $vt_list {
+  lappend lef_files $lef_dir/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+}
+foreach macro $kit_macros {
+  lappend lef_files $lef_dir/$macro.lef
+}
+set gds_files {}
+foreach vt $vt_list {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_220121a.gds
+}
+foreach block $hard_blocks {
+  lappend lef_files $views_dir/$block/$block.lef
+  lappend gds_files $views_dir/$block/final.gds
+}
+
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt --output $lyt_file \
+  --lef-files {*}$lef_files --reference-dir $build_dir
+
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec -ignorestderr klayout -zz \
+  -rd design_name=$design_name \
+  -rd in_def=$build_dir/final.def \
+  -rd in_files=[join $gds_files " "] \
+  -rd seal_file= \
+  -rd layer_map= \
+  -rd tech_file=$lyt_file \
+  -rd out_file=$build_dir/final.gds \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout

@@ -1,0 +1,99 @@
+# ==========================================================================
+# route.tcl
+# Global routing, repair, antennas and detailed routing
+# ==========================================================================
+
+source [file dirname [info script]]/corners.tcl
+
+# A run stopped after global routing is resumed from its database.
+set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)}]
+read_db $build_dir/[expr {$resume ? "7_groute" : "6_cts"}].odb
+set ::clock_tree_built 1
+load_constraints
+restrict_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+  -clock $min_clock_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ==========================================================================
+# Global routing and repair
+# ==========================================================================
+
+# Global routing stops on overflow, so that detailed routing never starts
+# on a congested layout.
+if {!$resume} {
+  pin_access
+  global_route -congestion_iterations 50 \
+    -congestion_report_file $build_dir/7_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage 7_groute_initial
+
+  repair_design -max_utilization [repair_limit]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rpt
+  estimate_parasitics -global_routing
+
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -max_utilization [repair_limit]
+  repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rpt
+  estimate_parasitics -global_routing
+  check_placement -verbose
+
+  report_stage 7_groute
+  write_db $build_dir/7_groute.odb
+
+  # A run is judged at global routing. Detailed routing starts only while
+  # setup is within the floor of the level, and never when the run is
+  # stopped here.
+  set worst_setup [sta::worst_slack -corner slow -max]
+  if {$worst_setup < $route_setup_floor} {
+    utl::error FLW 50 [format "setup WNS %.1f ps at global routing is below %.1f ps" \
+      $worst_setup $route_setup_floor]
+  }
+  if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
+    exit
+  }
+}
+
+# ==========================================================================
+# Antennas
+# ==========================================================================
+
+# The kit's technology LEF has no antenna rules and its library no diode,
+# so the check finds nothing and repair runs only where a diode is named.
+if {$diode_master ne ""} {
+  repair_antennas $diode_master -iterations 5 -ratio_margin 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+check_antennas -report_file $build_dir/7_antenna_groute.rpt
+
+# ==========================================================================
+# Detailed routing
+# ==========================================================================
+detailed_route \
+  -output_drc $build_dir/7_route_drc.rpt \
+  -output_maze $build_dir/7_route_maze.log \
+  -droute_end_iter $droute_iterations \
+  -drc_report_iter_step 10 \
+  -verbose 1
+check_antennas -report_file $build_dir/7_antenna.rpt
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+# Extraction comes with the final stage. These figures use placement
+# estimates of the routed nets.
+estimate_parasitics -placement
+report_stage 7_route
+report_design_area
+
+write_db $build_dir/7_route.odb
