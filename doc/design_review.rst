@@ -11,7 +11,8 @@ The plan was checked by working concrete cases through it, step by step,
 against its data flow, budgets, clocking, power and test architecture. Every
 case in the table below failed the plan as it then stood, and the current
 specification holds its fix or the reason for none. Cases R12 to R17 come
-from a second reading of the plan after the first fixes.
+from a second reading of the plan after the first fixes, and cases R18 and
+R19 from the bench and the first placement of the RTL.
 
 1. Findings
 ===========
@@ -19,66 +20,69 @@ from a second reading of the plan after the first fixes.
 Severity is high where data is lost, corrupted or a limit is missed in normal
 use, medium where this happens only in a corner case or where a rate or
 margin falls short, and low where the fault is a matter of robustness. The
-findings are listed in the following table. A run or check marked planned
-does not exist yet.
+findings are listed in the following table. Runs of the top-level bench are
+named by their ``+test`` argument. A run or check marked planned has not run
+yet, and a case marked open has no fix yet.
 
 ==== ==================================== ======== ==================================== ============================
 Case Failing case                         Severity Fix, or reason for none              Covered by
 ==== ==================================== ======== ==================================== ============================
-R1   A one-limb digit on slot 3 is        high     The slot is claimed at the hub by    ``+test=slots`` (planned),
-     followed at once by another digit on          the first beat that passes the       slot lifecycle models by
-     slot 3. The second digit passes a             check, with the owner digit and limb ``make model`` (planned)
-     check made on the landed masks                count. The landed masks decide only
+R1   A one-limb digit on slot 3 is        high     The slot is claimed at the hub by    ``+test=slots`` with a
+     followed at once by another digit on          the first beat that passes the       one-limb digit followed on
+     slot 3. The second digit passes a             check, with the owner digit and limb its slot, slot lifecycle
+     check made on the landed masks                count. The landed masks decide only  models by ``make model``
      before the first digit's bit is set,          the release.
      and overwrites word 48 of the first
      digit before it is read.
-R2   A beat requested in cycle t reaches  high     `egress_fifo` of 8 beats on the east ``+test=backpressure``
-     the hub in t+3 and leaves in t+5, so          arm, with credits counted against    (planned), egress rate of
-     three beats of storage give 9.6               its free entries. ``out_ready`` is   ``+test=workload`` (planned)
+R2   A beat requested in cycle t reaches  high     `egress_fifo` of 8 beats on the east ``+test=backpressure``,
+     the hub in t+3 and leaves in t+5, so          arm, with credits counted against    egress rate of
+     three beats of storage give 9.6               its free entries. ``out_ready`` is   ``+test=workload``
      residues per cycle. A registered              an input with a 470 ps budget and
      ``out_ready`` that is low for one             drives the egress register enable
-     cycle drops one beat and repeats the          and the FIFO pop directly.
-     next.
+     cycle drops one beat and repeats the          and the FIFO pop directly. The pop
+     next.                                         is registered before it frees a
+                                                   reservation, so ``out_ready`` stays
+                                                   off the credit path.
 R3   A stream of two-limb digits enters   medium   None to the rate. The                ``+test=mixed``, which
-     in 32 beats per digit and leaves in           specification's rate applies to      prints its rate (planned),
-     64 beats of 8 residues, so it runs            four-limb digits, and the egress     beside ``+test=workload``
-     at 8 residues per cycle.                      format keeps a lane for every limb.  (planned)
+     in 32 beats per digit and leaves in           specification's rate applies to      prints its rate, beside
+     64 beats of 8 residues, so it runs            four-limb digits, and the egress     ``+test=workload``
+     at 8 residues per cycle.                      format keeps a lane for every limb.
                                                    The interface states 4L residues per
                                                    cycle for an L-limb digit.
 R4   The descriptor entry of a first beat medium   A descriptor lookup stage in         Rate and latency figures of
-     sampled at edge E1 is valid at E1 +           `ingress_lookup`. The entry is read  ``+test=workload`` (planned)
+     sampled at edge E1 is valid at E1 +           `ingress_lookup`. The entry is read  ``+test=workload``
      240 ps, but the beat was due in the           on a tile's first beat and held for
      hub register at E1. Either every              the tile.
      tile loses a cycle (15.06 residues
      per cycle) or a 640 ps path runs
      from the macro to the hub enables.
-R5   A 64-bit schedule entry written as   low      The low word is staged and the high  ``+test=tables`` (planned)
+R5   A 64-bit schedule entry written as   low      The low word is staged and the high  ``+test=tables``
      two 32-bit words is half new in               word writes the whole entry in one
      between, and a digit claimed then             cycle. A lookup sees the old or the
      gets the new limb count with the old          new entry, and takes the port ahead
      egress tag.                                   of an AHB access.
-R6   A core reset during a pending AHB    high     The synchronized core reset is       ``+test=resets`` runs for a
+R6   A core reset during a pending AHB    high     The synchronized core reset is       ``+test=reset_core`` with a
      write holds ``hreadyout`` low for             carried into the fabric domain and   core reset during a pending
-     the whole reset and performs the              answers core-side accesses with      write, a fabric reset with
-     write into fresh state afterwards. A          ERROR. The handshake is level-based  the acknowledge high and an
-     fabric reset while the acknowledge            with unreset synchronizers, and each access in the first cycle
-     is high lets the next request                 half waits for the other's signal to after each reset (planned)
+     the whole reset and performs the              answers core-side accesses with      write, ``+test=reset_fabric``
+     write into fresh state afterwards. A          ERROR. The handshake is level-based  with a transfer in flight,
+     fabric reset while the acknowledge            with unreset synchronizers, and each both with an access in the
+     is high lets the next request                 half waits for the other's signal to first cycle after the reset
      complete on the old acknowledge.              read low after its own reset.
-R7   The partitions leave reset two       medium   The minimum core reset of 16 core    ``+test=resets`` runs at
-     cycles after the top. With a                  and 4 fabric cycles covers the       exactly the minimum length,
-     two-cycle reset, a landed report              registered copy into the partitions  in mid-traffic and from a
-     registered just before the                    and the return path of their         random start state (planned)
-     partitions' reset reaches the                 reports.
-     scoreboard after the top's reset and
-     marks slot 5 for a digit that the
+R7   The partitions leave reset two       medium   The minimum core reset of 16 core    ``+test=reset_core`` at
+     cycles after the top. With a                  and 4 fabric cycles covers the       exactly the minimum length
+     two-cycle reset, a landed report              registered copy into the partitions  in mid-traffic,
+     registered just before the                    and the return path of their         ``+test=reset_random`` from
+     partitions' reset reaches the                 reports.                             a random start state (two
+     scoreboard after the top's reset and                                               seeds), pipeline model by
+     marks slot 5 for a digit that the                                                  ``make model``
      reset destroyed, so slot 5 never
      completes.
-R8   With chains kept inside each level,  medium   Twelve segments in each partition,   Scan chain balance check,
-     four chain counts per partition and           each followed by a 1/48 share of the scan shift simulation
-     the top's must add to 48, and one             top's flops, with a lockup latch at  through every chain,
-     step of buffer depth moves a                  the crossing into the top.           shift-mode STA at both
-     partition by about 1,030 flops. Only                                               corners (all planned)
-     depth 8 balances within 5%, and only
+R8   With chains kept inside each level,  medium   Twelve segments in each partition,   Scan chain check (827 or
+     four chain counts per partition and           each followed by a 1/48 share of the 828 flops per chain), scan
+     the top's must add to 48, and one             top's flops, with a lockup latch at  shift simulation through
+     step of buffer depth moves a                  the crossing into the top.           all 48 chains, shift-mode
+     partition by about 1,030 flops. Only                                               STA at both corners
+     depth 8 balances within 5%, and only                                               (planned)
      with 3,600 to 3,980 top flops, which
      the egress FIFO alone exceeds.
 R9   Each bank clock pin costs 1.345 pJ   high     Each of the 66 macro clock pins has  Macro figures of the power
@@ -90,27 +94,27 @@ R10  The density over a partition is 2.4  high     Shares of 0.4% for the partit
      gives the top about 2.0%, against a           at the workload. The sources are     workloads (planned)
      share of 1.6%.                                points along the M9 straps under
                                                    each bump.
-R11  A 24 um arm that holds only a bus is low      The west arm holds `ingress_port`    Floorplan check in CI for
-     a plain channel twice the 12 um               and `ingress_lookup`, the east arm   pin sides, channel widths
-     allowed, and its 530 pins take 61%            holds `egress_fifo` and              and utilization (planned)
-     of the M4 and M6 tracks before                `egress_port`, and the arm height is
-     straps.                                       26 um.
+R11  A 24 um arm that holds only a bus is low      The west arm holds `ingress_port`    Floorplan check for pin
+     a plain channel twice the 12 um               and `ingress_lookup`, the east arm   sides, channel widths and
+     allowed, and its 530 pins take 61%            holds `egress_fifo` and              utilization on the placed
+     of the M4 and M6 tracks before                `egress_port`, and the arm height is layout
+     straps.                                       26.088 um.
 R12  Digit 7 owns slot 2 with limb 0      high     An accepted-limb mask for each slot  ``+test=slots`` with a
-     accepted, and limb 0 of a later               at the hub. A limb already accepted  repeated digit (planned),
-     digit 7 arrives before slot 2 is              stalls the ingress until the slot is slot lifecycle models by
-     read out. A check of the owner alone          free and then claims it.             ``make model`` (planned)
-     passes it, and it overwrites words
-     32, 36, 40 and 44 of every bank
+     accepted, and limb 0 of a later               at the hub. A limb already accepted  repeated digit, the
+     digit 7 arrives before slot 2 is              stalls the ingress until the slot is busy-slot stall and the
+     read out. A check of the owner alone          free and then claims it.             broken producer order, slot
+     passes it, and it overwrites words                                                 lifecycle models by
+     32, 36, 40 and 44 of every bank                                                    ``make model``
      before they are read.
 R13  The test clock divider had no        medium   The divider is held at its first     Scan shift simulation from
-     defined start state, so after                 state while ``test_mode``,           the rise of ``test_mode``
-     ``test_mode`` rose the first shift            synchronized to ``test_clk``, is     (planned)
+     defined start state, so after                 state while ``test_mode``,           the rise of ``test_mode``,
+     ``test_mode`` rose the first shift            synchronized to ``test_clk``, is     ``+test=test_mode``
      edge could fall on any phase, and             low. The first rising edge of
      the tester could not place its first          ``shift_clk0`` is the third edge of
      shift.                                        ``test_clk`` after ``test_mode``
                                                    rises.
 R14  A lockup latch on the launching      high     Every lockup latch is clocked by     Scan shift simulation
-     phase, transparent while that phase           ``shift_clk0`` and is transparent    through every chain,
+     phase, transparent while that phase           ``shift_clk0`` and is transparent    through all 48 chains,
      is low, opens for phase 2 at the              while it is low, so the bit of each  shift-mode STA at both
      edge at which the top's first flop            phase reaches the top at the next    corners (planned)
      captures, which is a race. For phase          rising edge of ``shift_clk0``.
@@ -119,23 +123,35 @@ R14  A lockup latch on the launching      high     Every lockup latch is clocked
      flops.
 R15  Digit 9 waits for slot 4 while       medium   The schedule entry is read once per  ``+test=tables`` with a
      software rewrites schedule entry 9            digit, at the claim, and its limb    schedule rewrite while a
-     for the next use of the digit. An             count and egress tag are stored in   digit waits (planned)
+     for the next use of the digit. An             count and egress tag are stored in   digit waits
      egress tag taken from a later lookup          the slot.
      gives the waiting digit the next
      digit's tag.
 R16  A BIST start while digits are stored high     A start is refused, and              ``+test=bist`` and
      writes March patterns into claimed            ``STATUS.BIST_REFUSED`` set, unless  ``+test=registers``
-     slots, and a digit released                   ``CONTROL.ENABLE`` is 0 and the      (planned)
+     slots, and a digit released                   ``CONTROL.ENABLE`` is 0 and the
      afterwards leaves with test                   block is idle. ``in_ready`` stays
      patterns.                                     low until software sets
                                                    ``CONTROL.ENABLE`` again.
-R17  The claim needs the limb count and   medium   A second lookup stage for the        Rate and latency figures of
-     egress tag of the descriptor's                schedule table. The latency becomes  ``+test=workload`` (planned)
-     digit, which is known only after the          17 cycles, and three of the 20
-     descriptor lookup. With one lookup            allowed stay held for wire stages.
+R17  The claim needs the limb count and   medium   A second lookup stage for the        Latency of
+     egress tag of the descriptor's                schedule table. The latency is 16    ``+test=workload``, 16
+     digit, which is known only after the          cycles, and four of the 20 allowed   cycles
+     descriptor lookup. With one lookup            stay held for wire stages.
      stage the schedule data arrives 240
      ps into the hub's cycle, so every
      tile loses a cycle or that path runs
      to the hub enables.
+R18  The partition's ingress buffer       low      None yet, open. The plan sizes the   The partition's own bench,
+     holds a beat only while the                   buffer and the requirements call for which alone reaches the
+     partition's BIST runs, and `rob_top`          it, and removing or resizing it is   mutants and coverage of
+     starts BIST only when the block is            an architecture change that needs    that logic
+     idle. Inside `rob_top` its storage            the same review.
+     serves no function.
+R19  The descriptor table's read data     medium   None yet, open.                      Timing at placement, and
+     passes about 11 gate levels into the                                               after routing (planned)
+     stall registers of
+     `ingress_distribute` before any
+     register, with 9.4 ps of slack at
+     placement, against the rule that
+     macro read data is registered first.
 ==== ==================================== ======== ==================================== ============================
-

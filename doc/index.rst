@@ -15,12 +15,19 @@ Document                            Contents
 =================================== ===========================================
 Beaminster-ROB Interface            Ports, registers and behaviour, enough to
                                     verify the block from
-Beaminster-ROB Specification        Architecture, pipeline, memories, clocking,
-                                    scan, floorplan, clock tree, power grid and
+Beaminster-ROB Specification        Architecture, buffer depth, pipeline and
+                                    latency, memories, clocking, scan,
+                                    floorplan, clock tree, power grid and
                                     power estimate
-Beaminster-ROB Integration Notes    Clocks, resets, port budgets, AHB-Lite
-                                    deviations, traffic rules, test mode, power
-                                    and hand-off views
-Beaminster-ROB Design Review        Failing cases found in the plan, their
-                                    fixes and the runs that cover them
+Beaminster-ROB Integration Notes    Clocks, resets, pins and port budgets,
+                                    AHB-Lite deviations, traffic rules, test
+                                    mode, power and hand-off views
+Beaminster-ROB Design Review        Failing cases found in the plan and the
+                                    RTL, their fixes, and the runs and checks
+                                    that cover them
+Slot Lifecycle Model                Model checks of the slot lifecycle
 =================================== ===========================================
+
+The runs that decided a figure, such as the buffer depth and the first
+placement, are recorded separately in the run records, whose list is titled
+Runs.

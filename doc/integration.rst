@@ -13,8 +13,9 @@ eight of these blocks, one for each key-switch pipeline. The NTT unit drives
 the ingress stream on the west edge, basis extension takes the egress stream
 on the east edge, the AHB-Lite fabric connects on the north edge and the test
 pins lie on the south edge. Ports, registers and behaviour are given in the
-Beaminster-ROB Interface document. The figures below are planned until the
-final layout has been signed off.
+Beaminster-ROB Interface document. A figure below is measured where the run
+that gave it is named, and planned otherwise until the final layout has been
+signed off.
 
 1. Clocks
 =========
@@ -84,7 +85,9 @@ programs the descriptor and schedule tables and sets ``CONTROL.ENABLE``, and
 ====================
 
 Every input is captured by a register beside its pin, and every output is
-driven by one, with no combinational path through the block. The port
+driven by one, with no combinational path through the block. The west edge
+carries 522 pins on M4 and M6, the east edge 530 on M4 and M6, the north
+edge 99 on M5 and M7 and the south edge 101 on M5 and M7. The port
 budgets are listed in the following table. Each applies to the ports of its
 interface in both directions and is counted from the mean clock arrival at
 the port registers. The time inside the block is the period less the
@@ -108,6 +111,8 @@ Core clock        South  ``core_clk``, ``core_rst_n``    None
 
 The input ``out_ready`` drives the enable of the egress register and the pop
 of the egress FIFO directly, so it has the tightest input path of the block.
+The pop is registered before it frees a FIFO entry, so ``out_ready`` does not
+reach the credit path.
 
 4. AHB-Lite Slave
 =================
@@ -152,6 +157,12 @@ Basis extension may change ``out_ready`` in any cycle. Digits leave in
 release order, each as 64 beats with its egress tag on every beat, and an
 L-limb digit carries ``4L`` residues per beat.
 
+The workload run of the top-level bench measures 16 residues per cycle each
+way for four-limb digits, and a release latency of 16 cycles without
+contention against the specification's 20. The latency counts the rising
+edges of ``core_clk`` from the edge that accepts a digit's last beat to the
+edge after which ``out_valid`` is high with its first egress beat.
+
 6. Test Mode
 ============
 
@@ -192,22 +203,25 @@ Chains      Phase          ``scan_in`` sampled at edge      ``scan_out``
 
 The shift period is 10 ns. The tester should change each ``scan_in`` and
 strobe each ``scan_out`` about half a shift period away from the edges in the
-table. Every chain holds about 1,060 flops (planned), the chains are balanced
-within 5%, and each holds exactly as many bits as it has flops. The macros are held
-off in both test modes and are tested by BIST from the AHB-Lite port.
+table. On the stitched netlists every chain holds 827 or 828 flops, so one
+pattern takes 828 shifts (8.28 us), and each chain holds exactly as many bits
+as it has flops. Every scan flop inverts, so a chain of odd length returns
+the complement of the bits shifted in. The shift simulation passed through
+all 48 chains. The macros are held off in both test modes and are tested by
+BIST from the AHB-Lite port.
 
 7. Power
 ========
 
 The block has the two rails VDD and VSS. Their pins are the M9 straps of the
 top, and bumps stand over them on a 50 um grid for each rail, the VSS grid
-offset from the VDD grid by 25 um in both directions. The planned figures are
-given in the following table.
+offset from the VDD grid by 25 um in both directions. The figures are given
+in the following table.
 
 =================== ======================================================
 Item                Value
 =================== ======================================================
-Die                 316.55 x 263.79 um
+Die                 301.968 x 251.64 um
 Bumps               About 30 for each rail at a 50 um pitch
 Power estimate      About 160 mW at the full-rate workload
 Static IR drop      At most 3% per rail at 1.25 times the workload and at

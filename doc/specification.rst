@@ -19,8 +19,9 @@ The design has two levels. The partition `rob_partition` is hardened once and
 placed four times, as `u_partition0` to `u_partition3`. The top `rob_top`
 holds the ingress pipeline, the distribution to the partitions, the
 scoreboard, the egress merge, the AHB-Lite slave, BIST control and the test
-clocking. The figures in this document are planned and not yet measured,
-and those that rest on the typical-only SRAM views are estimates.
+clocking. A figure is measured where the run that gave it is named, and
+planned otherwise. Every figure that rests on the typical-only macro views
+is an estimate.
 
 1. Data Flow
 ============
@@ -50,8 +51,9 @@ depth ``BUFFER_DEPTH`` is set in the package `rob_pkg`.
 ============================ ===================================================
 Unit                         Function
 ============================ ===================================================
-`partition_ingress_buffer`   Elastic buffer of ``BUFFER_DEPTH`` beats (8,
-                             allowed 4 to 12), returns a credit per entry freed
+`partition_ingress_buffer`   Elastic buffer of ``BUFFER_DEPTH`` beats, passed
+                             when empty unless BIST runs, returns a credit per
+                             entry freed
 `partition_write_rotator`    Lane rotation by limb, registered write data,
                              address and bank enables
 `bank_ram` (8)               Wrapper of `fakeregfile_128x64` with the BIST
@@ -60,10 +62,32 @@ Unit                         Function
                              released slot, drained report
 `partition_read_rotator`     Registered 512-bit read data, lane permutation by
                              beat phase, zeroing of absent limbs
-`partition_egress_buffer`    Elastic buffer of ``BUFFER_DEPTH`` beats, sends
-                             one beat for each credit from the top
+`partition_egress_buffer`    Elastic buffer of ``BUFFER_DEPTH`` beats, passed
+                             when empty, sends one beat for each credit from
+                             the top
 `partition_bist`             March C- engine over the eight banks in parallel
 ============================ ===================================================
+
+``BUFFER_DEPTH`` is 5. Any depth from 4 to 12 keeps the sustained rate
+(section 2), and the depth sets only the tolerance to backpressure, so it was
+chosen by trial synthesis of the partition. Most of the partition's cells sit
+in the two buffers, whose 512-bit entries and read selects grow with the
+depth. The synthesized cell counts are listed in the following table, all
+from the same synthesis script.
+
+===== ============ ======================================
+Depth Cells        Note
+===== ============ ======================================
+4     21,432
+5     22,098       Nearest to the planned 22,000, used
+6     28,103
+8     30,217       First synthesis, the planned depth
+===== ============ ======================================
+
+The partition's ingress buffer stores a beat only while the partition's BIST
+runs. Inside `rob_top` BIST starts only when the block is idle, so there the
+buffer always passes its beats and its storage serves no function. This is
+open as case R18 of the Beaminster-ROB Design Review.
 
 1.2 Top units
 -------------
@@ -73,7 +97,7 @@ The units of the top are listed in the following table.
 ============================ ===================================================
 Unit                         Function
 ============================ ===================================================
-`ingress_port`               Input and skid registers at the west edge, beat
+`ingress_port`               Skid and port registers at the west edge, beat
                              count within the tile, tag capture
 `descriptor_table`           Wrapper of `fakeram7_256x32`, one entry per limb
                              tag (digit, slot, limb index, modulus index)
@@ -87,12 +111,11 @@ Unit                         Function
                              age of each slot, one-cycle release decision
 `schedule_table`             Wrapper of `fakeram_256x64`, limb count and
                              egress tag of each digit
-`egress_merge`               Credits to the partitions in egress order, merge
-                             by beat group, hub register
-`egress_fifo`                Receive FIFO on the east arm, 8 beats, bypassed
-                             when empty
-`egress_port`                Egress register and skid register at the east
-                             edge, egress tag
+`egress_merge`               Credits to the partitions in egress order, queue
+                             of egress tags, two hub merge registers
+`egress_fifo`                Receive FIFO on the east arm, 8 beats, entries
+                             reserved at credit time
+`egress_port`                Egress register at the east edge, egress tag
 `ahb_slave`, `ahb_bridge`    AHB-Lite slave on the fabric clock, level
                              handshake to the core clock
 `core_registers`             Register map, table access staging, status
@@ -133,28 +156,49 @@ free, so a claim and a release never meet on one slot.
 The release decision is one cycle. The all-limbs check is an AND over at most
 16 landed bits of each slot, and the oldest-ready pick uses an 8 by 8 age
 matrix that is updated at each claim. Together with the one-hot to binary
-encoding of the winner this is about ten gate levels, an estimate to be
-confirmed by synthesis.
+encoding of the winner this is about ten gate levels. The top's first
+placement meets 941 ps before the clock tree with its worst path elsewhere
+(First Placement run record).
 
 1.4 Egress
 ----------
 
 The egress merge grants credits to the partitions in global egress order,
-four to partition 0, four to partition 1 and so on, and counts the credits
-against free entries of `egress_fifo`. A partition sends a beat for each
-credit once it has the beat, so credits may run ahead of the release. The
-merge register selects the partition of the current beat group, and the FIFO
-feeds the egress register. The input ``out_ready`` drives the egress register
-enable and the FIFO pop directly, so no beat is dropped or repeated when it
-falls. The egress tag of each digit follows the release order to
-`egress_port`.
+four to partition 0, four to partition 1 and so on, and each grant reserves
+the next entry of `egress_fifo`. A partition sends a beat for each credit
+once it has the beat, so credits may run ahead of the release. Partitions 0
+and 2 return their beats through one hub merge register and partitions 1
+and 3 through the other, and FIFO entries 0 to 3 fill from the first and 4
+to 7 from the second. Two partitions that share a register never return in
+the same cycle, because a grant for an entry waits until its previous beat
+has left. The FIFO feeds the egress register.
 
-The credit loop runs from a credit through the partition input register, the
-partition output register and the hub merge register into the FIFO, and back
-to the credit counter when the FIFO entry is freed. It takes five cycles
-without wire stages and one more for each wire stage on it. The FIFO of 8
-beats therefore sustains one beat per cycle with up to three wire stages on
-the loop.
+The input ``out_ready`` drives the egress register enable and the FIFO pop
+directly, so no beat is dropped or repeated when it falls. The pop is
+registered before it frees a reservation, which keeps ``out_ready`` off the
+reservation count and the credit path at the cost of one more cycle for each
+entry.
+
+The egress tag of each released digit waits in a queue in the merge until
+the digit's last credit is granted. A slot is free once all four partitions
+have read it into their egress buffers, which can come before that last
+credit, so the slot can be claimed and released again while the earlier
+digit is still being credited. A digit behind the head of the queue keeps its
+slot unless a partition's egress buffer holds all 16 of its local beats. The
+queue therefore holds ``SLOTS + 1 + BUFFER_DEPTH/16`` digits, which is 9 at
+depth 5, and an assertion fires on a release into a full queue. A queue of 8
+gave beats 62 and 63 of a digit the next digit's tag in the mixed run at
+depth 8.
+
+The egress credit loop runs from a grant through the merge's credit register,
+the partition input register, the partition output register, the hub merge
+register and the FIFO entry to the pop, which is registered before the entry
+is free. At full rate each entry is therefore reserved for six cycles
+without wire stages, and for one more for each wire stage on the loop. A
+grant needs an entry that is not reserved, so the FIFO of 8 beats sustains
+one beat per cycle with at most one wire stage on the loop. A wire stage
+between the hub and a partition adds two cycles and would need a deeper
+FIFO.
 
 2. Pipeline and Latency
 =======================
@@ -163,41 +207,50 @@ The specification's latency limit is 20 cycles from the acceptance of the
 last beat of a digit's last tile to ``out_valid`` with the digit's first
 egress beat, without contention. The last beat goes to partition 3 and the
 first egress beat comes from partition 0, which receives the release in the
-same cycle. The following table gives the clock edge at which each step
-completes, counted from the edge that accepts the last beat.
+same cycle and holds its credits by then. The following table gives the
+rising edge of ``core_clk`` at which each step completes, counted from the
+edge that accepts the last beat.
 
 ===== ============================ ============================================
-Cycle Unit                         Step
+Edge  Unit                         Step
 ===== ============================ ============================================
-0     `ingress_port`               Beat accepted into the input register
-1     `ingress_lookup`             Descriptor lookup stage
-2     `ingress_lookup`             Schedule lookup stage
+0     `ingress_port`               Beat accepted into the port register
+1     `ingress_lookup`             Descriptor stage
+2     `ingress_lookup`             Schedule stage
 3     `ingress_distribute`         Slot check and hub register
-4     `partition_ingress_buffer`   Partition input register
-5     `partition_write_rotator`    Rotated write data and address registered
-6     `bank_ram`                   Bank write
-7     `rob_partition`              Landed report at the partition output
-8     `scoreboard`                 Landed mask updated
-9     `scoreboard`                 Release decision registered
-10    `partition_read_sequencer`   Release at the partition input register
-11    `bank_ram`                   Read address taken by the banks
+4     `rob_partition`              Partition input register
+5     `partition_write_rotator`    Beat passed through the ingress buffer,
+                                   rotated write data and address registered
+6     `bank_ram`                   Bank write, landed report registered at the
+                                   partition output
+7     `scoreboard`                 Landed mask updated
+8     `scoreboard`                 Release decision registered
+9     `rob_partition`              Release at the partition input register
+10    `partition_read_sequencer`   Bank read addresses registered
+11    `bank_ram`                   Bank read
 12    `partition_read_rotator`     Read data registered
-13    `partition_egress_buffer`    Rotated beat written into the egress buffer
-14    `rob_partition`              Partition output register
-15    `egress_merge`               Hub merge register
-16    `egress_fifo`                FIFO output, bypassed when empty
-17    `egress_port`                Egress register, ``out_valid`` asserted
+13    `partition_egress_buffer`    Rotated beat passed through the egress
+                                   buffer into the partition output register
+14    `egress_merge`               Hub merge register
+15    `egress_fifo`                FIFO entry written
+16    `egress_port`                Egress register, ``out_valid`` high
 ===== ============================ ============================================
 
-The latency is 17 cycles, so three cycles of the 20 are held for wire stages
-on the arms and the spine, should placement need them. A wire stage on the
-release or landed path adds to the latency once. A wire stage between the hub
-and a partition also lengthens the ingress credit loop and the egress credit
-loop by one cycle each way.
+The latency is 16 cycles. The workload run of the top-level bench
+(``+test=workload``) measures the same figure. For each digit whose first
+egress beat meets no contention, it counts the rising edges from the edge
+that accepts the digit's last beat to the edge after which ``out_valid`` is
+first seen high with the digit's first beat, and it reports the worst case,
+16 cycles. Four of the 20 cycles are left for wire stages on the arms and the
+spine, should the final layout need them. A wire stage on the release or
+landed path adds to the latency once. A wire stage between the hub and a
+partition also lengthens the ingress and egress credit loops by one cycle
+each way, which the egress FIFO does not cover (section 1.4).
 
 The ingress credit loop is about five cycles, while a partition takes one
 beat in four, so two credits cover it. Any depth from 4 to 12 therefore keeps
-the sustained rate, and the depth sets only the tolerance to backpressure.
+the sustained rate. The workload run measures 16 residues per cycle each way
+at depth 5, and the backpressure run passes at depths 5 and 8.
 
 3. Permutation Networks
 =======================
@@ -232,8 +285,9 @@ levels (AOI22 then NAND2). The select is decoded to four one-hot lines, each
 of which drives 512 multiplexer inputs through a buffer tree of about five
 levels. With the decode this is about eight gate levels, within the 12 to 15
 levels planned for one stage, and leaves the rest of the cycle for the wire
-across the bank rows. These are estimates until the partition's timing is
-measured.
+across the bank rows. The partition's first placement meets 941 ps before the
+clock tree with 47.2 ps of slack, and its worst path runs through the ingress buffer's read
+select into the write rotator register rather than through a rotator.
 
 4. Memories
 ===========
@@ -261,8 +315,12 @@ estimate. In both test modes the macro clock gates and enables are held off.
 The Liberty views are given at the typical corner only (0.7 V, 25 C). A 10%
 derate is applied to them at both corners, so the clock-to-output time of 218
 ps is taken as 240 ps at the slow corner and 196 ps at the fast corner. The
-read data of every macro is registered before any logic. Every figure that
-rests on these views, macro timing and macro power alike, is an estimate.
+read data of a macro is to be registered before any logic. The descriptor
+table breaks this rule, because its read data passes through about 11 gate
+levels into the stall registers of `ingress_distribute` before the first
+register, with 9.4 ps of slack at placement. This is open as case R19 of the
+Beaminster-ROB Design Review. Every figure that rests on these views, macro
+timing and macro power alike, is an estimate.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -347,8 +405,33 @@ a partition and ``T`` at the top, every chain holds ``F/12 + T/48`` flops.
 The segments differ by at most one flop and so do the top shares, so two
 chains differ by at most two flops. A change of the buffer depth or of the
 FIFO depth moves every chain by the same amount, so the 5% balance holds at
-any depth. The planned figures give ``F`` about 10,400 and ``T`` about
-9,400, or about 1,060 flops and 10.6 us of shift per chain at 100 MHz.
+any depth. Scan flops are swapped in after floorplan, and the chains are
+stitched by placement order after placement.
+
+The stitched netlists of both levels give the figures in the following
+table, as read back by the scan chain check. The four flops on ``test_clk``,
+the divider and its ``test_mode`` synchronizer, are left out of the chains.
+
+====================================== ======================================
+Item                                   Value
+====================================== ======================================
+Partition scan flops ``F``             7,416, in 12 segments of 618
+Top scan flops ``T``                   10,053, in 48 shares of 209 or 210
+Flops left out, on ``test_clk``        4
+Chain length                           827 or 828 flops, against
+                                       ``F/12 + T/48`` = 827.4
+Lockup latches                         48 ``DLLx1_ASAP7_75t_R`` on
+                                       ``shift_clk0``
+Clock gates with ``scan_en`` as test   4, inserted by synthesis
+enable
+Shift time of one pattern              828 shifts, 8.28 us at 100 MHz
+====================================== ======================================
+
+The shift simulation on the stitched netlists passed through all 48 chains
+in 956 shifts. The clock gates of the RTL take ``test_mode`` as their test
+enable and so are open throughout test mode. The four gates that synthesis
+inserted take ``scan_en`` instead, so that their flops see the clock while
+shifting. The macro clock gates are held off in both test modes.
 
 Every lockup latch is clocked by ``shift_clk0`` and is transparent while it
 is low, from 5 to 10 ns of the shift period. The following table shows that
@@ -367,10 +450,8 @@ Phase Launch (ns)  Latch open (ns)   Capture (ns)    Setup time (ns)
 The latch is closed from 10 to 15 ns, so the bit launched at the next edge of
 any phase cannot reach the top flop before its capture, which is the hold
 check that a quarter-period stagger makes hard. The chains of partition 0 do
-not cross phases, and get the latch for the same hold margin. Scan flops are
-swapped in after floorplan and stitched after placement. Clock gates of the
-logic are enabled in shift by ``scan_en``, and the macro clock gates are held
-off. The latch timing is checked by shift-mode STA at both corners.
+not cross phases, and get the latch for the same hold margin. The latch
+timing is to be checked by shift-mode STA at both corners (planned).
 
 7. Floorplan
 ============
@@ -384,67 +465,90 @@ spine to the west and east edges. The west arm holds `ingress_port` and
 and the east arm holds `egress_fifo` and `egress_port`. Both arms are
 therefore logic regions and not plain channels.
 
-The partitions are placed as listed in the following table.
+The partitions are placed as listed in the following table. The y of an R0
+or MY copy is a multiple of 0.192 um, and that of an MX or R180 copy is
+0.024 um less the partition side, modulo 0.192 um, which puts the
+partition's M4 and M6 pins on the top's tracks.
 
-=============== ============= ============ ====================================
-Instance        Position      Orientation  Pin edge
-=============== ============= ============ ====================================
-`u_partition0`  North-west    R0           East, facing the spine
-`u_partition1`  North-east    MY           West, facing the spine
-`u_partition2`  South-west    MX           East, facing the spine
-`u_partition3`  South-east    R180         West, facing the spine
-=============== ============= ============ ====================================
+=============== ========== ===================== ============ ====================
+Instance        Position   Lower left (um)       Orientation  Pin edge
+=============== ========== ===================== ============ ====================
+`u_partition0`  North-west (1.08, 138.816)       R0           East, to the spine
+`u_partition1`  North-east (189.378, 138.816)    MY           West, to the spine
+`u_partition2`  South-west (1.08, 1.218)         MX           East, to the spine
+`u_partition3`  South-east (189.378, 1.218)      R180         West, to the spine
+=============== ========== ===================== ============ ====================
 
 All signal pins of the partition lie on its spine-facing edge, on M4 and M6,
-with ``clk`` at the middle of that edge. Inside, the data flows from that
-edge through the buffers and rotators to the banks on the far side and back.
-The eight banks stand in two rows of four with their pin edges facing the
-logic. The top's ports lie on the edges that the specification gives to their
-interfaces, as listed in the Beaminster-ROB Integration Notes, section 3.
+with ``clk`` at the middle of that edge and the control pins at the end
+nearest the hub. Inside, the data flows from that edge through the buffers
+and rotators to the banks on the far side and back. The eight banks stand
+in two rows of four with their pin edges facing the logic. The two tables
+stand in the spine north of the hub with their pins facing each other,
+`fakeram7_256x32` at (130.626, 158.832) in MY and `fakeram_256x64` at
+(162.972, 158.832) in R0.
 
-The sizes are derived in the following table. Track densities are those of
-the kit's layer pitches (M3 27.8, M4 20.8, M5 20.8, M6 15.6 and M7 15.6
-tracks per um), and outlines are rounded to the 0.27 um row height.
+The top's ports lie on the edges that the specification gives to their
+interfaces, as listed in the following table.
+
+====== ===== =========== ==================================================
+Edge   Pins  Layers      Ports
+====== ===== =========== ==================================================
+West   522   M4, M6      NTT ingress
+East   530   M4, M6      Basis extension egress
+North  99    M5, M7      AHB-Lite, ``fabric_clk``, ``fabric_rst_n``
+South  101   M5, M7      Test, ``core_clk``, ``core_rst_n``
+====== ===== =========== ==================================================
+
+The sizes are derived in the following table. The partition starts from its
+synthesis at depth 5. Track densities are those of the kit's layer pitches
+(M3 27.8, M4 20.8, M5 20.8, M6 15.6 and M7 15.6 tracks per um), and outlines
+are rounded to the 0.27 um row height.
 
 ==================== ================================================= ===============
 Item                 Derivation                                        Value
 ==================== ================================================= ===============
-Partition flops      Two buffers of 8 x 515 bits, four 520-bit         10,400
-                     registers, control
-Partition cells      10,400 SDFHx1 at 0.3645 um2 and 11,600 others at  4,950 um2
-                     0.10 um2
+Partition cells      22,098 cells at synthesis                         3,612 um2
+Scan swap            7,416 flops to scan flops                         541 um2
+Tap cells            One every 25 um of row                            42 um2
 Partition macros     8 x 8.36 x 33.6 um                                2,247 um2
-Partition core       (4,950 + 2,247) / 0.54 = 13,328 um2, square,      115.56 um
-                     rounded up to 428 rows
-Partition outline    115.56 um core and 1.08 um margin on each side    117.72 um
-Partition pin edge   1,090 pins on 117.72 um of M4 and M6 (36.5        25% of tracks
+Partition core       6,442 um2 at 54% is 109.2 um square, rounded up   109.35 um
+                     to 405 rows (53.9%)
+Partition outline    109.35 um core and 1.08 um margin on each side    111.51 um
+Partition pin edge   1,090 pins on 111.51 um of M4 and M6 (36.5        27% of tracks
                      tracks per um)
-Arm height C         530 pins at the east edge (522 at the west), at   26.09 um
+Arm height C         530 pins at the east edge (522 at the west), at   26.088 um
                      most 60% of the M4 and M6 tracks after straps
                      (951 tracks, up to 68 for straps)
-Die height           2 x 117.72 + 26.09 + 2 x 1.08, rounded to rows    263.79 um
-Die width            1.2 x 263.79                                      316.55 um
-Spine width S        316.55 - 2 x 117.72 - 2 x 1.08                    78.95 um
-Die area             316.55 x 263.79                                   0.0835 mm2
-Top region           Die less four partition outlines (spine 20,826,   28,070 um2
-                     arms 2 x 3,071)
-Top flops            Port, lookup, hub and merge registers, 8-beat     about 9,400
-                     FIFO, slot state, AHB and BIST
-Top cells            14,000 first estimate, 4,200 FIFO flops, second   about 20,000
-                     lookup stage and slot masks
-East arm flops       FIFO and egress registers, about 5,300 SDFHx1 in  63% of the arm
-                     3,071 um2
-Spine wiring         1,600 vertical wires in each half on M3, M5 and   36% of tracks
-                     M7 (57 tracks per um after straps, 78.95 um)
+Die height           2 x 111.51 + 26.088 = 249.108 um of core, rounded 251.64 um
+                     up to 924 rows to put the partitions on the
+                     track grid, and 2 x 1.08
+Die width            1.2 x 251.64                                      301.968 um
+Spine width S        301.968 - 2 x 111.51 - 2 x 1.08                   76.788 um
+Die area             301.968 x 251.64                                  0.0760 mm2
+Top region           Die less four partition outlines (spine 19,323,   26,249 um2
+                     arms 2 x 2,909)
+Top flops            10,053 scan flops and 4 on ``test_clk``, at scan  10,057
+                     stitching
+Top cells            23,901 of its own at synthesis, 25,791 placed     25,791
+East arm flops       FIFO and egress registers, about 5,300 SDFHx1 in  66% of the arm
+                     2,909 um2
+Spine wiring         1,600 vertical wires in each half on M3, M5 and   37% of tracks
+                     M7 (57 tracks per um after straps, 76.788 um)
 ==================== ================================================= ===============
 
-The partition outlines lie 26 um apart across an arm and 79 um across the
+The first placement gives 22,215 cells and 55% utilization in the partition
+and 25,791 cells of the top's own, at 75% utilization with the partitions
+(First Placement run record). The floorplan check holds the pin sides,
+channel widths and utilization against the placed layout.
+
+The partition outlines lie 26 um apart across an arm and 77 um across the
 spine, and both gaps hold top logic, so there are no plain channels. The east
-arm is the densest top region. Its flops alone fill 63% of the arm before the
+arm is the densest top region. Its flops alone fill 66% of the arm before the
 FIFO's read multiplexers, so the FIFO is placed from the spine end of the arm
-and may extend into the east half of the spine. Partitions route on M1 to M6
-and the top on M1 to M7. M8 and M9 carry power only. At most 25% of the cells
-are SLVT.
+and may extend into the east half of the spine. Signals route on M2 to M6 in
+the partitions and on M2 to M7 in the top. M8 and M9 carry power only. All
+cells are RVT at present, against a limit of 25% SLVT.
 
 8. Clock Tree
 =============
@@ -454,8 +558,10 @@ clocking that holds its muxes (`u_test_clocking/u_core_mux_top` and
 `u_core_mux_partition<p>`). A trunk runs up the spine to the hub, and an
 H-tree from there drives the four partition ``clk`` pins and the top
 registers, including the port registers at the ends of both arms. The
-longest top branch is about 290 um, from the pin to the far end of an arm,
-and the path to a partition ``clk`` pin is about 240 um.
+longest top branch is about 280 um, from the pin to the far end of an arm,
+and the path to a north partition's ``clk`` pin is about 230 um. The
+partition branches run from the muxes to the hub and out to each ``clk`` pin,
+buffered every 80 um.
 
 The insertion limit is 600 ps from the ``core_clk`` pin to every flop and
 macro clock pin at the slow corner, with all of them within 100 ps. It is
@@ -473,12 +579,12 @@ Every sink of the block                          500 to 600 ps
 The 66 macro clock pins, 16 in each partition and 2 at the top, are sinks
 under the limit like the flops. Each is driven by its own clock gate, and the
 tree balances the pin behind the gate. The margin between the planned 580 ps
-and the limit is 20 ps. Insertion and skew are measured by the project's own
-script after clock tree synthesis (planned).
+and the limit is 20 ps. Insertion and skew are to be measured by the clock
+tree check on the final layout of both levels (planned).
 
 In test mode the same muxes select the shift clocks, and the tree carries
 ``shift_clk<p>`` to partition ``p`` and ``shift_clk0`` to the top. The skew
-within one phase is checked for hold by shift-mode STA.
+within one phase is to be checked for hold by shift-mode STA (planned).
 
 9. Power Grid and IR Drop
 =========================
@@ -500,18 +606,20 @@ between them as shown in the following table.
 Item                       Derivation                           Value
 ========================== ==================================== =============
 Limit at the workload      3.0% / 1.25                          2.4%
-Density over a partition   32 mW on 117.72 x 117.72 um          2.3 W/mm2
-Top share                  1.3% at 1.6 W/mm2, scaled to 2.3     2.0%
-                           W/mm2 (1.88%)
+Density over a partition   32 mW on 111.51 x 111.51 um          2.57 W/mm2
+Top share                  1.3% at 1.6 W/mm2 is 2.09% at 2.57   2.0%
+                           W/mm2
 Partition share            2.4% - 2.0%                          0.4%
 ========================== ==================================== =============
 
 The starting figure of 1.3% at 1.6 W/mm2 is an estimate for this strap
-pattern with point sources under the bumps, and the scaled drop of 1.88%
-leaves the top a margin of only 0.12%. Both shares are checked by the IR check at
-both levels, in the functional and the shift workloads (planned). In the IR
-analysis a macro draws at least 1.5 mW per bank and 2 mW per top macro, and
-where its Liberty view gives less, the difference is added.
+pattern with point sources under the bumps. The partition outline shrank
+with the buffer depth, so the density over a partition rose, and the scaled
+drop of 2.09% now exceeds the top's share by 0.09%. The shares are kept, and
+the IR check at both levels, in the functional and the shift workloads,
+decides (planned). In the IR analysis a macro draws at least 1.5 mW per bank
+and 2 mW per top macro, and where its Liberty view gives less, the
+difference is added.
 
 10. Power Estimate
 ==================
@@ -531,7 +639,7 @@ Partition                12 + 20                                          32 mW
 Top macros               2 x 2 mW                                         4 mW
 Top logic                First estimate for about 20,000 cells            25 mW
 Block                    4 x 32 + 4 + 25                                  157 mW
-Average density          157 mW on 0.0835 mm2                             1.9 W/mm2
+Average density          157 mW on 0.0760 mm2                             2.1 W/mm2
 ======================== ================================================ =========
 
 A partition clocks each bank port in one cycle in four at full rate, because

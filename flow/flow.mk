@@ -155,10 +155,12 @@ place-views-rob_partition: $(place_views)
 # because the flow in CI places only the partition.
 early_input_rob_partition := $(BUILD_ROOT)/rob_partition/4_place.odb
 early_input_rob_top       := $(BUILD_ROOT)/rob_top/1_synth.v place-views-rob_partition
+early_args_rob_partition  :=
+early_args_rob_top        := -D partition_views=$(place_views_dir)
 
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(early_input_%) constraints/%.sdc
-	$(SIGNOFF) run signoff/$*.toml --early $< -D partition_views=$(place_views_dir) --out $(BUILD_ROOT)/signoff_early_$*
+	$(SIGNOFF) run signoff/$*.toml --early $< $(early_args_$*) --out $(BUILD_ROOT)/signoff_early_$*
 
 # ==========================================================================
 # Groups
@@ -167,4 +169,16 @@ $(addprefix early-,$(LEVELS)): early-%: $$(early_input_%) constraints/%.sdc
 .PHONY: synth place ci
 synth: $(addprefix synth-,$(LEVELS))
 place: place-rob_partition
-ci:    check-rob_partition early-rob_partition early-rob_top
+ci:    check-rob_partition early-rob_partition early-rob_top check-floorplan-ci check-scan-ci
+
+# Floorplan and scan targets held against the placed partition, the level
+# that CI places
+.PHONY: check-floorplan-ci check-scan-ci
+check-floorplan-ci: $(BUILD_ROOT)/rob_partition/4_place.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py rob_partition --build $(BUILD_ROOT)
+
+check-scan-ci: $(BUILD_ROOT)/rob_partition/5_scan.odb scripts/check_scan.py
+	python3 scripts/check_scan.py --partition-only \
+	  --partition $(BUILD_ROOT)/rob_partition/5_scan.odb \
+	  --partition-record $(BUILD_ROOT)/rob_partition/5_scan_chains.tsv \
+	  --work $(BUILD_ROOT)/scan_check_ci

@@ -422,18 +422,23 @@ def main():
     parser.add_argument("--partition-record", default="build/rob_partition/5_scan_chains.tsv")
     parser.add_argument("--top-record", default="build/rob_top/5_scan_chains.tsv")
     parser.add_argument("--work", default="build/scan/check")
+    parser.add_argument("--partition-only", action="store_true",
+                        help="segments of the placed partition alone, as in CI, where the top is not placed")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.work, exist_ok=True)
     report = Report()
     try:
         partition = dump_database(arguments.partition, arguments.work)
-        top = dump_database(arguments.top, arguments.work)
         segments, partition_flops = check_partition(
             partition, read_records(arguments.partition_record), report)
-        check_top(top, read_records(arguments.top_record), segments, partition_flops, report)
         check_gates(partition, "partition", report)
-        check_gates(top, "top", report)
+        if arguments.partition_only:
+            report.lines.append("note: the top's shares, lockup latches and chain balance were not checked")
+        else:
+            top = dump_database(arguments.top, arguments.work)
+            check_top(top, read_records(arguments.top_record), segments, partition_flops, report)
+            check_gates(top, "top", report)
     except CheckError as error:
         report.fail(str(error))
 
