@@ -23,13 +23,17 @@ function-rob_partition function-rob_top: function-%:
 
 function: function-rob_top function-rob_partition
 
-.PHONY: model-test
+.PHONY: model-test reset-x
 model-test:
 	$(PYTHON) -m pytest -q tests
+
+# No control output of rob_top is unknown after reset, in four-state simulation
+reset-x:
+	bash scripts/reset_x_check.sh --out $(BUILD_ROOT)/reset_x
 
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
 
 .PHONY: test
-test: function model-test ci
+test: function model-test reset-x ci
