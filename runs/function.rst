@@ -38,9 +38,21 @@ top's pins can reach in this design:
 
 The control-logic survivors were the ingress buffer's read pointer, the
 test-mode bank write enable, the ingress credit stall and the BIST read
-sequencing. The top's mutant score stays open in ``signoff/pending``. Fault
-injection in the macro models, which lets the BIST fail paths be tested,
-was being added when this record was written.
+sequencing.
+
+Fault injection was then added to the three macro models
+(``+macro_fault=PATH:BIT:VALUE[:ADDRESS]``, a stuck read bit or cell in every
+model whose instance name contains PATH), with a ``bist_fault`` run and
+faulty-macro BIST passes at the end of the ``registers`` and ``test_mode``
+runs. The two ``reset_random`` seeds were merged into one run to stay within
+twelve. The BIST fail compare, the BIST read enable and the BIST drain
+element are now caught, and the score rose to 25 of 30 over all modules and
+17 of 20 in control logic. The five survivors left are the redundant bridge
+wait, reads above the limb count, the ingress buffer's pointer reset values,
+the descriptor table's host hold register, the egress credit count, the
+test-mode bank write enable and the ingress credit stall (some of these
+share a draw). None has an outcome at the pins of ``rob_top``, and the top's
+score stays open in ``signoff/pending``.
 
 2. Partition
 ============

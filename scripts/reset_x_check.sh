@@ -43,8 +43,18 @@ done
 macros=("$root"/rtl/macros/*.v)
 [ -f "${macros[0]}" ] || die "no macro models in $root/rtl/macros"
 
+# Port stubs of the macro models for elaboration, since the models use
+# SystemVerilog that the Verilog frontend does not read
+stubs=()
+for model in "${macros[@]}"; do
+  stub="$out/$(basename "$model" .v)_stub.v"
+  awk '/^module/ {keep = 1} keep && !header {print} keep && /^ *\);/ {header = 1; next}
+       header && /^ *(input|output)/ {print} END {print "endmodule"}' "$model" > "$stub"
+  stubs+=("$stub")
+done
+
 # elaboration
-yosys -q -l "$out/yosys.log" -p "read_verilog -lib ${macros[*]}; read_slang ${files[*]} --top rob_top; \
+yosys -q -l "$out/yosys.log" -p "read_verilog -lib ${stubs[*]}; read_slang ${files[*]} --top rob_top; \
   hierarchy -top rob_top; proc; opt_clean; write_verilog -noattr $out/rob_top_rtl.v" \
   > /dev/null 2>&1 || die "yosys elaboration failed (see $out/yosys.log)"
 

@@ -1734,17 +1734,22 @@ module rob_tb;
   // Run: random start state, then reset
   // ------------------------------------------------------------------------
 
+  // The second pass replays the stimulus of the next seed. The clocks are
+  // not restarted, because their phase has long since swept every offset.
   task automatic run_reset_random();
     logic [31:0] data;
     int          status;
-    for (int d = 0; d < 16; d++) program_digit(d, 1 + d % 4);
-    for (int t = 240; t < 248; t++) write_descriptor(t, 32'h7777_0000 | 32'(t));
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 16; n++) begin
       int          kind;
       int          length;
       int          t;
       logic [31:0] old_value;
       logic [31:0] new_value;
+      if (n % 8 == 0) begin
+        if (n > 0) void'($urandom(seed + 1));
+        for (int d = 0; d < 16; d++) program_digit(d, 1 + d % 4);
+        for (int t = 240; t < 248; t++) write_descriptor(t, 32'h7777_0000 | 32'(t));
+      end
       kind = $urandom_range(2, 0);
       length = $urandom_range(1, 0) ? (kind == 1 ? 4 : 16) : $urandom_range(60, kind == 1 ? 4 : 16);
       enable_traffic();
@@ -1925,6 +1930,12 @@ module rob_tb;
     enable_traffic();
     a = send_digit(20);
     wait_drained(2000, "traffic after test mode");
+
+    // BIST after test mode; faults may be injected where this run's
+    // traffic and table entries never reach
+    reg_write(REG_CONTROL, 32'h0);
+    core_cycles(20);
+    bist_check("BIST after test mode");
   endtask
 
   // ------------------------------------------------------------------------
@@ -1943,6 +1954,78 @@ module rob_tb;
     end while (!status_value[2] && n < limit);
     if (n >= limit) fail($sformatf("%s: BIST not done after %0d polls", what, limit));
     if (status_value[1]) fail("STATUS.BIST_BUSY with BIST_DONE");
+  endtask
+
+  // Expected fail bits for +macro_fault, which the macro models read. Names
+  // are matched as the models match them, with brackets dropped.
+  function automatic string unbracketed(string name);
+    string result;
+    result = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name.getc(i) != "[" && name.getc(i) != "]") result = {result, name.substr(i, i)};
+    end
+    return result;
+  endfunction
+
+  function automatic bit faulty_macro(string name);
+    string spec;
+    string part;
+    int    first;
+    int    last;
+    if (!$value$plusargs("macro_fault=%s", spec)) return 0;
+    name = unbracketed(name);
+    first = 0;
+    last = -1;
+    for (int i = 0; i <= spec.len(); i++) begin
+      if (i < spec.len() && spec.getc(i) == ":" && last < first) last = i - 1;
+      if (i == spec.len() || spec.getc(i) == ",") begin
+        if (last < first) bench_error({"macro_fault entry without a bit: ", spec});
+        part = unbracketed(spec.substr(first, last));
+        for (int j = 0; j + part.len() <= name.len(); j++) begin
+          if (name.substr(j, j + part.len() - 1) == part) return 1;
+        end
+        first = i + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] expected_bank_fail();
+    logic [31:0] bits;
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 8; b++) begin
+        bits[8 * p + b] = faulty_macro($sformatf("rob_tb.dut.u_partition%0d.gen_bank[%0d].u_bank.u_macro", p, b));
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [31:0] expected_table_fail();
+    return {30'd0, faulty_macro("rob_tb.dut.u_schedule_table.u_macro"),
+            faulty_macro("rob_tb.dut.u_descriptor_table.u_macro")};
+  endfunction
+
+  // One BIST from idle with ENABLE 0, judged against the injected faults.
+  // Every stuck read bit is seen by a March C-, which reads both values at
+  // every address.
+  task automatic bist_check(string what);
+    logic [31:0] banks;
+    logic [31:0] tables;
+    longint      started;
+    banks = expected_bank_fail();
+    tables = expected_table_fail();
+    reg_write(REG_BIST_CONTROL, 32'h1);
+    started = x_start_core[0];
+    wait_bist_done(4000, what);
+    $display("%s: done within %0d core cycles, BIST_BANKS %08h BIST_TABLES %0h expected", what, core_cycle - started,
+             banks, tables);
+    if (core_cycle - started < BIST_MIN_CYCLES)
+      fail($sformatf("%s: done within %0d cycles, a March C- of the tables takes at least %0d", what,
+                     core_cycle - started, BIST_MIN_CYCLES));
+    reg_check(REG_STATUS, STATUS_IDLE | STATUS_BIST_DONE | (banks == 0 && tables == 0 ? STATUS_BIST_PASS : 0),
+              32'hFFFF_FFFF, {"STATUS after ", what});
+    reg_check(REG_BIST_BANKS, banks, 32'hFFFF_FFFF, {"BIST_BANKS after ", what});
+    reg_check(REG_BIST_TABLES, tables, 32'hFFFF_FFFF, {"BIST_TABLES after ", what});
   endtask
 
   task automatic run_bist();
@@ -2032,6 +2115,26 @@ module rob_tb;
     enable_traffic();
     start_stream(0, 4, 6);
     wait_drained(4000, "traffic after BIST");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Run: BIST with stuck read bits
+  // ------------------------------------------------------------------------
+
+  task automatic run_bist_fault();
+    if (expected_bank_fail() == 0 || expected_table_fail() == 0)
+      bench_error("run bist_fault needs +macro_fault naming at least one bank and one table");
+    reg_check(REG_STATUS, STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after reset");
+    bist_check("BIST with faults");
+
+    // a core reset clears the result, and the next test finds the same faults
+    core_reset_pulse(24);
+    while (core_reset_window) @(negedge core_clk);
+    fabric_cycles(8);
+    reg_check(REG_STATUS, STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after a core reset");
+    reg_check(REG_BIST_BANKS, 32'h0, 32'hFFFF_FFFF, "BIST_BANKS after a core reset");
+    reg_check(REG_BIST_TABLES, 32'h0, 32'hFFFF_FFFF, "BIST_TABLES after a core reset");
+    bist_check("second BIST with faults");
   endtask
 
   // ------------------------------------------------------------------------
@@ -2192,6 +2295,11 @@ module rob_tb;
     program_digit(3, 2);
     enable_traffic();
     a_digit_held();
+
+    // BIST at the end; faults may be injected where this run never reaches
+    reg_write(REG_CONTROL, 32'h0);
+    core_cycles(20);
+    bist_check("BIST after the register checks");
   endtask
 
   task automatic a_digit_held();
@@ -2353,6 +2461,7 @@ module rob_tb;
       "reset_fabric": run_reset_fabric();
       "reset_random": run_reset_random();
       "bist":         run_bist();
+      "bist_fault":   run_bist_fault();
       "registers":    run_registers();
       "test_mode":    run_test_mode();
       default:        bench_error({"unknown test ", test_name});
