@@ -65,12 +65,8 @@ $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 # ==========================================================================
 
 # One corner in each session, so that the fast view keeps its own
-# clock-to-output. These rules replace those that write the views from
-# the placed database. The slow session also measures the partition's
-# clock latency, to which the top balances its branches.
-partition_dir := $(BUILD_ROOT)/rob_partition
-partition_env  = LEVEL=rob_partition BUILD_DIR=$(partition_dir)
-
+# clock-to-output. The slow session also measures the partition's clock
+# latency, to which the top balances its branches.
 $(partition_dir)/final_views.stamp: $(partition_dir)/final.odb force
 	$(call write_stamp,$(partition_dir)/final.odb $(partition_dir)/final.spef $(FLOW_DIR)/scripts/views.tcl $(call backend_common,rob_partition) constraints/rob_partition_views.sdc,$(THREADS) $(ASAP7_USE_VT))
 
@@ -90,15 +86,16 @@ final-views-rob_partition: $(backend_blocks_rob_top)
 # Flat, both levels from their final netlists and parasitics, one session
 # for each corner
 CLOCK_CHECK_CORNERS := slow fast
+STA                 ?= sta
 
 .PHONY: check-clock-tree
 check-clock-tree: $(BUILD_ROOT)/rob_top/final.v $(BUILD_ROOT)/rob_top/final.spef \
                   $(partition_dir)/final.v $(partition_dir)/final.spef scripts/check_clock_tree.tcl
 	status=0; \
 	for corner in $(CLOCK_CHECK_CORNERS); do \
-	  CORNER=$$corner BUILD_ROOT=$(BUILD_ROOT) FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD_RUN) -log $(BUILD_ROOT)/rob_top/check_clock_tree_$$corner.log \
-	    scripts/check_clock_tree.tcl || status=1; \
+	  CORNER=$$corner BUILD_ROOT=$(BUILD_ROOT) \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/check_clock_tree.tcl \
+	    2>&1 | tee $(BUILD_ROOT)/rob_top/check_clock_tree_$$corner.log | grep -v '^\[WARNING' || status=1; \
 	done; \
 	exit $$status
 

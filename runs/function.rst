@@ -47,12 +47,12 @@ faulty-macro BIST passes at the end of the ``registers`` and ``test_mode``
 runs. The two ``reset_random`` seeds were merged into one run to stay within
 twelve. The BIST fail compare, the BIST read enable and the BIST drain
 element are now caught, and the score rose to 25 of 30 over all modules and
-17 of 20 in control logic. The five survivors left are the redundant bridge
-wait, reads above the limb count, the ingress buffer's pointer reset values,
-the descriptor table's host hold register, the egress credit count, the
-test-mode bank write enable and the ingress credit stall (some of these
-share a draw). None has an outcome at the pins of ``rob_top``, and the top's
-score stays open in ``signoff/pending``.
+17 of 20 in control logic. The five survivors over all modules are the
+redundant bridge wait, reads above the limb count, the ingress buffer's write
+pointer reset value, the descriptor table's host hold register and the
+partition's egress credit count. The three in control logic are the ingress
+buffer's read pointer, the test-mode bank write enable and the ingress credit
+stall. None has an outcome at the pins of ``rob_top``, and the top's score stays open in ``signoff/pending``.
 
 2. Partition
 ============

@@ -100,13 +100,14 @@ set max_channel       12.0
 # ==========================================================================
 set setup_margin          5
 set hold_margin           5
-set layer_adjustment      {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set layer_adjustment      {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set diode_master          ""
 set route_setup_floor     -25
 set droute_iterations     40
 
-# Partition clock branches from the muxes to the hub and out to each clk
-# pin, buffered every 80 um, and the delay of one balancing buffer
+# Core clock trunk from the muxes to the hub and the partition branches on
+# to each clk pin, buffered every 120 um, and the delay of one balancing
+# buffer
 set partition_clock_pin   clk
-set trunk_buffer_distance 80.0
-set delay_buffer_ps       25.0
+set trunk_buffer_distance 120.0
+set delay_buffer_ps       30.0

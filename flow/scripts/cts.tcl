@@ -116,18 +116,18 @@ if {$level eq "rob_top"} {
   foreach iterm $partition_mux_inputs {
     $iterm disconnect
   }
+
+  source $script_dir/clock_trunk.tcl
 }
 
 # ==========================================================================
 # Register tree
 # ==========================================================================
-set cts_args [list \
-  -root_buf $clock_buffer \
-  -buf_list [list $clock_buffer] \
-  -sink_clustering_enable \
-  -repair_clock_nets \
-  -apply_ndr none]
-clock_tree_synthesis {*}$cts_args
+
+# The tree gets no non-default rule, because timing repair after the tree
+# stops on one (ODB-0445).
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Each macro gate goes two buffer levels above the registers, on the input
 # net of the driver of the nearest leaf buffer whose branch no other gate
@@ -187,12 +187,89 @@ if {$level eq "rob_top"} {
   foreach inst $muxes {
     $inst setPlacementStatus PLACED
   }
-  source $script_dir/clock_trunk.tcl
+
+  # Each partition's branch follows the trunk to the hub, then runs along
+  # the arm to the spine edge of the partition and along that edge to its
+  # clk pin. The four branches have the same length.
+  set branch_nets {}
+  foreach {iterm net} $partition_pins {
+    set inst [$iterm getInst]
+    regexp {(\d+)$} [$inst getName] -> index
+    lassign [[[driver_of $net] getInst] getLocation] start_x start_y
+    set pin_box [$iterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set inst_box [$inst getBBox]
+    if {[$pin_box xMin] > $hub_x} {
+      set edge_x [expr {[$inst_box xMin] - [um [expr {$macro_halo + 1.0}]]}]
+    } else {
+      set edge_x [expr {[$inst_box xMax] + [um [expr {$macro_halo + 1.0}]]}]
+    }
+
+    # Side by side with the trunk, 1 um apart
+    set lane [um [expr {$index - 1.5}]]
+    set path_points [list \
+      [list [expr {$hub_x + $lane}] $start_y] \
+      [list [expr {$hub_x + $lane}] [expr {$hub_y + $lane}]] \
+      [list $edge_x [expr {$hub_y + $lane}]] \
+      [list $edge_x $pin_y]]
+    $iterm connect $net
+    set length [buffer_path $net $path_points clktrunk_p$index]
+    dict set branch_nets $index [list $net $iterm]
+    utl::info FLW 60 [format "partition %d branch: %.1f um" $index [expr {double($length) / $dbu}]]
+  }
+
+  # ========================================================================
+  # Balance of the top
+  # ========================================================================
+
+  # The partition's own insertion delay is the mean that its slow views
+  # give. Delay buffers go at the start of whichever branches reach their
+  # registers early, the top's register tree included, until each mean is
+  # within half a buffer of the latest one as first measured.
+  set latency_file [open $views_dir/rob_partition/rob_partition_clock_slow.txt]
+  set partition_latency [string trim [read $latency_file]]
+  close $latency_file
+
+  set_propagated_clock [all_clocks]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $hard_blocks} continue
+      if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    set arrivals [dict create top [expr {$sum / $count}]]
+    dict for {index entry} $branch_nets {
+      lassign $entry net iterm
+      set pin [get_pins [[$iterm getInst] getName]/$partition_clock_pin]
+      dict set arrivals $index [expr {[get_property $pin arrival_max_rise] + $partition_latency}]
+    }
+    if {$pass == 0} {
+      set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    }
+    utl::info FLW 62 "clock balance pass $pass: [dict map {key value} $arrivals {format %.1f $value}]"
+    if {$pass == 3} break
+
+    set added 0
+    dict for {key arrival} $arrivals {
+      set buffers [expr {int(floor(($target - $arrival) / $delay_buffer_ps + 0.5))}]
+      if {$buffers <= 0} continue
+      set net [expr {$key eq "top" ? $top_net : [lindex [dict get $branch_nets $key] 0]}]
+      lassign [[[driver_of $net] getInst] getLocation] x y
+      for {set i 0} {$i < $buffers} {incr i} {
+        add_buffer $net clkdelay_${key}_${pass}_$i $x [expr {$y + [um [expr {($i + 1) * $row_height}]]}]
+      }
+      incr added $buffers
+    }
+    if {$added == 0} break
+  }
+  unset_propagated_clock [all_clocks]
 }
 
-set_placement_padding -global -left 0 -right 0
 detailed_placement
-estimate_parasitics -placement
 
 # ==========================================================================
 # Timing repair

@@ -15,7 +15,16 @@ load_constraints
 
 # Decap cells carry M1 shapes that can meet the router's wires, so the
 # routed rows are filled with plain fillers only.
-filler_placement [list FILLER_ASAP7_75t_$vt_suffix FILLERxp5_ASAP7_75t_$vt_suffix]
+# Each threshold flavour has its own implant layer, so each gets its own
+# fillers.
+set fillers {}
+foreach vt $vt_list {
+  set suffix [dict get {RVT R LVT L SLVT SL} $vt]
+  lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+filler_placement $fillers
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 

@@ -28,9 +28,11 @@ if {$corner eq "slow"} {
   # The view's clock tree paths are taken at a clock pin without slew and
   # read about 60 ps short of the latency in place. The top balances its
   # branches to the mean latency measured here, from the clk pin driven by
-  # a clock buffer to every register and macro clock pin.
+  # a clock buffer to every register and macro clock pin. The clock is
+  # counted from the input of the first buffer behind the pin.
   set_driving_cell -lib_cell BUFx12_ASAP7_75t_$vt_suffix -pin Y [get_ports $clock_port]
-  set port_arrival [get_property [get_ports $clock_port] arrival_max_rise]
+  set root_pin [get_pins -of_objects [get_nets $clock_port] -filter "direction==input"]
+  set port_arrival [get_property [lindex $root_pin 0] arrival_max_rise]
   set sum 0.0
   set count 0
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
