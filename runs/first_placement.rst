@@ -48,8 +48,10 @@ The top's worst path ran from the ``out_ready`` input, whose budget leaves
 Only 6.9 ps is left before the clock tree, whose port budgets follow the mean
 clock arrival. The RTL was changed in b86334e so that the pop reaches the
 reservation count a cycle later, which holds a freed entry one cycle longer.
-The bench still passes every run at full rate. The top has not been placed
-again since that change.
+The bench still passes every run at full rate. Placed again at 39c3971,
+the top has +8.1 ps of setup slack with 25,869 cells. Its worst path still
+starts at ``out_ready``, now into the FIFO's duplicated read selects, which
+the pop must advance in the same cycle.
 
 3. Not checked
 ==============

@@ -20,6 +20,8 @@ place-scratch-depth-8    partition place   -3.0     -5.4     --     --        --
 synth-depth-4-5-6        partition synth   --       --       --     --        --     3,190-4,260  4f4a2ce
 place-rob_partition-1    partition place   +47.2    0.0      --     --        --     4,338        f12b07b
 place-rob_top-1          top       place   +6.9     0.0      --     --        --     5,256        8162347
+place-rob_top-2          top       place   +8.1     0.0      --     --        --     5,264        39c3971
+scan-1                   both      scan    --       --       --     --        --     --           f730eb1
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -29,3 +31,4 @@ The records are:
 
 * :doc:`buffer_depth` (the synthesis study that set ``BUFFER_DEPTH``)
 * :doc:`first_placement` (both levels placed at 941 ps)
+* :doc:`function` (bench, coverage and mutants at both levels)

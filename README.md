@@ -27,17 +27,21 @@ described in [runs/](runs/index.rst).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, placed setup (partition) | 941 ps, WNS no worse than -47 ps before CTS | WNS +47.2 ps, TNS 0 | place-rob_partition-1, f12b07b |
-| Core clock, placed setup (top) | 941 ps, WNS no worse than -47 ps before CTS | WNS +6.9 ps, TNS 0 | place-rob_top-1, 8162347 |
-| Ingress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 | bench workload, b86334e |
-| Egress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 | bench workload, b86334e |
-| Release latency without contention | 20 cycles or fewer | 16 | bench workload, b86334e |
+| Core clock, placed setup (top) | 941 ps, WNS no worse than -47 ps before CTS | WNS +8.1 ps, TNS 0 | place-rob_top-2, 39c3971 |
+| Ingress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 | bench workload, 22f7b2f |
+| Egress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 | bench workload, 22f7b2f |
+| Release latency without contention | 20 cycles or fewer | 16 | bench workload, 22f7b2f |
+| Mutants, top (all, control) | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 (open) | function, 22f7b2f |
+| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function, 1d06c45 |
+| Coverage, top (lines, branches) | 90%, 90% | 97.4%, 96.1% | function, 7d4316d |
+| Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% | function, 1d06c45 |
 | Partition size | about 22,000 instances | 22,098 at synthesis, 22,215 placed | synth depth study, place-rob_partition-1 |
-| Top size of its own | about 14,000 planned, 28,000 limit | 23,901 at synthesis, 25,791 placed | synth-rob_top, place-rob_top-1 |
+| Top size of its own | about 14,000 planned, 28,000 limit | 23,888 at synthesis, 25,869 placed | place-rob_top-2, 39c3971 |
 | Partition utilization | 54% starting | 55% placed | place-rob_partition-1 |
 | Setup and hold in every mode, both corners | met | not run | open |
 | Insertion delay and skew | 600 ps, 100 ps | not run | open |
 | SLVT share | 25% of cells at most | 0% at synthesis | synth, 4f4a2ce |
-| Scan chains | 48, balanced within 5% | not stitched | open |
+| Scan chains | 48, balanced within 5% | 48 chains of 827 or 828 flops (0.12% spread), 48 lockup latches, shift simulation passes | scan-1, f730eb1 |
 | Static IR drop | 0.4% partition, 2.0% top | not run | open |
 | DRC and LVS | clean | not run | open |
 
