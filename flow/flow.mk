@@ -45,8 +45,8 @@ stage_common   = $(stage_helpers) $(FLOW_DIR)/config/$(1).tcl constraints/$(1).s
 
 # The top reads the partition as a hardened block.
 block_views_rob_partition :=
-block_views_rob_top       := $(BUILD_ROOT)/rob_partition/place_views/rob_partition.lef \
-                             $(BUILD_ROOT)/rob_partition/place_views/rob_partition_slow.lib
+block_views_rob_top       := $(BUILD_ROOT)/rob_partition/rob_partition.lef \
+                             $(BUILD_ROOT)/rob_partition/rob_partition_slow.lib
 
 # ==========================================================================
 # Stamps

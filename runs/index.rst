@@ -22,6 +22,8 @@ place-rob_partition-1    partition place   +47.2    0.0      --     --        --
 place-rob_top-1          top       place   +6.9     0.0      --     --        --     5,256        8162347
 place-rob_top-2          top       place   +8.1     0.0      --     --        --     5,264        39c3971
 scan-1                   both      scan    --       --       --     --        --     --           f730eb1
+backend-partition-1      partition final   -5.7     -13.0    +7.8   0         0      4,736        c5ea584
+backend-top-1            top       groute  -15.3    -15.3    +3.9   1,675     --     5,838        c5ea584
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -32,3 +34,4 @@ The records are:
 * :doc:`buffer_depth` (the synthesis study that set ``BUFFER_DEPTH``)
 * :doc:`first_placement` (both levels placed at 941 ps)
 * :doc:`function` (bench, coverage and mutants at both levels)
+* :doc:`backend_first` (the first clock tree and routing of both levels)

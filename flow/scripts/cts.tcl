@@ -299,7 +299,10 @@ if {$unstitched == 0} {
 } else {
   utl::warn FLW 42 "$unstitched scan inputs are not stitched, shift paths get no hold repair"
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit]
+# The stitched chains need a hold buffer on about two thirds of the scan
+# inputs, more than the repair's default limit of 20% of the instances.
+repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit] \
+  -max_buffer_percent 40
 set_case_analysis [dict get {func 0 shift 1 capture 0} $::env(SIGNOFF_MODE)] [get_ports scan_en]
 
 detailed_placement

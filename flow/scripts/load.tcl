@@ -42,7 +42,7 @@ proc lef_files {} {
     lappend files $lef_dir/$macro.lef
   }
   foreach block $hard_blocks {
-    lappend files $build_dir/../$block/place_views/$block.lef
+    lappend files $build_dir/../$block/$block.lef
   }
   return $files
 }
@@ -69,10 +69,10 @@ foreach vt $vt_list {
 foreach macro $kit_macros {
   read_liberty $lib_dir/$macro.lib
 }
-# The top is planned and placed against the placed partition's views. The
-# back end reads the routed partition's views instead.
+# The top is placed and routed against the routed partition's views, whose
+# obstructions and pins are those of its GDS.
 foreach block $hard_blocks {
-  read_liberty $build_dir/../$block/place_views/${block}_$corner.lib
+  read_liberty $build_dir/../$block/${block}_$corner.lib
 }
 
 # --------------------------------------------------------------------------

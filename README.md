@@ -16,8 +16,9 @@ spine with the tables and hub between them, and the west and east arms to the
 ingress and egress pins.
 
 The design is **not signed off**. The RTL, testbench and flow through
-placement exist for both levels; clock trees, routing, GDS and the full
-sign-off run are open.
+placement exist for both levels, and the partition has been routed to GDS
+without DRC markers. The top's global route does not converge, the clock
+insertion delay misses its limit, and no full sign-off run has been made.
 
 ## Targets and results
 
@@ -38,8 +39,10 @@ described in [runs/](runs/index.rst).
 | Partition size | about 22,000 instances | 22,098 at synthesis, 22,215 placed | synth depth study, place-rob_partition-1 |
 | Top size of its own | about 14,000 planned, 28,000 limit | 23,888 at synthesis, 25,869 placed | place-rob_top-2, 39c3971 |
 | Partition utilization | 54% starting | 55% placed | place-rob_partition-1 |
+| Setup after routing, partition | 0 ps or better | -5.7 ps, TNS -13.0 ps (without scan chains); hold +7.8 ps | backend-partition-1, c5ea584 |
+| Routing | no overflow, no DRC marker | partition 0 overflow, 0 markers; top global route 1,675 overflows, not converged | backend-partition-1, backend-top-1, c5ea584 |
 | Setup and hold in every mode, both corners | met | not run | open |
-| Insertion delay and skew | 600 ps, 100 ps | not run | open |
+| Insertion delay and skew | 600 ps, 100 ps | 554 to 708 ps, 154 ps skew at the slow corner (top before routing) | backend-top-1, c5ea584 |
 | SLVT share | 25% of cells at most | 0% at synthesis | synth, 4f4a2ce |
 | Scan chains | 48, balanced within 5% | 48 chains of 827 or 828 flops (0.12% spread), 48 lockup latches, shift simulation passes | scan-1, f730eb1 |
 | Static IR drop | 0.4% partition, 2.0% top | not run | open |
