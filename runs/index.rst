@@ -24,6 +24,7 @@ place-rob_top-2          top       place   +8.1     0.0      --     --        --
 scan-1                   both      scan    --       --       --     --        --     --           f730eb1
 backend-partition-1      partition final   -5.7     -13.0    +7.8   0         0      4,736        c5ea584
 backend-top-1            top       groute  -15.3    -15.3    +3.9   1,675     --     5,838        c5ea584
+backend-partition-2      partition final   -18.5    -72.6    +3.8   0         0      5,131        17902b2
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -35,3 +36,4 @@ The records are:
 * :doc:`first_placement` (both levels placed at 941 ps)
 * :doc:`function` (bench, coverage and mutants at both levels)
 * :doc:`backend_first` (the first clock tree and routing of both levels)
+* :doc:`backend_scan` (the partition's back end with the chains stitched)
