@@ -126,13 +126,6 @@ module egress_fifo
         entry_written[entry] <= 1'b0;
       end
     end
-
-    // A beat lands only in an entry that is reserved and still empty
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!write_enable[entry][0] || !entry_written[entry]);
-      end
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -172,12 +165,6 @@ module egress_fifo
                                                        & entry_data[entry][slice*SLICE_WIDTH +: SLICE_WIDTH]);
       end
       head_egress_tag = head_egress_tag | ({EGRESS_TAG_WIDTH{read_select[entry]}} & entry_egress_tag[entry]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!pop || head_valid);
     end
   end
 

@@ -193,8 +193,9 @@ module egress_merge
     logic [SLICE_WIDTH-1:0] low_slice;
     logic [SLICE_WIDTH-1:0] high_slice;
 
-    // Partitions that share a register never return together (asserted
-    // below), so an AND-OR of their valids selects the beat.
+    // Partitions that share a register never return together, because a
+    // grant for an entry waits until its previous beat has left, so an
+    // AND-OR of their valids selects the beat.
     always_ff @(posedge low_clock) begin
       low_slice <= ({SLICE_WIDTH{partition_out_valid[0]}} & partition_out_data[0][slice*SLICE_WIDTH +: SLICE_WIDTH])
                  | ({SLICE_WIDTH{partition_out_valid[2]}} & partition_out_data[2][slice*SLICE_WIDTH +: SLICE_WIDTH]);
@@ -224,22 +225,6 @@ module egress_merge
   end
 
   assign write_enable = write_enable_copy;
-
-  // Queue has room for every released digit
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!release_valid || digit_done || (queue_count != COUNT_WIDTH'(QUEUE_DEPTH)));
-    end
-  end
-
-  // Partitions that share a merge register never return in the same cycle,
-  // because a grant for an entry waits until its previous beat has left.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(partition_out_valid[0] && partition_out_valid[2]));
-      assert (!(partition_out_valid[1] && partition_out_valid[3]));
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Status

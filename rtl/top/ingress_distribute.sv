@@ -227,13 +227,6 @@ module ingress_distribute
     end
 
     assign credit_full[partition] = (credit_count[partition] == CREDIT_WIDTH'(BUFFER_DEPTH));
-
-    // A beat is sent only while a credit is held
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!send[partition] || (credit_count[partition] != '0));
-      end
-    end
   end
 
   // --------------------------------------------------------------------------

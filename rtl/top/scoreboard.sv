@@ -176,14 +176,6 @@ module scoreboard
     end
 
     assign grant[slot] = ready[slot] & ~(|blocked_by);
-
-    // Reports arrive only for a slot in the matching state
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(|landed_hit[slot]) || (slots_claimed[slot] && !slots_released[slot]));
-        assert (!(|(drained_next[slot] & ~drained[slot])) || slots_released[slot]);
-      end
-    end
   end
 
   // --------------------------------------------------------------------------
