@@ -25,6 +25,7 @@ scan-1                   both      scan    --       --       --     --        --
 backend-partition-1      partition final   -5.7     -13.0    +7.8   0         0      4,736        c5ea584
 backend-top-1            top       groute  -15.3    -15.3    +3.9   1,675     --     5,838        c5ea584
 backend-partition-2      partition final   -18.5    -72.6    +3.8   0         0      5,131        17902b2
+signoff-partition-1      partition signoff -25.6    -86.4    +3.8   0         0      5,154        57182fd
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -37,3 +38,4 @@ The records are:
 * :doc:`function` (bench, coverage and mutants at both levels)
 * :doc:`backend_first` (the first clock tree and routing of both levels)
 * :doc:`backend_scan` (the partition's back end with the chains stitched)
+* :doc:`signoff_partition_1` (the first sign-off run of the routed partition)

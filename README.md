@@ -17,8 +17,10 @@ ingress and egress pins.
 
 The design is **not signed off**. The RTL, testbench and flow through
 placement exist for both levels, and the partition has been routed to GDS
-without DRC markers. The top's global route does not converge, the clock
-insertion delay misses its limit, and no full sign-off run has been made.
+and judged by the sign-off command, where it misses setup by 25.6 ps and
+two electrical items. The top's global route does not converge and the
+flat clock insertion delay misses its limit. `signoff/pending` lists every
+open item.
 
 ## Targets and results
 
@@ -39,14 +41,15 @@ described in [runs/](runs/index.rst).
 | Partition size | about 22,000 instances | 22,098 at synthesis, 22,215 placed | synth depth study, place-rob_partition-1 |
 | Top size of its own | about 14,000 planned, 28,000 limit | 23,888 at synthesis, 25,869 placed | place-rob_top-2, 39c3971 |
 | Partition utilization | 54% starting | 55% placed | place-rob_partition-1 |
-| Setup after routing, partition | 0 ps or better | -5.7 ps, TNS -13.0 ps (without scan chains); hold +7.8 ps | backend-partition-1, c5ea584 |
-| Routing | no overflow, no DRC marker | partition 0 overflow, 0 markers; top global route 1,675 overflows, not converged | backend-partition-1, backend-top-1, c5ea584 |
+| Setup and hold, partition, sign-off | 0 ps or better | setup -25.6 ps (10 endpoints), hold +3.8 ps | signoff-partition-1, 57182fd |
+| Routing | no overflow, no DRC marker | partition 0 overflow, 0 router violations; top global route 1,675 overflows, not converged | signoff-partition-1, 57182fd; backend-top-1, c5ea584 |
 | Setup and hold in every mode, both corners | met | not run | open |
-| Insertion delay and skew | 600 ps, 100 ps | 554 to 708 ps, 154 ps skew at the slow corner (top before routing) | backend-top-1, c5ea584 |
+| Insertion delay and skew | 600 ps, 100 ps | flat: 554 to 708 ps, 154 ps skew at the slow corner (top before routing); partition alone 353 ps mean, 81 ps skew | backend-top-1, c5ea584; signoff-partition-1, 57182fd |
 | SLVT share | 25% of cells at most | 0% at synthesis | synth, 4f4a2ce |
 | Scan chains | 48, balanced within 5% | 48 chains of 827 or 828 flops (0.12% spread), 48 lockup latches, shift simulation passes | scan-1, f730eb1 |
-| Static IR drop | 0.4% partition, 2.0% top | not run | open |
-| DRC and LVS | clean | not run | open |
+| Static IR drop | 0.4% partition, 2.0% top | partition 0.277% at 16.4 mW; top not run | signoff-partition-1, 57182fd |
+| DRC and LVS | clean | partition pass (stock marker classes only); top not run | signoff-partition-1, 57182fd |
+| Equivalence, RTL match | proved | partition pass | signoff-partition-1, 57182fd |
 
 ## Tools
 
