@@ -1452,6 +1452,12 @@ module rob_tb;
           fail($sformatf("%s: write ERROR %s, descriptor %0d reads %08h, expected %08h%s", what,
                          in_flight ? "in flight at reset" : "after reset entry", t, data, old_value,
                          in_flight ? $sformatf(" or %08h", new_value) : ""));
+      // A fabric reset that meets the transfer ends it at the master, and
+      // the write may or may not have reached the table before it
+      AHB_ABORTED:
+        if (data != old_value && data != new_value)
+          fail($sformatf("%s: write aborted by a fabric reset, descriptor %0d reads %08h, expected %08h or %08h",
+                         what, t, data, old_value, new_value));
       default:
         fail($sformatf("%s: write %s", what, status_name(status)));
     endcase

@@ -31,12 +31,13 @@ module fakeram7_256x32 (
   reg [31:0] stuck_mask  [0:255];
   reg [31:0] stuck_value [0:255];
 
-  // Brackets are dropped from both names, to keep them out of the shell
+  // Brackets, backslashes and spaces are dropped from both names, to keep
+  // them out of the shell and to match the escaped names of a netlist
   function automatic string unbracketed(string name);
     string result;
     result = "";
     for (int i = 0; i < name.len(); i++) begin
-      if (name[i] != "[" && name[i] != "]") result = {result, name.substr(i, i)};
+      if (name[i] != "[" && name[i] != "]" && name[i] != "\\" && name[i] != " ") result = {result, name.substr(i, i)};
     end
     return result;
   endfunction

@@ -37,12 +37,13 @@ module fakeregfile_128x64 (
   reg [63:0] stuck_mask  [0:127];
   reg [63:0] stuck_value [0:127];
 
-  // Brackets are dropped from both names, to keep them out of the shell
+  // Brackets, backslashes and spaces are dropped from both names, to keep
+  // them out of the shell and to match the escaped names of a netlist
   function automatic string unbracketed(string name);
     string result;
     result = "";
     for (int i = 0; i < name.len(); i++) begin
-      if (name[i] != "[" && name[i] != "]") result = {result, name.substr(i, i)};
+      if (name[i] != "[" && name[i] != "]" && name[i] != "\\" && name[i] != " ") result = {result, name.substr(i, i)};
     end
     return result;
   endfunction
