@@ -80,7 +80,7 @@
       "+test=reset_fabric",
       "+test=reset_random",
       "+test=bist",
-      "+test=bist_fault +macro_fault=partition0.gen_bank5:33:1:40,partition1.gen_bank2:0:0:0,partition2.gen_bank7:63:1,partition3.gen_bank0:62:0:127,descriptor:31:1:255,descriptor:4:0:17",
+      "+test=bist_fault +macro_fault=partition0.*gen_bank5:33:1:40,partition1.*gen_bank2:0:0:0,partition2.*gen_bank7:63:1,partition3.*gen_bank0:62:0:127,descriptor:31:1:255,descriptor:4:0:17",
       "+test=registers +macro_fault=gen_bank:9:1:112,descriptor:5:0:100,schedule:50:1:200",
       "+test=test_mode +macro_fault=gen_bank:62:0:127,schedule:40:0:250,schedule:3:1:251"
     ]

@@ -44,7 +44,8 @@ lvs              pass
 equiv            pass   with ``scan_en`` and ``test_mode`` held at 0
 rtl              pass
 gatesim          fail   every run fails in its first cycle on an RTL
-                        assertion of the top's scoreboard
+                        assertion of the top's scoreboard; passes 24 of 24
+                        after the fixes below
 ================ ====== =================================================
 
 2. Causes and fixes
@@ -55,7 +56,13 @@ RTL assertions were guarded only by the synchronized reset, which is itself
 random in the first two cycles, so each run stopped on a report that
 arrived in a state that only exists before reset. The assertions were
 removed in a7a60f3, since the bench checks every egress beat and the slot
-lifecycle models prove the report invariants.
+lifecycle models prove the report invariants. Two more runs then failed:
+the random-reset run, on a bench check that did not allow a write aborted
+by a fabric reset to land (fixed in ec48f8f), and the faulty-macro BIST run,
+whose fault paths did not match the bank names of the netlist, which the
+sign-off command renames (``u_gen_bank[5]`` for ``gen_bank[5]``). The
+paths now take a star between their parts. The gate simulation then passed
+all 24 items, on the synthesized and the final netlist.
 
 The setup misses sit on partition inputs with the 600 ps input budget and
 on the ingress buffer's read select. The ``scan_out`` ports need an output

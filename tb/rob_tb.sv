@@ -1973,6 +1973,31 @@ module rob_tb;
     return result;
   endfunction
 
+  // The parts of a PATH between stars appear in the name in order
+  function automatic bit names_in_order(string name, string part);
+    string piece;
+    int    position;
+    int    start;
+    int    found;
+    position = 0;
+    start = 0;
+    for (int i = 0; i <= part.len(); i++) begin
+      if (i == part.len() || part.getc(i) == "*") begin
+        if (i > start) begin
+          piece = part.substr(start, i - 1);
+          found = -1;
+          for (int j = position; j + piece.len() <= name.len() && found < 0; j++) begin
+            if (name.substr(j, j + piece.len() - 1) == piece) found = j;
+          end
+          if (found < 0) return 0;
+          position = found + piece.len();
+        end
+        start = i + 1;
+      end
+    end
+    return 1;
+  endfunction
+
   function automatic bit faulty_macro(string name);
     string spec;
     string part;
@@ -1987,9 +2012,7 @@ module rob_tb;
       if (i == spec.len() || spec.getc(i) == ",") begin
         if (last < first) bench_error({"macro_fault entry without a bit: ", spec});
         part = unbracketed(spec.substr(first, last));
-        for (int j = 0; j + part.len() <= name.len(); j++) begin
-          if (name.substr(j, j + part.len() - 1) == part) return 1;
-        end
+        if (names_in_order(name, part)) return 1;
         first = i + 1;
       end
     end

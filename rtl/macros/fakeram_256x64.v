@@ -42,13 +42,32 @@ module fakeram_256x64 (
     return result;
   endfunction
 
+  // A star in PATH stands for any text, because a netlist may rename the
+  // levels between the parts (u_gen_bank for gen_bank)
   function automatic bit names_this(string here, string part);
+    string piece;
+    int    position;
+    int    start;
+    int    found;
     here = unbracketed(here);
     part = unbracketed(part);
-    for (int i = 0; i + part.len() <= here.len(); i++) begin
-      if (here.substr(i, i + part.len() - 1) == part) return 1'b1;
+    position = 0;
+    start = 0;
+    for (int i = 0; i <= part.len(); i++) begin
+      if (i == part.len() || part[i] == "*") begin
+        if (i > start) begin
+          piece = part.substr(start, i - 1);
+          found = -1;
+          for (int j = position; j + piece.len() <= here.len() && found < 0; j++) begin
+            if (here.substr(j, j + piece.len() - 1) == piece) found = j;
+          end
+          if (found < 0) return 1'b0;
+          position = found + piece.len();
+        end
+        start = i + 1;
+      end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   // A decimal field, or -1 if it holds anything else
