@@ -37,3 +37,18 @@ reset-x:
 
 .PHONY: test
 test: function model-test reset-x ci
+
+# ==========================================================================
+# Sign-off of every level
+# ==========================================================================
+
+# Rebuilds both levels to GDS, runs the sign-off command on each, the
+# partition first, and the project's own checks. It takes hours.
+.PHONY: signoff signoff-rob_partition signoff-rob_top
+signoff-rob_partition: final-views-rob_partition
+	$(SIGNOFF) run signoff/rob_partition.toml --out $(BUILD_ROOT)/signoff/rob_partition
+
+signoff-rob_top: finish-rob_top signoff-rob_partition
+	$(SIGNOFF) run signoff/rob_top.toml --out $(BUILD_ROOT)/signoff/rob_top
+
+signoff: signoff-rob_partition signoff-rob_top check-scan scan-sim reset-x check-clock-tree

@@ -49,7 +49,7 @@ described in [runs/](runs/index.rst).
 | Scan chains | 48, balanced within 5% | 48 chains of 827 or 828 flops (0.12% spread), 48 lockup latches, shift simulation passes | scan-1, f730eb1 |
 | Static IR drop | 0.4% partition, 2.0% top | partition 0.277% at 16.4 mW; top not run | signoff-partition-1, 57182fd |
 | DRC and LVS | clean | partition pass (stock marker classes only); top not run | signoff-partition-1, 57182fd |
-| Equivalence, RTL match, gate simulation | proved, passes | partition pass | signoff-partition-1, 57182fd and the gate simulation rerun |
+| Equivalence, RTL match, gate simulation | proved, passes | partition pass | signoff-partition-1, 57182fd; gate simulation rerun, 6565037 |
 
 ## Tools
 
@@ -75,6 +75,8 @@ sign-off of both levels. Other targets:
 | `make place-rob_partition`, `make place-rob_top` | Placed databases under `build/<level>/` |
 | `make model` | The slot lifecycle models (outside CI, needs Rumur) |
 | `make function` | The bench under `signoff` at both levels |
+| `make final-views-rob_partition` | The routed partition, its GDS and hand-off views |
+| `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
 
 ## Documents
 
