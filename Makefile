@@ -3,12 +3,13 @@
 # Builds, checks and signs off Beaminster-ROB
 # ==========================================================================
 
+# The clock tree starts from the stitched chains. Set ahead of the stage
+# rules, whose prerequisites are expanded as they are read.
+CTS_SOURCE := 5_scan
+
 include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
-
-# The clock tree starts from the stitched chains
-CTS_SOURCE := 5_scan
 -include formal/model.mk
 
 PYTHON ?= python3

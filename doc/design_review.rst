@@ -11,8 +11,9 @@ The plan was checked by working concrete cases through it, step by step,
 against its data flow, budgets, clocking, power and test architecture. Every
 case in the table below failed the plan as it then stood, and the current
 specification holds its fix or the reason for none. Cases R12 to R17 come
-from a second reading of the plan after the first fixes, and cases R18 and
-R19 from the bench and the first placement of the RTL.
+from a second reading of the plan after the first fixes, cases R18 and
+R19 from the bench and the first placement of the RTL, and case R20 from
+the first global routing of the top.
 
 1. Findings
 ===========
@@ -154,4 +155,13 @@ R19  The descriptor table's read data     medium   None yet, open.              
      register, with 9.4 ps of slack at
      placement, against the rule that
      macro read data is registered first.
+R20  With the south partitions mirrored  high     The south copies are placed R0 and   Global routing of the top,
+     about x (MX, R180), bit i of the              MY, so that every bit of a south     no overflow
+     low merge pair and of each ingress            partition lies 137.664 um below the  (runs/backend_top_2.rst)
+     broadcast net lies at the same                same bit of the north one. Merge
+     distance above and below the arm, so          registers and broadcast drivers then
+     all 512 merge registers of a column           spread along the spine, and the
+     gather at the arm's mouth. Global             partitions get a placement halo of
+     routing of the top ended with 1,675           4.32 um.
+     overflows there.
 ==== ==================================== ======== ==================================== ============================

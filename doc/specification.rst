@@ -465,23 +465,27 @@ spine to the west and east edges. The west arm holds `ingress_port` and
 and the east arm holds `egress_fifo` and `egress_port`. Both arms are
 therefore logic regions and not plain channels.
 
-The partitions are placed as listed in the following table. The y of an R0
-or MY copy is a multiple of 0.192 um, and that of an MX or R180 copy is
-0.024 um less the partition side, modulo 0.192 um, which puts the
-partition's M4 and M6 pins on the top's tracks.
+The partitions are placed as listed in the following table. The y of each
+copy is a multiple of 0.192 um, which puts the partition's M4 and M6 pins on
+the top's tracks. The south copies are not mirrored about x, so each bit of
+a south partition lies 137.664 um below the same bit of the north one. The
+egress merge pairs and the ingress broadcast nets then spread along the
+spine instead of gathering at the arm's mouth (case R20 of the review).
+Each partition has a placement halo of 4.32 um, which keeps the first
+microns of the spine free for the wires from its pins.
 
 =============== ========== ===================== ============ ====================
 Instance        Position   Lower left (um)       Orientation  Pin edge
 =============== ========== ===================== ============ ====================
 `u_partition0`  North-west (1.08, 138.816)       R0           East, to the spine
 `u_partition1`  North-east (189.378, 138.816)    MY           West, to the spine
-`u_partition2`  South-west (1.08, 1.218)         MX           East, to the spine
-`u_partition3`  South-east (189.378, 1.218)      R180         West, to the spine
+`u_partition2`  South-west (1.08, 1.152)         R0           East, to the spine
+`u_partition3`  South-east (189.378, 1.152)      MY           West, to the spine
 =============== ========== ===================== ============ ====================
 
 All signal pins of the partition lie on its spine-facing edge, on M4 and M6,
-with ``clk`` at the middle of that edge and the control pins at the end
-nearest the hub. Inside, the data flows from that edge through the buffers
+with ``clk`` at the middle of that edge and the control pins at its south
+end, which is the end nearest the hub in the north copies. Inside, the data flows from that edge through the buffers
 and rotators to the banks on the far side and back. The eight banks stand
 in two rows of four with their pin edges facing the logic. The two tables
 stand in the spine north of the hub with their pins facing each other,

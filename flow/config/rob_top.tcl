@@ -25,16 +25,19 @@ set partition_side    111.51
 set arm_height        26.088
 set spine_width       76.788
 
-# Partition copies: lower left corner and orientation by index. The y of
-# an R0 or MY copy is a multiple of 0.192 um, and that of an MX or R180
-# copy is 0.024 um less the partition side, modulo 0.192 um. Both put the
-# M4 and M6 pins on the top's tracks.
+# Partition copies: lower left corner and orientation by index. The south
+# copies are not mirrored about x, so that bit i of a south partition lies
+# a fixed 137.664 um below the same bit of the north one. Mirrored copies
+# put both bits of every egress merge pair and ingress broadcast net at the
+# same distance from the arm, which drew all 512 merge registers of a
+# column into the arm's mouth. The y of an R0 or MY copy is a multiple of
+# 0.192 um, which puts the M4 and M6 pins on the top's tracks.
 set partition_master  rob_partition
 set partition_place {
   0 {1.08    138.816 R0}
   1 {189.378 138.816 MY}
-  2 {1.08    1.218   MX}
-  3 {189.378 1.218   R180}
+  2 {1.08    1.152   R0}
+  3 {189.378 1.152   MY}
 }
 
 # Tables in the spine, north of the hub, pins facing each other
@@ -43,6 +46,10 @@ set table_place {
   fakeram_256x64  {162.972 158.832 R0}
 }
 set macro_halo        2.16
+
+# About 1,060 pins line the spine edge of each partition, and the wires from
+# them need the first few microns of the spine free of cells.
+set partition_halo    4.32
 set row_min_width     14.0
 set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      25
@@ -88,7 +95,9 @@ set supply_pin_layer  M9
 # ==========================================================================
 # Placement and routing layers
 # ==========================================================================
-set place_density     0.60
+# The top's own cells fill about a fifth of its free area. A lower target
+# spreads the egress FIFO along the spine instead of packing it at the hub.
+set place_density     0.50
 set max_utilization   0.70
 set min_route_layer   M2
 set max_route_layer   M7
@@ -105,9 +114,18 @@ set diode_master          ""
 set route_setup_floor     -25
 set droute_iterations     40
 
+# Gcells that straddle a partition corner keep a few overflows, which the
+# detailed router clears. More congestion iterations do not move them.
+set route_overflow_limit        20
+set route_congestion_iterations 10
+
 # Core clock trunk from the muxes to the hub and the partition branches on
 # to each clk pin, buffered every 120 um, and the delay of one balancing
 # buffer
 set partition_clock_pin   clk
 set trunk_buffer_distance 120.0
 set delay_buffer_ps       30.0
+
+# Clock buffers of the top are LVT, which takes about a fifth off each
+# stage of a tree that spans the die
+set clock_buffer_master   BUFx12_ASAP7_75t_L

@@ -10,15 +10,9 @@
 
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 
-# Buffer placed at x, y (dbu) between a net and all of its loads
-proc add_buffer {net name x y} {
+# Buffer placed at x, y (dbu) between a net and some of its loads
+proc move_loads {net loads name x y} {
   global block buffer_master
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
   set buffer [odb::dbInst_create $block $buffer_master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -33,35 +27,66 @@ proc add_buffer {net name x y} {
   return $output
 }
 
-# Buffers along a path of points (dbu) behind a net, one every
-# trunk_buffer_distance and the first at the start. Returns the length.
-proc buffer_path {net path_points prefix} {
-  global trunk_buffer_distance
+# Buffer placed at x, y (dbu) between a net and all of its loads
+proc add_buffer {net name x y} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [move_loads $net $loads $name $x $y]
+}
+
+# Length of a path of points (dbu), and the point a distance along it
+proc path_length {path_points} {
   set length 0
   set previous [lindex $path_points 0]
   foreach point [lrange $path_points 1 end] {
     incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
     set previous $point
   }
-  set count [expr {int(ceil(double($length) / [um $trunk_buffer_distance]))}]
+  return $length
+}
 
-  for {set i 0} {$i < $count} {incr i} {
-    set remaining [expr {$length * $i / $count}]
-    set previous [lindex $path_points 0]
-    set location $previous
-    foreach point [lrange $path_points 1 end] {
-      set step [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-      if {$remaining <= $step} {
-        set fraction [expr {$step == 0 ? 0.0 : double($remaining) / $step}]
-        set location [list \
-          [expr {round([lindex $previous 0] + $fraction * ([lindex $point 0] - [lindex $previous 0]))}] \
-          [expr {round([lindex $previous 1] + $fraction * ([lindex $point 1] - [lindex $previous 1]))}]]
-        break
-      }
-      set remaining [expr {$remaining - $step}]
-      set previous $point
+proc path_point {path_points remaining} {
+  set previous [lindex $path_points 0]
+  foreach point [lrange $path_points 1 end] {
+    set step [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    if {$remaining <= $step} {
+      set fraction [expr {$step == 0 ? 0.0 : double($remaining) / $step}]
+      return [list \
+        [expr {round([lindex $previous 0] + $fraction * ([lindex $point 0] - [lindex $previous 0]))}] \
+        [expr {round([lindex $previous 1] + $fraction * ([lindex $point 1] - [lindex $previous 1]))}]]
     }
-    set net [add_buffer $net ${prefix}_$i {*}$location]
+    set remaining [expr {$remaining - $step}]
+    set previous $point
+  }
+  return $previous
+}
+
+# Buffers along a path of points (dbu) behind a net, one every
+# trunk_buffer_distance and the first at the start. Returns the length.
+proc buffer_path {net path_points prefix} {
+  global trunk_buffer_distance
+  set length [path_length $path_points]
+  set count [expr {int(ceil(double($length) / [um $trunk_buffer_distance]))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [add_buffer $net ${prefix}_$i {*}[path_point $path_points [expr {$length * $i / $count}]]]
+  }
+  return $length
+}
+
+# Buffers between a net and one of its loads, along a path of points (dbu)
+# from the driver, one every trunk_buffer_distance and the first at the
+# start. Each is inserted ahead of the one after it.
+proc feed_path {net load path_points prefix} {
+  global trunk_buffer_distance
+  set length [path_length $path_points]
+  set count [expr {int(ceil(double($length) / [um $trunk_buffer_distance]))}]
+  for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
+    move_loads $net [list $load] ${prefix}_$i {*}[path_point $path_points [expr {$length * $i / $count}]]
+    set load [[[ord::get_db_block] findInst ${prefix}_$i] findITerm A]
   }
   return $length
 }
@@ -79,3 +104,40 @@ set top_net [[$top_mux findITerm Y] getNet]
 lassign [$top_mux getLocation] start_x start_y
 set length [buffer_path $top_net [list [list $hub_x $start_y] [list $hub_x $hub_y]] clktrunk_top]
 utl::info FLW 63 [format "top trunk: %.1f um" [expr {double($length) / $dbu}]]
+
+# ==========================================================================
+# Lockup latch clock
+# ==========================================================================
+
+# The lockup latches hang on shift_clk0 ahead of the core clock muxes, where
+# the tree builder, which sees core_clk alone, builds nothing. Each group of
+# twelve beside a partition's scan_out pins gets a buffer, fed along the
+# spine from the shift clock gate.
+set shift_gate [$block findInst u_test_clocking/u_shift_clock0]
+set shift_net  [[$shift_gate findITerm GCLK] getNet]
+lassign [$shift_gate getLocation] gate_x gate_y
+set groups [dict create]
+foreach iterm [$shift_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match scan_lockup_* [$inst getName]]} {
+    regexp {(\d+)$} [$inst getName] -> chain
+    dict lappend groups [expr {$chain / 12}] $iterm
+  }
+}
+dict for {partition loads} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set group_x [expr {$sum_x / [llength $loads]}]
+  set group_y [expr {$sum_y / [llength $loads]}]
+  move_loads $shift_net $loads clkshift_p$partition $group_x $group_y
+  set feed [[$block findInst clkshift_p$partition] findITerm A]
+  set length [feed_path $shift_net $feed [list [list $gate_x $gate_y] [list $hub_x $gate_y] \
+    [list $hub_x $group_y] [list $group_x $group_y]] clkshift_p${partition}_feed]
+  utl::info FLW 64 [format "lockup latches of partition %d: %d on a %.1f um branch" \
+    $partition [llength $loads] [expr {double($length) / $dbu}]]
+}

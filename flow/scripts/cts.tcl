@@ -20,6 +20,9 @@ proc um {value} {
   return [expr {round($value * $dbu)}]
 }
 set clock_buffer BUFx12_ASAP7_75t_$vt_suffix
+if {[info exists clock_buffer_master]} {
+  set clock_buffer $clock_buffer_master
+}
 
 # ==========================================================================
 # Macro clock pins
@@ -118,6 +121,27 @@ if {$level eq "rob_top"} {
   }
 
   source $script_dir/clock_trunk.tcl
+
+  # Scan ports. Each scan_out gets a buffer beside its pin, and the nets
+  # that stitching made after placement get their first repair.
+  set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_suffix]
+  foreach port [get_ports scan_out*] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set pin_box [$bterm getBBox]
+    set buffer [odb::dbInst_create $block $port_buffer scan_port_[regsub -all {[\[\]]} [get_full_name $port] _]]
+    $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + [um $row_height]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block [$buffer getName]_out]
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  estimate_parasitics -placement
+  repair_design -max_utilization [repair_limit]
+  load_constraints
 }
 
 # ==========================================================================
@@ -214,6 +238,10 @@ if {$level eq "rob_top"} {
       [list $edge_x $pin_y]]
     $iterm connect $net
     set length [buffer_path $net $path_points clktrunk_p$index]
+
+    # The last buffer stands at the clk pin, so that the partition's own
+    # root sees a sharp edge and its latency counts from the pin.
+    add_buffer [$iterm getNet] clktrunk_p${index}_pin $edge_x $pin_y
     dict set branch_nets $index [list $net $iterm]
     utl::info FLW 60 [format "partition %d branch: %.1f um" $index [expr {double($length) / $dbu}]]
   }

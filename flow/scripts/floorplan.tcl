@@ -265,7 +265,26 @@ if {$level eq "rob_partition"} {
       utl::error FLW 4 "partition [$inst getName] has no index"
     }
     lassign [dict get $partition_place $index] x y orient
-    fix_macro $inst $x $y $orient $macro_halo
+    fix_macro $inst $x $y $orient $partition_halo
+  }
+
+  # The partition's abstract leaves slivers along two edges without an
+  # obstruction, which global routing takes as free space beside the arms.
+  # Each layer that the partition routes is blocked over its whole area
+  # but for a strip of 0.5 um along the pin edge.
+  set pin_strip [um 0.5]
+  foreach inst [insts_of $partition_master] {
+    set box [$inst getBBox]
+    set low_x  [$box xMin]
+    set high_x [$box xMax]
+    if {[$inst getOrient] in {R0 MX}} {
+      set high_x [expr {$high_x - $pin_strip}]
+    } else {
+      set low_x [expr {$low_x + $pin_strip}]
+    }
+    foreach layer_name {M1 M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] $low_x [$box yMin] $high_x [$box yMax]
+    }
   }
 
   # Every signal pin of every copy must meet a track of its layer.

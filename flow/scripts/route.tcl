@@ -22,18 +22,45 @@ foreach {layer adjustment} $layer_adjustment {
 # ==========================================================================
 
 # Global routing stops on overflow, so that detailed routing never starts
-# on a congested layout.
+# on a congested layout. A level may leave a few overflows to the detailed
+# router (route_overflow_limit, summed over the gcells of the congestion
+# report), where gcells straddle a block's edge.
+proc check_overflow {stage} {
+  global build_dir route_overflow_limit
+  set limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+  # The router writes the report only where congestion is left.
+  set overflow 0
+  set path $build_dir/7_congestion.rpt
+  if {[file exists $path]} {
+    set report [open $path]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {overflow:(\d+)} $line -> count]} {
+        incr overflow $count
+      }
+    }
+    close $report
+    file rename -force $path $build_dir/7_congestion_$stage.rpt
+  }
+  utl::info FLW 52 "$stage: global routing overflow $overflow (limit $limit)"
+  if {$overflow > $limit} {
+    utl::error FLW 53 "$stage: global routing overflow $overflow is above $limit"
+  }
+}
+
 if {!$resume} {
   pin_access
-  global_route -congestion_iterations 50 \
+  set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
+  global_route -congestion_iterations $iterations -allow_congestion \
     -congestion_report_file $build_dir/7_congestion.rpt -verbose
+  check_overflow initial
   estimate_parasitics -global_routing
   report_stage 7_groute_initial
 
   repair_design -max_utilization [repair_limit]
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_congestion.rpt
+  check_overflow repaired
   estimate_parasitics -global_routing
 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
@@ -41,7 +68,8 @@ if {!$resume} {
   repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit]
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_congestion.rpt
+  check_overflow timed
   estimate_parasitics -global_routing
   check_placement -verbose
 
