@@ -55,7 +55,17 @@ def macro_sizes(lef_files):
     return sizes
 
 
-def summary(layout, sizes):
+def placements_of(def_file):
+    """Master and lower left corner (um) of every placed component."""
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    pattern = r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+    return [(match.group(1), int(match.group(2)) / units, int(match.group(3)) / units)
+            for match in re.finditer(pattern, section, re.S)]
+
+
+def summary(layout, sizes, placements):
     """One flat layout of cell and macro boxes, straps and pins."""
     result = db.Layout()
     result.dbu = layout.dbu
@@ -63,13 +73,13 @@ def summary(layout, sizes):
     layers = {name: result.layer(index, 0, name) for index, name in enumerate(STYLE)}
     source = layout.top_cell()
 
-    for instance in source.each_inst():
-        name = instance.cell.name
+    # A DEF location is the lower left corner of the placed outline, and
+    # no orientation in use turns a cell by 90 degrees.
+    for name, x, y in placements:
         if name not in sizes:
             continue
         width, height = sizes[name]
-        outline = db.DBox(0, 0, width, height).to_itype(layout.dbu)
-        box = outline.transformed(instance.cplx_trans)
+        box = db.DBox(x, y, x + width, y + height).to_itype(layout.dbu)
         if width * height >= BLOCK_AREA:
             target = "macros"
         elif name.startswith("TAPCELL"):
@@ -100,7 +110,8 @@ def main():
     if len(sys.argv) < 4:
         sys.exit("usage: picture.py DEF PNG LEF...")
     def_file, png_file, lef_files = sys.argv[1], sys.argv[2], sys.argv[3:]
-    layout, top = summary(read(def_file, lef_files), macro_sizes(lef_files))
+    layout, top = summary(read(def_file, lef_files), macro_sizes(lef_files),
+                          placements_of(def_file))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
