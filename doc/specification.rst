@@ -113,7 +113,7 @@ Unit                         Function
                              egress tag of each digit
 `egress_merge`               Credits to the partitions in egress order, queue
                              of egress tags, two hub merge registers
-`egress_fifo`                Receive FIFO on the east arm, 8 beats, entries
+`egress_fifo`                Receive FIFO beside the hub, 8 beats, entries  
                              reserved at credit time
 `egress_port`                Egress register at the east edge, egress tag
 `ahb_slave`, `ahb_bridge`    AHB-Lite slave on the fabric clock, level
@@ -462,7 +462,10 @@ the hub, the scoreboard, both tables, the AHB-Lite slave at its north end and
 the test clocking at its south end. Horizontal arms of height ``C`` join the
 spine to the west and east edges. The west arm holds `ingress_port` and
 `ingress_lookup`, whose 512-bit stages also carry the beat across the arm,
-and the east arm holds `egress_fifo` and `egress_port`. Both arms are
+and the east arm holds `egress_port` and the read side of `egress_fifo`.
+The FIFO's 4,096 storage flops are placed mainly in the spine south of the
+hub, between the two merge columns whose 1,024 wires they take, because the
+arm's 26 um could not take those wires at its mouth. Both arms are
 therefore logic regions and not plain channels.
 
 The partitions are placed as listed in the following table. The y of each
