@@ -113,7 +113,7 @@ Unit                         Function
                              egress tag of each digit
 `egress_merge`               Credits to the partitions in egress order, queue
                              of egress tags, two hub merge registers
-`egress_fifo`                Receive FIFO beside the hub, 8 beats, entries  
+`egress_fifo`                Receive FIFO beside the hub, 8 beats, entries
                              reserved at credit time
 `egress_port`                Egress register at the east edge, egress tag
 `ahb_slave`, `ahb_bridge`    AHB-Lite slave on the fabric clock, level
