@@ -49,8 +49,35 @@ check-vt-share: $(final_netlists) scripts/check_vt_share.py
 	$(PYTHON) scripts/check_vt_share.py --top $(top_dir)/final.v --partition $(partition_dir)/final.v
 
 # ==========================================================================
+# Utilization
+# ==========================================================================
+
+# Figures for both levels. The specification sets only the partition's
+# starting utilization, so a missing or unreadable database is the only
+# failure.
+.PHONY: check-utilization
+check-utilization: $(top_dir)/final.odb $(partition_dir)/final.odb scripts/check_utilization.tcl
+	@mkdir -p $(checks_dir)
+	status=0; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level DATABASE=$(BUILD_ROOT)/$$level/final.odb \
+	    $(OPENROAD_RUN) scripts/check_utilization.tcl \
+	    > $(checks_dir)/utilization_$$level.log 2>&1 || status=1; \
+	  grep -v '^\[INFO' $(checks_dir)/utilization_$$level.log || true; \
+	done; \
+	exit $$status
+
+# ==========================================================================
+# BIST on gates
+# ==========================================================================
+
+.PHONY: check-bist-gates
+check-bist-gates: $(final_netlists) scripts/bist_gates_sim.sh tb/bist_gates_tb.sv $(wildcard rtl/macros/*.v)
+	BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) BIST_SIM_DIR=$(checks_dir)/bist_gates scripts/bist_gates_sim.sh
+
+# ==========================================================================
 # Groups
 # ==========================================================================
 
 .PHONY: own-checks
-own-checks: check-flat-timing check-vt-share
+own-checks: check-flat-timing check-vt-share check-utilization check-bist-gates
