@@ -76,8 +76,32 @@ check-bist-gates: $(final_netlists) scripts/bist_gates_sim.sh tb/bist_gates_tb.s
 	BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) BIST_SIM_DIR=$(checks_dir)/bist_gates scripts/bist_gates_sim.sh
 
 # ==========================================================================
+# Shift IR drop
+# ==========================================================================
+
+# The partition runs first: the top draws each partition's shift power at
+# its pins.
+shift_ir_dir := $(checks_dir)/shift_ir
+
+.PHONY: check-shift-ir check-shift-ir-rob_partition check-shift-ir-rob_top
+check-shift-ir: check-shift-ir-rob_partition check-shift-ir-rob_top
+
+check-shift-ir-rob_partition check-shift-ir-rob_top: check-shift-ir-%: \
+                    $(BUILD_ROOT)/%/final.odb $(BUILD_ROOT)/%/final.spef \
+                    scripts/check_shift_ir.tcl constraints/%.sdc
+	@mkdir -p $(shift_ir_dir)
+	status=0; \
+	LEVEL=$* DATABASE=$(BUILD_ROOT)/$*/final.odb SPEF=$(BUILD_ROOT)/$*/final.spef \
+	  PARTITION_VIEWS=$(partition_dir) REPORT_DIR=$(shift_ir_dir) \
+	  $(OPENROAD_RUN) scripts/check_shift_ir.tcl > $(shift_ir_dir)/$*.log 2>&1 || status=$$?; \
+	$(call without_warnings,$(shift_ir_dir)/$*.log); \
+	exit $$status
+
+check-shift-ir-rob_top: check-shift-ir-rob_partition
+
+# ==========================================================================
 # Groups
 # ==========================================================================
 
 .PHONY: own-checks
-own-checks: check-flat-timing check-vt-share check-utilization check-bist-gates
+own-checks: check-flat-timing check-vt-share check-utilization check-bist-gates check-shift-ir
