@@ -13,9 +13,10 @@ top_dir         := $(BUILD_ROOT)/rob_top
 final_netlists  := $(top_dir)/final.v $(partition_dir)/final.v
 final_spefs     := $(top_dir)/final.spef $(partition_dir)/final.spef
 
-# Console output leaves out the Liberty readers' warnings, which the logs keep.
+# Console output leaves out the tools' warnings and the cell lists that
+# follow them, which the logs keep.
 # $(call without_warnings,LOG)
-without_warnings = grep -v -e '^Warning' -e '^\[WARNING' $(1) || true
+without_warnings = grep -v -e '^Warning' -e '^\[WARNING' -e '^  [^ ]*$$' $(1) || true
 
 # ==========================================================================
 # Flat timing

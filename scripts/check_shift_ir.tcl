@@ -21,7 +21,7 @@ set views_dir   [input PARTITION_VIEWS [file dirname $database]/../rob_partition
 set power_file  [input PARTITION_POWER $report_dir/rob_partition_power.txt]
 
 # Shares of the specification's 3% at 1.25 times the workload, in %
-set limit       [dict get {rob_partition 0.5 rob_top 2.5} $level]
+set limits      [dict create rob_partition 0.5 rob_top 2.5]
 set scale       1.25
 set supply      0.7
 
@@ -38,11 +38,12 @@ proc fail {message} {
 
 proc check {} {
   global level database report_dir repo_dir lib_dir spef views_dir power_file
-  global limit scale supply shift_activity macro_floor
+  global limits scale supply shift_activity macro_floor
 
-  if {$level ni {rob_partition rob_top}} {
+  if {![dict exists $limits $level]} {
     fail "unknown level $level"
   }
+  set limit [dict get $limits $level]
   foreach file [concat [list $database] [expr {$spef eq "" ? {} : [list $spef]}]] {
     if {![file readable $file]} {
       fail "cannot read $file"
@@ -285,18 +286,18 @@ proc check {} {
     if {$nodes == 0} {
       fail "no node voltage in $voltages"
     }
+    # Static drop scales with current, so the drop at 1.25 times the
+    # power is 1.25 times the drop solved at the power itself.
     set percent [expr {100 * $worst / $supply}]
     set scaled [expr {$percent * $scale}]
     puts [format "%s: %d nodes, worst drop %.3f mV (%.3f%%) at shift power, %.3f%% at %.2f times, limit %.2f%%" \
       $net_name $nodes [expr {$worst * 1e3}] $percent $scaled $scale $limit]
-    puts "  worst node: $worst_line"
+    puts "$net_name worst node: $worst_line"
     if {$scaled > $limit} {
       lappend misses [format "%s drop %.3f%% over %.2f%%" $net_name $scaled $limit]
     }
   }
 
-  # Static drop scales with current, so the drop at 1.25 times the power
-  # is 1.25 times the drop solved at the power itself.
   if {[llength $misses]} {
     fail [join $misses ", "]
   }

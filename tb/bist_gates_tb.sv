@@ -165,7 +165,7 @@ module bist_gates_tb;
   task automatic register_check(logic [15:0] address, logic [31:0] expected, string name);
     logic [31:0] data;
     register_read(address, data);
-    $display("%-12s %h, expected %h", name, data, expected);
+    $display("%s", {name, " ", $sformatf("%08h", data), ", expected ", $sformatf("%08h", expected)});
     if (data !== expected) fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
   endtask
 
