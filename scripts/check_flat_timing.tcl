@@ -95,11 +95,30 @@ proc check {} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+  # The constraints as the timer holds them give each clock's setup
+  # uncertainty, to which the margin is added.
   if {$clock_margin != 0} {
-    foreach clock [all_clocks] {
-      set_clock_uncertainty -setup [expr {30 + $clock_margin}] $clock
+    set sdc_copy [file tempfile sdc_name .sdc]
+    close $sdc_copy
+    write_sdc -no_timestamp $sdc_name
+    set channel [open $sdc_name]
+    set uncertainty [dict create]
+    foreach line [split [string map [list "\\\n" " "] [read $channel]] "\n"] {
+      if {[regexp {^set_clock_uncertainty\s+-setup\s+(\S+)\s+(.+)$} $line -> value name]} {
+        regsub {^\[get_clocks \{?([^\]\}]+)\}?\]$} [string trim $name] {\1} name
+        dict set uncertainty [string trim $name] $value
+      }
     }
-    puts [format "setup uncertainty raised by %s ps on every clock" $clock_margin]
+    close $channel
+    file delete $sdc_name
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      if {![dict exists $uncertainty $name]} {
+        fail "no setup uncertainty found for $name"
+      }
+      set_clock_uncertainty -setup [expr {[dict get $uncertainty $name] + $clock_margin}] $clock
+      puts [format "%s setup uncertainty %.1f ps, raised by %s ps" $name [dict get $uncertainty $name] $clock_margin]
+    }
   }
 
   # ========================================================================
@@ -118,9 +137,24 @@ proc check {} {
   }
 
   # ========================================================================
-  # Annotation
+  # Annotation and clocked registers
   # ========================================================================
   report_parasitic_annotation
+
+  # A register that no clock reaches has no slack and would pass unseen,
+  # unless case analysis holds its clock pin, as it holds the test_clk
+  # registers in func and the macro clocks in test modes.
+  set clock_pins [all_registers -clock_pins]
+  set unclocked {}
+  foreach pin $clock_pins {
+    if {![llength [get_property $pin clocks]] && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  puts [format "%d register clock pins, %d without a clock" [llength $clock_pins] [llength $unclocked]]
+  if {[llength $unclocked]} {
+    fail "[llength $unclocked] register clock pins without a clock, first [lrange $unclocked 0 4]"
+  }
 
   # ========================================================================
   # Slack
