@@ -141,19 +141,24 @@ proc check {} {
   # ========================================================================
   report_parasitic_annotation
 
-  # A register that no clock reaches has no slack and would pass unseen,
-  # unless case analysis holds its clock pin, as it holds the test_clk
-  # registers in func and the macro clocks in test modes.
+  # A register that no clock edge reaches has no slack and would pass
+  # unseen, unless case analysis holds its clock pin, as it holds the
+  # test_clk registers in func and the macro clocks in test modes. A
+  # rising-edge flop needs the rising edge itself.
   set clock_pins [all_registers -clock_pins]
   set unclocked {}
   foreach pin $clock_pins {
-    if {![llength [get_property $pin clocks]] && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+    set rising [get_property $pin arrival_max_rise]
+    if {![llength [get_property $pin clocks]]
+        || ([string match {SDFH*} [get_property [get_cells -of_objects $pin] ref_name]]
+            && (![string is double -strict $rising] || abs($rising) > 1e6))} {
       lappend unclocked [get_full_name $pin]
     }
   }
-  puts [format "%d register clock pins, %d without a clock" [llength $clock_pins] [llength $unclocked]]
+  puts [format "%d register clock pins, %d without a clock edge" [llength $clock_pins] [llength $unclocked]]
   if {[llength $unclocked]} {
-    fail "[llength $unclocked] register clock pins without a clock, first [lrange $unclocked 0 4]"
+    fail "[llength $unclocked] register clock pins without a clock edge, first [lrange $unclocked 0 4]"
   }
 
   # ========================================================================

@@ -109,12 +109,32 @@ proc check {} {
   set ::clock_tree_built 1
   read_sdc $repo_dir/constraints/$level.sdc
 
-  # OpenSTA passes no clock through an ICG whose SE is held at 1, so the
-  # registers behind the test-enabled gates would draw no clock power.
-  # SE is released here, which passes the clock as the gate does.
+  # OpenSTA passes no rising edge through an ICG whose SE is held at 1,
+  # which would leave the registers behind the test-enabled gates without
+  # their clock. SE is released here, which passes the clock as the gate
+  # does.
   set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
   if {[llength $gates]} {
     set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  }
+
+  # A register that no clock edge reaches draws no clock power, unless
+  # case analysis holds its clock pin, as it holds the macro clocks in
+  # test modes. A rising-edge flop needs the rising edge itself.
+  set clock_pins [all_registers -clock_pins]
+  set unclocked {}
+  foreach pin $clock_pins {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+    set rising [get_property $pin arrival_max_rise]
+    if {![llength [get_property $pin clocks]]
+        || ([string match {SDFH*} [get_property [get_cells -of_objects $pin] ref_name]]
+            && (![string is double -strict $rising] || abs($rising) > 1e6))} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  puts [format "%d register clock pins, %d without a clock edge" [llength $clock_pins] [llength $unclocked]]
+  if {[llength $unclocked]} {
+    fail "[llength $unclocked] register clock pins without a clock edge, first [lrange $unclocked 0 4]"
   }
 
   # ========================================================================
