@@ -146,9 +146,11 @@ proc check {} {
     fail "$shift_clock has a period of $period ps, not 10 ns"
   }
 
-  # The activity is set on every flop output and input port, and the logic
-  # between them takes what the timer propagates. A global activity is not
-  # used because it crashes the power analysis of this OpenROAD.
+  # The activity is set on the outputs of every flop, and of each
+  # partition at the top, whose outputs are registered, and on the input
+  # ports. The logic between them takes what the timer propagates. A
+  # global activity is not used because it crashes the power analysis of
+  # this OpenROAD.
   set flops {}
   foreach register [all_registers -edge_triggered] {
     if {![dict exists $macro_floor [get_property $register ref_name]]} {
@@ -161,7 +163,7 @@ proc check {} {
   set flop_outputs [get_pins -of_objects $flops -filter "direction == output"]
   set_power_activity -pins $flop_outputs -activity $shift_activity -duty 0.5 -clock [get_clocks $shift_clock]
   set_power_activity -input -activity $shift_activity -duty 0.5 -clock [get_clocks $shift_clock]
-  puts "activity $shift_activity on [llength $flop_outputs] flop outputs and the inputs, against $shift_clock"
+  puts "activity $shift_activity on [llength $flop_outputs] register outputs and the inputs, against $shift_clock"
 
   lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
   puts [format "shift power %.3f mW (internal %.3f, switching %.3f, leakage %.3f)" \
