@@ -10,6 +10,7 @@ CTS_SOURCE := 5_scan
 include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
+include flow/checks.mk
 -include formal/model.mk
 
 PYTHON ?= python3
@@ -52,4 +53,4 @@ signoff-rob_partition: final-views-rob_partition
 signoff-rob_top: finish-rob_top signoff-rob_partition
 	$(SIGNOFF) run signoff/rob_top.toml --out $(BUILD_ROOT)/signoff/rob_top
 
-signoff: signoff-rob_partition signoff-rob_top check-scan scan-sim reset-x check-clock-tree
+signoff: signoff-rob_partition signoff-rob_top check-scan scan-sim reset-x check-clock-tree own-checks
