@@ -92,6 +92,31 @@ gds  = "build/rob_partition/final.gds"
 lib  = { slow = "$partition_views/rob_partition_slow.lib", fast = "$partition_views/rob_partition_fast.lib", typical = "$partition_views/rob_partition_typical.lib" }
 
 # ==========================================================================
+# Power
+# ==========================================================================
+
+# The bumps stand at 50 um for each rail, where the rail's M9 and M8 straps
+# cross (flow/config/rob_top.tcl). The tables' estimate of 2 mW each is
+# added in full to their Liberty power, which can only raise the drop.
+[power]
+macro_mw.fakeram7_256x32 = 2.0
+macro_mw.fakeram_256x64  = 2.0
+sources.VDD = [
+  ["M9", 38.58, 38.58], ["M9", 88.58, 38.58], ["M9", 138.58, 38.58], ["M9", 188.58, 38.58], ["M9", 238.58, 38.58], ["M9", 288.58, 38.58],
+  ["M9", 38.58, 88.58], ["M9", 88.58, 88.58], ["M9", 138.58, 88.58], ["M9", 188.58, 88.58], ["M9", 238.58, 88.58], ["M9", 288.58, 88.58],
+  ["M9", 38.58, 138.58], ["M9", 88.58, 138.58], ["M9", 138.58, 138.58], ["M9", 188.58, 138.58], ["M9", 238.58, 138.58], ["M9", 288.58, 138.58],
+  ["M9", 38.58, 188.58], ["M9", 88.58, 188.58], ["M9", 138.58, 188.58], ["M9", 188.58, 188.58], ["M9", 238.58, 188.58], ["M9", 288.58, 188.58],
+  ["M9", 38.58, 238.58], ["M9", 88.58, 238.58], ["M9", 138.58, 238.58], ["M9", 188.58, 238.58], ["M9", 238.58, 238.58], ["M9", 288.58, 238.58],
+]
+sources.VSS = [
+  ["M9", 13.58, 13.58], ["M9", 63.58, 13.58], ["M9", 113.58, 13.58], ["M9", 163.58, 13.58], ["M9", 213.58, 13.58], ["M9", 263.58, 13.58],
+  ["M9", 13.58, 63.58], ["M9", 63.58, 63.58], ["M9", 113.58, 63.58], ["M9", 163.58, 63.58], ["M9", 213.58, 63.58], ["M9", 263.58, 63.58],
+  ["M9", 13.58, 113.58], ["M9", 63.58, 113.58], ["M9", 113.58, 113.58], ["M9", 163.58, 113.58], ["M9", 213.58, 113.58], ["M9", 263.58, 113.58],
+  ["M9", 13.58, 163.58], ["M9", 63.58, 163.58], ["M9", 113.58, 163.58], ["M9", 163.58, 163.58], ["M9", 213.58, 163.58], ["M9", 263.58, 163.58],
+  ["M9", 13.58, 213.58], ["M9", 63.58, 213.58], ["M9", 113.58, 213.58], ["M9", 163.58, 213.58], ["M9", 213.58, 213.58], ["M9", 263.58, 213.58],
+]
+
+# ==========================================================================
 # Modes
 # ==========================================================================
 
