@@ -21,7 +21,7 @@ PYTHON ?= python3
 
 .PHONY: function-rob_partition function-rob_top function
 function-rob_partition function-rob_top: function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_function_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_function_$*
 
 function: function-rob_top function-rob_partition
 

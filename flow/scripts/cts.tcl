@@ -258,18 +258,28 @@ if {$level eq "rob_top"} {
   set partition_latency [string trim [read $latency_file]]
   close $latency_file
 
+  # The fabric registers share shift_clk0 with the core registers in both
+  # test modes, so their tree is brought to the same mean as well.
+  set fabric_net [[[$block findInst u_test_clocking/u_fabric_mux] findITerm Y] getNet]
   set_propagated_clock [all_clocks]
   for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
-    set sum 0.0
-    set count 0
+    set sums [dict create top 0.0 fabric 0.0]
+    set counts [dict create top 0 fabric 0]
     foreach pin [all_registers -edge_triggered -clock_pins] {
       if {[get_property [get_cells -of_objects $pin] ref_name] in $hard_blocks} continue
-      if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
+      set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+      if {"core_clk" in $clocks} {
+        set key top
+      } elseif {"fabric_clk" in $clocks} {
+        set key fabric
+      } else {
+        continue
+      }
+      dict set sums $key [expr {[dict get $sums $key] + [get_property $pin arrival_max_rise]}]
+      dict incr counts $key
     }
-    set arrivals [dict create top [expr {$sum / $count}]]
+    set arrivals [dict map {key sum} $sums {expr {$sum / [dict get $counts $key]}}]
     dict for {index entry} $branch_nets {
       lassign $entry net iterm
       set pin [get_pins [[$iterm getInst] getName]/$partition_clock_pin]
@@ -285,7 +295,11 @@ if {$level eq "rob_top"} {
     dict for {key arrival} $arrivals {
       set buffers [expr {int(floor(($target - $arrival) / $delay_buffer_ps + 0.5))}]
       if {$buffers <= 0} continue
-      set net [expr {$key eq "top" ? $top_net : [lindex [dict get $branch_nets $key] 0]}]
+      if {[string is integer $key]} {
+        set net [lindex [dict get $branch_nets $key] 0]
+      } else {
+        set net [dict get [dict create top $top_net fabric $fabric_net] $key]
+      }
       lassign [[[driver_of $net] getInst] getLocation] x y
       for {set i 0} {$i < $buffers} {incr i} {
         add_buffer $net clkdelay_${key}_${pass}_$i $x [expr {$y + [um [expr {($i + 1) * $row_height}]]}]
