@@ -63,6 +63,14 @@ if {$test} {
   # test_clk is stopped in func, which holds the divider and the test_mode
   # synchronizer, and no shift clock is defined
   set_case_analysis 0 [get_ports test_clk]
+
+  # The timer carries no constant through the shift clock gates, so the
+  # lockup latches behind them would look clocked by nothing. Their outputs
+  # are held as well.
+  foreach phase {0 1 2 3} {
+    set gate [get_cells u_test_clocking/u_shift_clock$phase]
+    set_case_analysis 0 [get_pins -of_objects $gate -filter "direction == output"]
+  }
 }
 
 # scan_en is held by the tester: high while shifting, low in func and capture

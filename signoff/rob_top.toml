@@ -133,6 +133,36 @@ name = "capture"
 sdc  = ["constraints/rob_top.sdc"]
 
 # ==========================================================================
+# Crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+reason = "asynchronous reset pins, each synchronized in its own domain by reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.request_reg", "u_ahb_bridge.acknowledge_reg"]
+reason = "level request and acknowledge of the AHB bridge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_test_clocking.u_core_reset_sync.rst_n_synchronized_reg"]
+reason = "the synchronized core reset is carried into the fabric domain through a two-flop synchronizer, so that core-side accesses end with ERROR"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.request_write_reg", "u_ahb_slave.request_wdata", "u_ahb_slave.request_index"]
+to     = ["access_write_reg", "access_wdata", "access_index"]
+reason = "request held by the fabric half from the request's rise until the acknowledge returns, and taken by the core half on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["response_rdata", "u_ahb_bridge.core_error_reg"]
+reason = "read data and error held by the core half from the acknowledge's rise until the request falls, and taken by the fabric half on the synchronized acknowledge"
+
+# ==========================================================================
 # Scan
 # ==========================================================================
 
@@ -146,3 +176,8 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where each chain crosses from its partition into the top, clocked by shift_clk0 and transparent while it is low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "htrans[0]"]
+reason = "the AHB-Lite slave takes every transfer as a single one and answers every protection type alike, so HBURST, HPROT and the SEQ bit of HTRANS are not read"
