@@ -39,7 +39,7 @@ module partition_ingress_buffer
   logic [LOCAL_BEAT_WIDTH-1:0] entry_local_beat [0:BUFFER_DEPTH-1];
 
   logic [POINTER_WIDTH-1:0]    write_pointer;
-  logic [POINTER_WIDTH-1:0]    read_pointer;
+  logic [BUFFER_DEPTH-1:0]     read_select;
   logic [COUNT_WIDTH-1:0]      count;
   logic                        empty;
   logic                        bypass;
@@ -86,7 +86,7 @@ module partition_ingress_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_select   <= BUFFER_DEPTH'(1);
       count         <= '0;
     end
     else begin
@@ -100,12 +100,7 @@ module partition_ingress_buffer
       end
 
       if (pop) begin
-        if (read_pointer == POINTER_WIDTH'(BUFFER_DEPTH - 1)) begin
-          read_pointer <= '0;
-        end
-        else begin
-          read_pointer <= read_pointer + 1'b1;
-        end
+        read_select <= {read_select[BUFFER_DEPTH-2:0], read_select[BUFFER_DEPTH-1]};
       end
 
       if (push && !pop) begin
@@ -120,11 +115,31 @@ module partition_ingress_buffer
   // --------------------------------------------------------------------------
   // Head, falls through when empty
   // --------------------------------------------------------------------------
+  // The read select is kept one-hot, because a binary pointer decoded ahead
+  // of the 512-bit select was the partition's slowest path.
+  logic [BEAT_WIDTH-1:0]       selected_data;
+  logic [SLOT_WIDTH-1:0]       selected_slot;
+  logic [LIMB_WIDTH-1:0]       selected_limb;
+  logic [LOCAL_BEAT_WIDTH-1:0] selected_local_beat;
+
+  always_comb begin
+    selected_data       = '0;
+    selected_slot       = '0;
+    selected_limb       = '0;
+    selected_local_beat = '0;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      selected_data       |= {BEAT_WIDTH{read_select[entry]}}       & entry_data[entry];
+      selected_slot       |= {SLOT_WIDTH{read_select[entry]}}       & entry_slot[entry];
+      selected_limb       |= {LIMB_WIDTH{read_select[entry]}}       & entry_limb[entry];
+      selected_local_beat |= {LOCAL_BEAT_WIDTH{read_select[entry]}} & entry_local_beat[entry];
+    end
+  end
+
   assign head_valid      = ~empty | in_valid;
-  assign head_data       = empty ? in_data       : entry_data[read_pointer];
-  assign head_slot       = empty ? in_slot       : entry_slot[read_pointer];
-  assign head_limb       = empty ? in_limb       : entry_limb[read_pointer];
-  assign head_local_beat = empty ? in_local_beat : entry_local_beat[read_pointer];
+  assign head_data       = empty ? in_data       : selected_data;
+  assign head_slot       = empty ? in_slot       : selected_slot;
+  assign head_limb       = empty ? in_limb       : selected_limb;
+  assign head_local_beat = empty ? in_local_beat : selected_local_beat;
 
   // --------------------------------------------------------------------------
   // Credit return
