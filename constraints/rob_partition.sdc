@@ -82,6 +82,22 @@ set outside_ps [dict get {func 600 shift 8100 capture 8100} $mode]
 
 set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max $outside_ps $inputs
-set_input_delay  {*}$outside -min 0           $inputs
 set_output_delay {*}$outside -max $outside_ps $outputs
 set_output_delay {*}$outside -min 0           $outputs
+
+# Every input but the scan inputs is launched by a register of the top,
+# whose clock is balanced to this mean arrival, so no such input can change
+# before the top's fastest clock-to-output. That is 33 ps for SDFHx1 at the
+# fast corner (5 ps input slew, 0.72 fF load), taken as 30 ps after the
+# early derate. The scan inputs come from the chip's pins and keep 0.
+set launched {}
+set scan_inputs {}
+foreach port $inputs {
+  if {[string match scan_in* [get_full_name $port]]} {
+    lappend scan_inputs $port
+  } else {
+    lappend launched $port
+  }
+}
+set_input_delay {*}$outside -min 30 $launched
+set_input_delay {*}$outside -min 0  $scan_inputs

@@ -16,10 +16,14 @@ gds   = "build/rob_partition/final.gds"
 # Port budgets
 # ==========================================================================
 
+# Every input but the scan inputs is launched by a register of the top, so
+# it cannot change before the top's fastest clock-to-output, 0.03 ns after
+# the mean clock arrival. The scan inputs come from the chip's pins.
+
 [[timing.port]]
 name      = "in_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -27,7 +31,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "landed_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -35,7 +39,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "release_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -43,7 +47,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "out_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -51,7 +55,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "drained_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -59,7 +63,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "bist_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -83,7 +87,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -91,7 +95,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "in_*"
 modes     = ["shift", "capture"]
-input_ns  = [0.0, 8.1]
+input_ns  = [0.03, 8.1]
 output_ns = [0.0, 8.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -99,7 +103,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "landed_*"
 modes     = ["shift", "capture"]
-input_ns  = [0.0, 8.1]
+input_ns  = [0.03, 8.1]
 output_ns = [0.0, 8.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -107,7 +111,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "release_*"
 modes     = ["shift", "capture"]
-input_ns  = [0.0, 8.1]
+input_ns  = [0.03, 8.1]
 output_ns = [0.0, 8.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -115,7 +119,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "out_*"
 modes     = ["shift", "capture"]
-input_ns  = [0.0, 8.1]
+input_ns  = [0.03, 8.1]
 output_ns = [0.0, 8.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -123,7 +127,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "drained_*"
 modes     = ["shift", "capture"]
-input_ns  = [0.0, 8.1]
+input_ns  = [0.03, 8.1]
 output_ns = [0.0, 8.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -131,7 +135,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "bist_*"
 modes     = ["shift", "capture"]
-input_ns  = [0.0, 8.1]
+input_ns  = [0.03, 8.1]
 output_ns = [0.0, 8.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -155,7 +159,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "rst_n"
 modes     = ["shift", "capture"]
-input_ns  = [0.0, 8.1]
+input_ns  = [0.03, 8.1]
 output_ns = [0.0, 8.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0

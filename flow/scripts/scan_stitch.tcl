@@ -412,10 +412,54 @@ proc record {chain kind insts} {
   }
 }
 
+# Clock gate that a flop's clock passes first, or the clock port
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    if {![is_buffer $driver_inst]} {
+      return [$driver_inst getName]
+    }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  return none
+}
+
+# Orders a segment one clock domain after the other, the last towards the
+# end point
+proc domain_chain_order {insts start finish} {
+  set domains [dict create]
+  foreach inst $insts {
+    dict lappend domains [clock_domain $inst] $inst
+  }
+  set order {}
+  set here $start
+  set names [dict keys $domains]
+  foreach name [lrange $names 0 end-1] {
+    set items [lmap inst [dict get $domains $name] {list $inst [centre $inst]}]
+    set part [nearest_order $items $here]
+    lappend order {*}[lmap item $part {lindex $item 0}]
+    set here [lindex $part end 1]
+  }
+  lappend order {*}[chain_order [dict get $domains [lindex $names end]] $here $finish]
+  return $order
+}
+
 if {$level eq "rob_partition"} {
-  # Twelve segments of equal length, in wedges around the scan pins, so
-  # that each runs from the pins into the partition and back. Angles are
-  # taken from the inward normal of the pin edge.
+  # Twelve segments of equal length. The flops are taken one clock domain
+  # after the other, and in wedges around the scan pins within a domain,
+  # so that neighbours in a chain mostly share a leaf of the clock tree.
+  # A shift path between two gated branches needed hold buffers for the
+  # skew and the derate on the branches. Angles are taken from the inward
+  # normal of the pin edge.
   set first_pin [centre [$block findBTerm scan_in\[0\]]]
   set last_pin  [centre [$block findBTerm scan_out\[[expr {$segments - 1}]\]]]
   set pins [list [expr {([lindex $first_pin 0] + [lindex $last_pin 0]) / 2}] \
@@ -427,14 +471,15 @@ if {$level eq "rob_partition"} {
     set dx [expr {[lindex $position 0] - [lindex $pins 0]}]
     set dy [expr {[lindex $position 1] - [lindex $pins 1]}]
     lappend items [list $inst $position \
-      [expr {atan2($normal_x * $dy - $normal_y * $dx, $normal_x * $dx + $normal_y * $dy)}]]
+      [expr {atan2($normal_x * $dy - $normal_y * $dx, $normal_x * $dx + $normal_y * $dy)}] \
+      [clock_domain $inst]]
   }
-  set items [lsort -real -index 2 $items]
+  set items [lsort -index 3 [lsort -real -index 2 $items]]
   set segment 0
   foreach group [equal_groups $items $segments] {
     set start  [centre [$block findBTerm scan_in\[$segment\]]]
     set finish [centre [$block findBTerm scan_out\[$segment\]]]
-    set order [chain_order [lmap item $group {lindex $item 0}] $start $finish]
+    set order [domain_chain_order [lmap item $group {lindex $item 0}] $start $finish]
     stitch [port_net scan_in\[$segment\]] $start $order scan_out\[$segment\]
     record $segment flop $order
     incr segment
