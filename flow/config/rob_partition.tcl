@@ -81,6 +81,17 @@ set min_clock_layer   M4
 # Clock tree, repair and routing
 # ==========================================================================
 
+# The clock tree is built of large buffers in clusters of up to 30 sinks.
+# Its clock gates stand side by side and hang on one buffer, and the clk
+# pin gets a root buffer of its own (flat gate distribution in the clock
+# tree stage).
+set clock_buffers         {BUFx12 BUFx16f BUFx24}
+set clock_root_buffer     BUFx24
+set clock_tree_options    {-sink_clustering_size 30 -sink_clustering_max_diameter 60}
+set flat_gates            1
+set flat_gate_cell        ICGx4
+set port_buffer           BUFx4
+
 # Hold inside the partition reads 4 to 6 ps worse in flat timing than
 # alone, so the partition is repaired to a 10 ps hold margin.
 set setup_margin          5

@@ -39,6 +39,15 @@ proc driver_of {net} {
   return NULL
 }
 
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $kit_macros} continue
@@ -68,6 +77,78 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 41 "[expr {[llength $macro_gates] / 2}] macro clock gates taken off the tree"
+
+# ==========================================================================
+# Port buffers
+# ==========================================================================
+
+# Every port that switches meets a buffer or an inverter and nothing else.
+# The stitched scan ports and any input that reaches logic directly get a
+# buffer beside the pin here, ahead of hold repair. A level sets
+# port_buffer to ask for this.
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_buffer_cell {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+if {[info exists port_buffer]} {
+  set buffer_master [[ord::get_db] findMaster ${port_buffer}_ASAP7_75t_$vt_suffix]
+  set core [$block getCoreArea]
+  set fixed_ports [list $clock_port test_mode scan_en]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$name in $fixed_ports || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    set loads [loads_of $net]
+    set driver [driver_of $net]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set logic_loads 0
+      foreach iterm $loads {
+        if {![is_buffer_cell [$iterm getInst]]} {
+          incr logic_loads
+        }
+      }
+      if {$logic_loads == 0} continue
+    } else {
+      if {$driver ne "NULL" && [is_buffer_cell [$driver getInst]] && [llength $loads] == 0} continue
+    }
+
+    regsub -all {[^A-Za-z0-9]+} $name _ label
+    set label [string trim $label _]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$label]
+    set inner [odb::dbNet_create $block port_net_$label]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 45 "$added port buffers added"
+}
 
 # ==========================================================================
 # Top clock muxes and partition clock pins
@@ -126,8 +207,134 @@ if {$level eq "rob_top"} {
 
 # The tree gets no non-default rule, because timing repair after the tree
 # stops on one (ODB-0445).
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+foreach {name value} {clock_buffers BUFx12 clock_root_buffer BUFx12 clock_tree_options {}} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+set clock_root_buffer ${clock_root_buffer}_ASAP7_75t_$vt_suffix
+clock_tree_synthesis -root_buf $clock_root_buffer \
+  -buf_list [lmap cell $clock_buffers {format %s_ASAP7_75t_%s $cell $vt_suffix}] \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$clock_tree_options
+
+# ==========================================================================
+# Flat gate distribution
+# ==========================================================================
+
+# The tree builder drives the clock gates through an H-tree of their own
+# and a root buffer under each gate, and delays the register tree to
+# match. With the gates side by side that costs three buffer levels on
+# every path. A level that sets flat_gates gets its gates on the first
+# buffer of their H-tree, its gates' roots bypassed, the register tree's
+# single-fanout buffers removed and a root buffer beside the clock pin.
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [loads_of $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+if {[info exists flat_gates] && $flat_gates} {
+  set port_net [[$block findBTerm $clock_port] getNet]
+
+  # Branches of the port net: the one that reaches clock gates only
+  # through buffers, and the register tree
+  set gate_root ""
+  set register_root ""
+  foreach iterm [loads_of $port_net] {
+    set inst [$iterm getInst]
+    set gates {}
+    set cells {}
+    set nets [list [[$inst findITerm Y] getNet]]
+    set only_gates 1
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach load [loads_of $net] {
+        set load_inst [$load getInst]
+        if {[string match ICG* [[$load_inst getMaster] getName]]} {
+          lappend gates $load
+        } elseif {[is_buffer_cell $load_inst]} {
+          lappend cells $load_inst
+          set output [driver_of_inst $load_inst]
+          if {$output ne "NULL"} {
+            lappend nets $output
+          }
+        } else {
+          set only_gates 0
+        }
+      }
+    }
+    if {$only_gates && [llength $gates] > 0} {
+      set gate_root $inst
+      set gate_pins $gates
+      set gate_cells $cells
+    } else {
+      set register_root $inst
+    }
+  }
+  if {$gate_root eq "" || $register_root eq ""} {
+    utl::error FLW 46 "no gate branch and register branch on $clock_port"
+  }
+
+  # Gates straight on the branch's first buffer, the rest removed
+  set root_net [[$gate_root findITerm Y] getNet]
+  foreach iterm $gate_pins {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  foreach inst $gate_cells {
+    set output [driver_of_inst $inst]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+
+  # Root buffers under the gates bypassed, the gates sized up to drive
+  # their trees
+  set gate_master [[ord::get_db] findMaster ${flat_gate_cell}_ASAP7_75t_$vt_suffix]
+  foreach iterm $gate_pins {
+    set gate [$iterm getInst]
+    set loads [loads_of [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] == 1 && [is_buffer_cell [[lindex $loads 0] getInst]]} {
+      bypass_buffer [[lindex $loads 0] getInst]
+    }
+    $gate swapMaster $gate_master
+  }
+
+  # Single-fanout buffers at the head of the register tree
+  set removed 0
+  while {[is_buffer_cell $register_root]} {
+    set loads [loads_of [[$register_root findITerm Y] getNet]]
+    if {[llength $loads] != 1 || ![is_buffer_cell [[lindex $loads 0] getInst]]} break
+    set next [[lindex $loads 0] getInst]
+    bypass_buffer $register_root
+    set register_root $next
+    incr removed
+  }
+
+  # Root buffer beside the pin
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_root]
+  set root_net [odb::dbNet_create $block ${clock_port}_root]
+  $root_net setSigType CLOCK
+  foreach iterm [loads_of $port_net] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  set pin_box [[$block findBTerm $clock_port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min([$pin_box xMin], [$core xMax]) - [[$root getMaster] getWidth]}]
+  set y [expr {max([$core yMin], [$pin_box yMin])}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  utl::info FLW 47 "[llength $gate_pins] clock gates on [$gate_root getName], [llength $gate_cells] gate tree cells and $removed register tree buffers removed"
+}
 
 # Each macro gate goes two buffer levels above the registers, on the input
 # net of the driver of the nearest leaf buffer whose branch no other gate
