@@ -46,7 +46,6 @@ module partition_ingress_buffer
   logic                        push;
   logic                        pop;
 
-  assign empty  = (count == '0);
   assign bypass = empty & in_valid & head_ready;
   assign push   = in_valid & ~bypass;
   assign pop    = ~empty & head_ready;
@@ -88,6 +87,7 @@ module partition_ingress_buffer
       write_pointer <= '0;
       read_select   <= BUFFER_DEPTH'(1);
       count         <= '0;
+      empty         <= 1'b1;
     end
     else begin
       if (push) begin
@@ -103,11 +103,15 @@ module partition_ingress_buffer
         read_select <= {read_select[BUFFER_DEPTH-2:0], read_select[BUFFER_DEPTH-1]};
       end
 
+      // The empty flag is a register of its own, because the count's
+      // decode ahead of the 512-bit head select was the slowest path.
       if (push && !pop) begin
         count <= count + 1'b1;
+        empty <= 1'b0;
       end
       else if (pop && !push) begin
         count <= count - 1'b1;
+        empty <= (count == COUNT_WIDTH'(1));
       end
     end
   end
