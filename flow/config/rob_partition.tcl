@@ -91,10 +91,15 @@ set clock_tree_options    {-sink_clustering_size 30 -sink_clustering_max_diamete
 set flat_gates            1
 set flat_gate_cell        ICGx4
 set port_buffer           BUFx4
+set constant_ports        {test_mode scan_en}
 
-# Hold inside the partition reads 4 to 6 ps worse in flat timing than
-# alone, so the partition is repaired to a 10 ps hold margin.
-set setup_margin          5
+# Extraction read the rotator paths up to 25 ps worse and slews a few
+# percent higher than the global route's estimate, so repair aims 15 ps
+# above the clock and 10% below the slew limit. Hold inside the partition
+# reads 4 to 6 ps worse in flat timing than alone, so the partition is
+# repaired to a 10 ps hold margin.
+set setup_margin          15
+set slew_margin           10
 set hold_margin           10
 set layer_adjustment      {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set diode_master          ""

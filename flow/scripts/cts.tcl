@@ -85,7 +85,8 @@ utl::info FLW 41 "[expr {[llength $macro_gates] / 2}] macro clock gates taken of
 # Every port that switches meets a buffer or an inverter and nothing else.
 # The stitched scan ports and any input that reaches logic directly get a
 # buffer beside the pin here, ahead of hold repair. A level sets
-# port_buffer to ask for this.
+# port_buffer to ask for this, and constant_ports for the ports that case
+# analysis holds in every mode.
 proc loads_of {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -103,7 +104,7 @@ proc is_buffer_cell {inst} {
 if {[info exists port_buffer]} {
   set buffer_master [[ord::get_db] findMaster ${port_buffer}_ASAP7_75t_$vt_suffix]
   set core [$block getCoreArea]
-  set fixed_ports [list $clock_port test_mode scan_en]
+  set fixed_ports [concat $clock_port $constant_ports]
   set added 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]

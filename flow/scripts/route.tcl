@@ -30,7 +30,12 @@ if {!$resume} {
   estimate_parasitics -global_routing
   report_stage 7_groute_initial
 
-  repair_design -max_utilization [repair_limit]
+  # Extraction reads slews a few percent above the global route's
+  # estimate, so a level may repair to a margin below the limit.
+  if {![info exists slew_margin]} {
+    set slew_margin 0
+  }
+  repair_design -max_utilization [repair_limit] -slew_margin $slew_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rpt
