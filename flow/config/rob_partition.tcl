@@ -93,6 +93,11 @@ set flat_gate_cell        ICGx4
 set port_buffer           BUFx4
 set constant_ports        {test_mode scan_en}
 
+# The bank clock gates cannot stand beside their pins, which face the
+# rowless channels between the banks, and drive up to 35 um of wire. The
+# largest gate keeps the macro pins' slew at TT below 60 ps.
+set macro_gate_cell       ICGx8DC
+
 # Extraction read the rotator paths up to 25 ps worse and slews a few
 # percent higher than the global route's estimate, so repair aims 15 ps
 # above the clock and 10% below the slew limit. Hold inside the partition

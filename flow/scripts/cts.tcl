@@ -48,6 +48,9 @@ proc driver_of_inst {inst} {
   return NULL
 }
 
+if {![info exists macro_gate_cell]} {
+  set macro_gate_cell ICGx4
+}
 set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $kit_macros} continue
@@ -61,7 +64,7 @@ foreach inst [$block getInsts] {
 
     # A gate that drives a macro pin alone drives 31 fF and the wire, so
     # it is sized up and moved beside the pin, just outside the halo.
-    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt_suffix]
+    $gate swapMaster [[ord::get_db] findMaster ${macro_gate_cell}_ASAP7_75t_$vt_suffix]
     set pin_box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
     set macro_box [$inst getBBox]
     set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
@@ -136,10 +139,14 @@ if {[info exists port_buffer]} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner
     } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
+      # The port keeps its net, which may bear the port's name, so that
+      # the written netlist does not join the two nets again.
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     set pin_box [$bterm getBBox]
     set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
