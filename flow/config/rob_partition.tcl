@@ -81,9 +81,30 @@ set min_clock_layer   M4
 # Clock tree, repair and routing
 # ==========================================================================
 
-# Hold inside the partition reads 4 to 6 ps worse in flat timing than
-# alone, so the partition is repaired to a 10 ps hold margin.
-set setup_margin          5
+# The clock tree is built of large buffers in clusters of up to 30 sinks.
+# Its clock gates stand side by side and hang on one buffer, and the clk
+# pin gets a root buffer of its own (flat gate distribution in the clock
+# tree stage).
+set clock_buffers         {BUFx12 BUFx16f BUFx24}
+set clock_root_buffer     BUFx24
+set clock_tree_options    {-sink_clustering_size 30 -sink_clustering_max_diameter 60}
+set flat_gates            1
+set flat_gate_cell        ICGx4
+set port_buffer           BUFx4
+set constant_ports        {test_mode scan_en}
+
+# The bank clock gates cannot stand beside their pins, which face the
+# rowless channels between the banks, and drive up to 35 um of wire. The
+# largest gate keeps the macro pins' slew at TT below 60 ps.
+set macro_gate_cell       ICGx8DC
+
+# Extraction read the rotator paths up to 25 ps worse and slews a few
+# percent higher than the global route's estimate, so repair aims 15 ps
+# above the clock and 10% below the slew limit. Hold inside the partition
+# reads 4 to 6 ps worse in flat timing than alone, so the partition is
+# repaired to a 10 ps hold margin.
+set setup_margin          15
+set slew_margin           10
 set hold_margin           10
 set layer_adjustment      {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set diode_master          ""
