@@ -96,24 +96,75 @@ lib  = { slow = "$partition_views/rob_partition_slow.lib", fast = "$partition_vi
 # ==========================================================================
 
 # The bumps stand at 50 um for each rail, where the rail's M9 and M8 straps
-# cross (flow/config/rob_top.tcl). The tables' estimate of 2 mW each is
-# added in full to their Liberty power, which can only raise the drop.
+# cross (flow/config/rob_top.tcl). Each feeds its M9 strap at five points
+# over the 16 um of a pad. The tables' estimate of 2 mW each is added in
+# full to their Liberty power, which can only raise the drop.
 [power]
 macro_mw.fakeram7_256x32 = 2.0
 macro_mw.fakeram_256x64  = 2.0
 sources.VDD = [
-  ["M9", 38.58, 38.58], ["M9", 88.58, 38.58], ["M9", 138.58, 38.58], ["M9", 188.58, 38.58], ["M9", 238.58, 38.58], ["M9", 288.58, 38.58],
-  ["M9", 38.58, 88.58], ["M9", 88.58, 88.58], ["M9", 138.58, 88.58], ["M9", 188.58, 88.58], ["M9", 238.58, 88.58], ["M9", 288.58, 88.58],
-  ["M9", 38.58, 138.58], ["M9", 88.58, 138.58], ["M9", 138.58, 138.58], ["M9", 188.58, 138.58], ["M9", 238.58, 138.58], ["M9", 288.58, 138.58],
-  ["M9", 38.58, 188.58], ["M9", 88.58, 188.58], ["M9", 138.58, 188.58], ["M9", 188.58, 188.58], ["M9", 238.58, 188.58], ["M9", 288.58, 188.58],
-  ["M9", 38.58, 238.58], ["M9", 88.58, 238.58], ["M9", 138.58, 238.58], ["M9", 188.58, 238.58], ["M9", 238.58, 238.58], ["M9", 288.58, 238.58],
+  ["M9", 38.58, 30.58], ["M9", 38.58, 34.58], ["M9", 38.58, 38.58], ["M9", 38.58, 42.58], ["M9", 38.58, 46.58],
+  ["M9", 88.58, 30.58], ["M9", 88.58, 34.58], ["M9", 88.58, 38.58], ["M9", 88.58, 42.58], ["M9", 88.58, 46.58],
+  ["M9", 138.58, 30.58], ["M9", 138.58, 34.58], ["M9", 138.58, 38.58], ["M9", 138.58, 42.58], ["M9", 138.58, 46.58],
+  ["M9", 188.58, 30.58], ["M9", 188.58, 34.58], ["M9", 188.58, 38.58], ["M9", 188.58, 42.58], ["M9", 188.58, 46.58],
+  ["M9", 238.58, 30.58], ["M9", 238.58, 34.58], ["M9", 238.58, 38.58], ["M9", 238.58, 42.58], ["M9", 238.58, 46.58],
+  ["M9", 288.58, 30.58], ["M9", 288.58, 34.58], ["M9", 288.58, 38.58], ["M9", 288.58, 42.58], ["M9", 288.58, 46.58],
+  ["M9", 38.58, 80.58], ["M9", 38.58, 84.58], ["M9", 38.58, 88.58], ["M9", 38.58, 92.58], ["M9", 38.58, 96.58],
+  ["M9", 88.58, 80.58], ["M9", 88.58, 84.58], ["M9", 88.58, 88.58], ["M9", 88.58, 92.58], ["M9", 88.58, 96.58],
+  ["M9", 138.58, 80.58], ["M9", 138.58, 84.58], ["M9", 138.58, 88.58], ["M9", 138.58, 92.58], ["M9", 138.58, 96.58],
+  ["M9", 188.58, 80.58], ["M9", 188.58, 84.58], ["M9", 188.58, 88.58], ["M9", 188.58, 92.58], ["M9", 188.58, 96.58],
+  ["M9", 238.58, 80.58], ["M9", 238.58, 84.58], ["M9", 238.58, 88.58], ["M9", 238.58, 92.58], ["M9", 238.58, 96.58],
+  ["M9", 288.58, 80.58], ["M9", 288.58, 84.58], ["M9", 288.58, 88.58], ["M9", 288.58, 92.58], ["M9", 288.58, 96.58],
+  ["M9", 38.58, 130.58], ["M9", 38.58, 134.58], ["M9", 38.58, 138.58], ["M9", 38.58, 142.58], ["M9", 38.58, 146.58],
+  ["M9", 88.58, 130.58], ["M9", 88.58, 134.58], ["M9", 88.58, 138.58], ["M9", 88.58, 142.58], ["M9", 88.58, 146.58],
+  ["M9", 138.58, 130.58], ["M9", 138.58, 134.58], ["M9", 138.58, 138.58], ["M9", 138.58, 142.58], ["M9", 138.58, 146.58],
+  ["M9", 188.58, 130.58], ["M9", 188.58, 134.58], ["M9", 188.58, 138.58], ["M9", 188.58, 142.58], ["M9", 188.58, 146.58],
+  ["M9", 238.58, 130.58], ["M9", 238.58, 134.58], ["M9", 238.58, 138.58], ["M9", 238.58, 142.58], ["M9", 238.58, 146.58],
+  ["M9", 288.58, 130.58], ["M9", 288.58, 134.58], ["M9", 288.58, 138.58], ["M9", 288.58, 142.58], ["M9", 288.58, 146.58],
+  ["M9", 38.58, 180.58], ["M9", 38.58, 184.58], ["M9", 38.58, 188.58], ["M9", 38.58, 192.58], ["M9", 38.58, 196.58],
+  ["M9", 88.58, 180.58], ["M9", 88.58, 184.58], ["M9", 88.58, 188.58], ["M9", 88.58, 192.58], ["M9", 88.58, 196.58],
+  ["M9", 138.58, 180.58], ["M9", 138.58, 184.58], ["M9", 138.58, 188.58], ["M9", 138.58, 192.58], ["M9", 138.58, 196.58],
+  ["M9", 188.58, 180.58], ["M9", 188.58, 184.58], ["M9", 188.58, 188.58], ["M9", 188.58, 192.58], ["M9", 188.58, 196.58],
+  ["M9", 238.58, 180.58], ["M9", 238.58, 184.58], ["M9", 238.58, 188.58], ["M9", 238.58, 192.58], ["M9", 238.58, 196.58],
+  ["M9", 288.58, 180.58], ["M9", 288.58, 184.58], ["M9", 288.58, 188.58], ["M9", 288.58, 192.58], ["M9", 288.58, 196.58],
+  ["M9", 38.58, 230.58], ["M9", 38.58, 234.58], ["M9", 38.58, 238.58], ["M9", 38.58, 242.58], ["M9", 38.58, 246.58],
+  ["M9", 88.58, 230.58], ["M9", 88.58, 234.58], ["M9", 88.58, 238.58], ["M9", 88.58, 242.58], ["M9", 88.58, 246.58],
+  ["M9", 138.58, 230.58], ["M9", 138.58, 234.58], ["M9", 138.58, 238.58], ["M9", 138.58, 242.58], ["M9", 138.58, 246.58],
+  ["M9", 188.58, 230.58], ["M9", 188.58, 234.58], ["M9", 188.58, 238.58], ["M9", 188.58, 242.58], ["M9", 188.58, 246.58],
+  ["M9", 238.58, 230.58], ["M9", 238.58, 234.58], ["M9", 238.58, 238.58], ["M9", 238.58, 242.58], ["M9", 238.58, 246.58],
+  ["M9", 288.58, 230.58], ["M9", 288.58, 234.58], ["M9", 288.58, 238.58], ["M9", 288.58, 242.58], ["M9", 288.58, 246.58],
 ]
 sources.VSS = [
-  ["M9", 13.58, 13.58], ["M9", 63.58, 13.58], ["M9", 113.58, 13.58], ["M9", 163.58, 13.58], ["M9", 213.58, 13.58], ["M9", 263.58, 13.58],
-  ["M9", 13.58, 63.58], ["M9", 63.58, 63.58], ["M9", 113.58, 63.58], ["M9", 163.58, 63.58], ["M9", 213.58, 63.58], ["M9", 263.58, 63.58],
-  ["M9", 13.58, 113.58], ["M9", 63.58, 113.58], ["M9", 113.58, 113.58], ["M9", 163.58, 113.58], ["M9", 213.58, 113.58], ["M9", 263.58, 113.58],
-  ["M9", 13.58, 163.58], ["M9", 63.58, 163.58], ["M9", 113.58, 163.58], ["M9", 163.58, 163.58], ["M9", 213.58, 163.58], ["M9", 263.58, 163.58],
-  ["M9", 13.58, 213.58], ["M9", 63.58, 213.58], ["M9", 113.58, 213.58], ["M9", 163.58, 213.58], ["M9", 213.58, 213.58], ["M9", 263.58, 213.58],
+  ["M9", 13.58, 5.58], ["M9", 13.58, 9.58], ["M9", 13.58, 13.58], ["M9", 13.58, 17.58], ["M9", 13.58, 21.58],
+  ["M9", 63.58, 5.58], ["M9", 63.58, 9.58], ["M9", 63.58, 13.58], ["M9", 63.58, 17.58], ["M9", 63.58, 21.58],
+  ["M9", 113.58, 5.58], ["M9", 113.58, 9.58], ["M9", 113.58, 13.58], ["M9", 113.58, 17.58], ["M9", 113.58, 21.58],
+  ["M9", 163.58, 5.58], ["M9", 163.58, 9.58], ["M9", 163.58, 13.58], ["M9", 163.58, 17.58], ["M9", 163.58, 21.58],
+  ["M9", 213.58, 5.58], ["M9", 213.58, 9.58], ["M9", 213.58, 13.58], ["M9", 213.58, 17.58], ["M9", 213.58, 21.58],
+  ["M9", 263.58, 5.58], ["M9", 263.58, 9.58], ["M9", 263.58, 13.58], ["M9", 263.58, 17.58], ["M9", 263.58, 21.58],
+  ["M9", 13.58, 55.58], ["M9", 13.58, 59.58], ["M9", 13.58, 63.58], ["M9", 13.58, 67.58], ["M9", 13.58, 71.58],
+  ["M9", 63.58, 55.58], ["M9", 63.58, 59.58], ["M9", 63.58, 63.58], ["M9", 63.58, 67.58], ["M9", 63.58, 71.58],
+  ["M9", 113.58, 55.58], ["M9", 113.58, 59.58], ["M9", 113.58, 63.58], ["M9", 113.58, 67.58], ["M9", 113.58, 71.58],
+  ["M9", 163.58, 55.58], ["M9", 163.58, 59.58], ["M9", 163.58, 63.58], ["M9", 163.58, 67.58], ["M9", 163.58, 71.58],
+  ["M9", 213.58, 55.58], ["M9", 213.58, 59.58], ["M9", 213.58, 63.58], ["M9", 213.58, 67.58], ["M9", 213.58, 71.58],
+  ["M9", 263.58, 55.58], ["M9", 263.58, 59.58], ["M9", 263.58, 63.58], ["M9", 263.58, 67.58], ["M9", 263.58, 71.58],
+  ["M9", 13.58, 105.58], ["M9", 13.58, 109.58], ["M9", 13.58, 113.58], ["M9", 13.58, 117.58], ["M9", 13.58, 121.58],
+  ["M9", 63.58, 105.58], ["M9", 63.58, 109.58], ["M9", 63.58, 113.58], ["M9", 63.58, 117.58], ["M9", 63.58, 121.58],
+  ["M9", 113.58, 105.58], ["M9", 113.58, 109.58], ["M9", 113.58, 113.58], ["M9", 113.58, 117.58], ["M9", 113.58, 121.58],
+  ["M9", 163.58, 105.58], ["M9", 163.58, 109.58], ["M9", 163.58, 113.58], ["M9", 163.58, 117.58], ["M9", 163.58, 121.58],
+  ["M9", 213.58, 105.58], ["M9", 213.58, 109.58], ["M9", 213.58, 113.58], ["M9", 213.58, 117.58], ["M9", 213.58, 121.58],
+  ["M9", 263.58, 105.58], ["M9", 263.58, 109.58], ["M9", 263.58, 113.58], ["M9", 263.58, 117.58], ["M9", 263.58, 121.58],
+  ["M9", 13.58, 155.58], ["M9", 13.58, 159.58], ["M9", 13.58, 163.58], ["M9", 13.58, 167.58], ["M9", 13.58, 171.58],
+  ["M9", 63.58, 155.58], ["M9", 63.58, 159.58], ["M9", 63.58, 163.58], ["M9", 63.58, 167.58], ["M9", 63.58, 171.58],
+  ["M9", 113.58, 155.58], ["M9", 113.58, 159.58], ["M9", 113.58, 163.58], ["M9", 113.58, 167.58], ["M9", 113.58, 171.58],
+  ["M9", 163.58, 155.58], ["M9", 163.58, 159.58], ["M9", 163.58, 163.58], ["M9", 163.58, 167.58], ["M9", 163.58, 171.58],
+  ["M9", 213.58, 155.58], ["M9", 213.58, 159.58], ["M9", 213.58, 163.58], ["M9", 213.58, 167.58], ["M9", 213.58, 171.58],
+  ["M9", 263.58, 155.58], ["M9", 263.58, 159.58], ["M9", 263.58, 163.58], ["M9", 263.58, 167.58], ["M9", 263.58, 171.58],
+  ["M9", 13.58, 205.58], ["M9", 13.58, 209.58], ["M9", 13.58, 213.58], ["M9", 13.58, 217.58], ["M9", 13.58, 221.58],
+  ["M9", 63.58, 205.58], ["M9", 63.58, 209.58], ["M9", 63.58, 213.58], ["M9", 63.58, 217.58], ["M9", 63.58, 221.58],
+  ["M9", 113.58, 205.58], ["M9", 113.58, 209.58], ["M9", 113.58, 213.58], ["M9", 113.58, 217.58], ["M9", 113.58, 221.58],
+  ["M9", 163.58, 205.58], ["M9", 163.58, 209.58], ["M9", 163.58, 213.58], ["M9", 163.58, 217.58], ["M9", 163.58, 221.58],
+  ["M9", 213.58, 205.58], ["M9", 213.58, 209.58], ["M9", 213.58, 213.58], ["M9", 213.58, 217.58], ["M9", 213.58, 221.58],
+  ["M9", 263.58, 205.58], ["M9", 263.58, 209.58], ["M9", 263.58, 213.58], ["M9", 263.58, 217.58], ["M9", 263.58, 221.58],
 ]
 
 # ==========================================================================

@@ -107,12 +107,24 @@ set max_channel       12.0
 # ==========================================================================
 # Clock tree, repair and routing
 # ==========================================================================
+# Extraction read hold up to 9.3 ps below the global route's estimate at
+# FF and slews a few percent higher (trial sign-off of the routed top), so
+# hold is repaired to 15 ps and slew to 10% below the limit.
 set setup_margin          5
-set hold_margin           5
+set hold_margin           15
+set slew_margin           10
 set layer_adjustment      {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set diode_master          ""
 set route_setup_floor     -25
 set droute_iterations     40
+
+# Every port that switches meets a buffer, the clock ports too. Hold is
+# also repaired in the test modes, where scan inputs enter the partitions
+# on their own phases.
+set port_buffer           BUFx4
+set constant_ports        {test_mode scan_en}
+set buffer_clock_port     1
+set test_hold_modes       {shift capture}
 
 # Gcells that straddle a partition corner keep a few overflows, which the
 # detailed router clears. More congestion iterations do not move them.
@@ -128,4 +140,4 @@ set delay_buffer_ps       30.0
 
 # Clock buffers of the top are LVT, which takes about a fifth off each
 # stage of a tree that spans the die
-set clock_buffer_master   BUFx12_ASAP7_75t_L
+set clock_vt              LVT

@@ -19,10 +19,12 @@ proc um {value} {
   global dbu
   return [expr {round($value * $dbu)}]
 }
-set clock_buffer BUFx12_ASAP7_75t_$vt_suffix
-if {[info exists clock_buffer_master]} {
-  set clock_buffer $clock_buffer_master
+# A level may take its clock buffers from another threshold flavour.
+set clock_suffix $vt_suffix
+if {[info exists clock_vt]} {
+  set clock_suffix [dict get {RVT R LVT L SLVT SL} $clock_vt]
 }
+set clock_buffer BUFx12_ASAP7_75t_$clock_suffix
 
 # ==========================================================================
 # Macro clock pins
@@ -110,7 +112,10 @@ proc is_buffer_cell {inst} {
 if {[info exists port_buffer]} {
   set buffer_master [[ord::get_db] findMaster ${port_buffer}_ASAP7_75t_$vt_suffix]
   set core [$block getCoreArea]
-  set fixed_ports [concat $clock_port $constant_ports]
+  set fixed_ports $constant_ports
+  if {![info exists buffer_clock_port] || !$buffer_clock_port} {
+    lappend fixed_ports $clock_port
+  }
   set added 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -211,22 +216,7 @@ if {$level eq "rob_top"} {
 
   source $script_dir/clock_trunk.tcl
 
-  # Scan ports. Each scan_out gets a buffer beside its pin, and the nets
-  # that stitching made after placement get their first repair.
-  set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_suffix]
-  foreach port [get_ports scan_out*] {
-    set bterm [$block findBTerm [get_full_name $port]]
-    set net [$bterm getNet]
-    set pin_box [$bterm getBBox]
-    set buffer [odb::dbInst_create $block $port_buffer scan_port_[regsub -all {[\[\]]} [get_full_name $port] _]]
-    $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + [um $row_height]}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block [$buffer getName]_out]
-    $bterm disconnect
-    $bterm connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-  }
+  # The nets that stitching made after placement get their first repair.
   unset_case_analysis [get_ports {scan_en test_mode}]
   estimate_parasitics -placement
   repair_design -max_utilization [repair_limit]
@@ -244,9 +234,9 @@ foreach {name value} {clock_buffers BUFx12 clock_root_buffer BUFx12 clock_tree_o
     set $name $value
   }
 }
-set clock_root_buffer ${clock_root_buffer}_ASAP7_75t_$vt_suffix
+set clock_root_buffer ${clock_root_buffer}_ASAP7_75t_$clock_suffix
 clock_tree_synthesis -root_buf $clock_root_buffer \
-  -buf_list [lmap cell $clock_buffers {format %s_ASAP7_75t_%s $cell $vt_suffix}] \
+  -buf_list [lmap cell $clock_buffers {format %s_ASAP7_75t_%s $cell $clock_suffix}] \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$clock_tree_options
 
 # ==========================================================================
@@ -561,6 +551,22 @@ if {$unstitched == 0} {
 repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit] \
   -max_buffer_percent 40
 set_case_analysis [dict get {func 0 shift 1 capture 0} $::env(SIGNOFF_MODE)] [get_ports scan_en]
+
+# A level whose test modes time paths that func does not, such as scan
+# inputs into a partition on its own shift phase or crossings between the
+# core and fabric trees on shift_clk0, repairs hold in those modes too.
+if {[info exists test_hold_modes]} {
+  set main_mode $::env(SIGNOFF_MODE)
+  foreach mode $test_hold_modes {
+    set ::env(SIGNOFF_MODE) $mode
+    load_constraints
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit] \
+      -max_buffer_percent 40
+  }
+  set ::env(SIGNOFF_MODE) $main_mode
+  load_constraints
+}
 
 detailed_placement
 optimize_mirroring
