@@ -6,7 +6,7 @@
 # Read after flow.mk, whose stamps, directories and settings it uses. The
 # back-end scripts are stage scripts of their own, so that a change to one
 # of them reruns its own stage and not the floorplan.
-backend_scripts := $(addprefix $(FLOW_DIR)/scripts/,cts.tcl clock_trunk.tcl route.tcl \
+backend_scripts := $(addprefix $(FLOW_DIR)/scripts/,cts.tcl clock_trunk.tcl test_hold.tcl route.tcl \
                      finish.tcl views.tcl corners.tcl)
 stage_scripts   += $(backend_scripts)
 backend_common   = $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/config/$(1).tcl constraints/$(1).sdc
@@ -33,7 +33,7 @@ define backend_rules
 
 # Clock tree and repair
 $$($(1)_dir)/6_cts.stamp: $$($(1)_dir)/$$(CTS_SOURCE).odb $$(backend_blocks_$(1)) force
-	$$(call write_stamp,$$($(1)_dir)/$$(CTS_SOURCE).odb $$(FLOW_DIR)/scripts/cts.tcl $$(FLOW_DIR)/scripts/clock_trunk.tcl $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT) $$(CTS_SOURCE))
+	$$(call write_stamp,$$($(1)_dir)/$$(CTS_SOURCE).odb $$(FLOW_DIR)/scripts/cts.tcl $$(FLOW_DIR)/scripts/clock_trunk.tcl $$(FLOW_DIR)/scripts/test_hold.tcl $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT) $$(CTS_SOURCE))
 
 $$($(1)_dir)/6_cts.odb: $$($(1)_dir)/6_cts.stamp
 	$$($(1)_env) CTS_SOURCE=$$(CTS_SOURCE) $$(OPENROAD_RUN) -log $$($(1)_dir)/6_cts.log $$(FLOW_DIR)/scripts/cts.tcl

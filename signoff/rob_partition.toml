@@ -242,3 +242,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and the twelve segments are stitched after placement, so scan_in is read and scan_out driven only in the layout"
+
+# ==========================================================================
+# Power
+# ==========================================================================
+
+# The banks' Liberty view gives 6.7 mW for the eight at the workload
+# (runs/signoff_partition_2.rst), 0.84 mW each, against the estimate of
+# 1.5 mW a bank that the drop must carry. The difference is added.
+[power]
+macro_mw.fakeregfile_128x64 = 0.66

@@ -202,8 +202,13 @@ if {$level eq "rob_top"} {
 
   # The tree builder takes the gates on the clock port net as sinks and
   # would delay the partition muxes to match the top's registers. Their
-  # inputs are left off the port net until the tree is built.
+  # inputs are left off the port net, behind the port's buffer, until the
+  # tree is built.
   set port_net [[$block findBTerm $clock_port] getNet]
+  set clock_port_buffer [$block findInst port_buffer_$clock_port]
+  if {$clock_port_buffer ne "NULL"} {
+    set port_net [[$clock_port_buffer findITerm Y] getNet]
+  }
   set partition_mux_inputs {}
   foreach iterm [$port_net getITerms] {
     if {[string match *u_core_mux_partition* [[$iterm getInst] getName]]} {
@@ -552,22 +557,6 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit] \
   -max_buffer_percent 40
 set_case_analysis [dict get {func 0 shift 1 capture 0} $::env(SIGNOFF_MODE)] [get_ports scan_en]
 
-# A level whose test modes time paths that func does not, such as scan
-# inputs into a partition on its own shift phase or crossings between the
-# core and fabric trees on shift_clk0, repairs hold in those modes too.
-if {[info exists test_hold_modes]} {
-  set main_mode $::env(SIGNOFF_MODE)
-  foreach mode $test_hold_modes {
-    set ::env(SIGNOFF_MODE) $mode
-    load_constraints
-    estimate_parasitics -placement
-    repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit] \
-      -max_buffer_percent 40
-  }
-  set ::env(SIGNOFF_MODE) $main_mode
-  load_constraints
-}
-
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -580,3 +569,14 @@ report_stage 6_cts
 report_clock_latency >> $build_dir/6_cts.rpt
 
 write_db $build_dir/6_cts.odb
+
+# A level whose test modes time paths that func does not, such as scan
+# inputs into a partition on its own shift phase, repairs hold in those
+# modes too. Each mode takes a session of its own, because constraints
+# that count from clock arrivals cannot be read twice in one session.
+if {[info exists test_hold_modes]} {
+  foreach mode $test_hold_modes {
+    exec -ignorestderr env SIGNOFF_MODE=$mode [info nameofexecutable] -no_init -no_splash -exit \
+      -threads $threads $script_dir/test_hold.tcl >@ stdout 2>@ stderr
+  }
+}
