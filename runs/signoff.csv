@@ -13,7 +13,7 @@ rob_partition,excepted_endpoints,0
 rob_partition,exceptions,2
 rob_partition,hold_slack_ns,0.002061
 rob_partition,period_ns,0.941
-rob_partition,power_mw,15.0097
+rob_partition,power_mw,20.2897
 rob_partition,setup_slack_ns,0.022051
 rob_partition,synth_cells,20373
 rob_partition,timed_endpoints,45817
