@@ -26,6 +26,12 @@ backend-partition-1      partition final   -5.7     -13.0    +7.8   0         0 
 backend-top-1            top       groute  -15.3    -15.3    +3.9   1,675     --     5,838        c5ea584
 backend-partition-2      partition final   -18.5    -72.6    +3.8   0         0      5,131        17902b2
 signoff-partition-1      partition signoff -25.6    -86.4    +3.8   0         0      5,154        57182fd
+groute-probe-top-1       top       place   --       --       --     970       --     --           c381b03
+groute-probe-top-2       top       place   --       --       --     0         --     --           bca3e5a
+backend-top-2            top       final   -0.4     -0.5     -9.3   0         0      6,230        bca3e5a
+signoff-top-trial-1      top       signoff -0.4     -0.5     -9.3   0         0      6,231        bca3e5a
+signoff-partition-2      partition signoff +22.1    0.0      +2.1   0         0      4,307        55e9c87
+signoff-partition-3      partition signoff +22.1    0.0      +2.1   0         0      4,307        09d1c3f
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -39,3 +45,7 @@ The records are:
 * :doc:`backend_first` (the first clock tree and routing of both levels)
 * :doc:`backend_scan` (the partition's back end with the chains stitched)
 * :doc:`signoff_partition_1` (the first sign-off run of the routed partition)
+* :doc:`backend_top_2` (the top's congestion at the arms' mouths and its
+  floorplan fix)
+* :doc:`signoff_top_1` (the first routed top and its trial sign-off)
+* :doc:`signoff_partition_2` (the partition's closure to SIGNOFF PASS)

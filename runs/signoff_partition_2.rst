@@ -208,3 +208,16 @@ largest input hold time of the fast view is 134.9 ps after the ``clk``
 pin (was 128.4 ps). The largest input setup time of the slow view is
 -75.0 ps (was -48.6 ps). The top must deliver each input no earlier than
 30 ps after the partition's mean clock arrival at FF.
+
+6. Run with the bank estimate
+=============================
+
+The specification carries each bank's power in the drop analysis at 1.5 mW
+at least, and the Liberty view gives 0.84 mW a bank at the workload, so
+the configuration adds 0.66 mW to each bank (``[power]`` of
+``signoff/rob_partition.toml``). The same layout was then judged by a
+whole run on commit 09d1c3f (``--record``), which gave SIGNOFF PASS with
+27 checks passed. Power rose from 15.0 to 20.29 mW, of which 11.95 mW in
+the banks, and the drop stayed at 0.352% (2.46 mV), since the worst point
+lies under the register clock tree and not at the banks. The Makefile's
+prerequisite of the clock tree stage now names the scan stage.
