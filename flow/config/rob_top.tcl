@@ -109,9 +109,11 @@ set max_channel       12.0
 # ==========================================================================
 # Extraction read hold up to 9.3 ps below the global route's estimate at
 # FF and slews a few percent higher (trial sign-off of the routed top), so
-# hold is repaired to 15 ps and slew to 10% below the limit.
+# hold is repaired to 10 ps and slew to 10% below the limit. A margin of
+# 15 ps took 10,985 hold buffers, which with the port buffers overflowed
+# global routing at the west arm's end (18,346).
 set setup_margin          5
-set hold_margin           15
+set hold_margin           10
 set slew_margin           10
 set layer_adjustment      {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set diode_master          ""
@@ -124,6 +126,8 @@ set droute_iterations     40
 set port_buffer           BUFx4
 set constant_ports        {test_mode scan_en}
 set buffer_clock_port     1
+set port_registers_buffer 0
+set port_buffers_after_hold 1
 set test_hold_modes       {shift capture}
 
 # Gcells that straddle a partition corner keep a few overflows, which the

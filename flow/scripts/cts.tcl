@@ -109,7 +109,16 @@ proc is_buffer_cell {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-if {[info exists port_buffer]} {
+# A level that sets port_registers_buffer to 0 leaves a port alone whose
+# only loads, or whose driver, are flip-flops, which count as the port's
+# buffer. The top's 530 ingress and 530 egress data ports are such, and a
+# buffer beside each crowded the west arm's end.
+proc is_register_cell {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc add_port_buffers {} {
+  global block port_buffer vt_suffix constant_ports buffer_clock_port clock_port port_registers_buffer
   set buffer_master [[ord::get_db] findMaster ${port_buffer}_ASAP7_75t_$vt_suffix]
   set core [$block getCoreArea]
   set fixed_ports $constant_ports
@@ -126,13 +135,16 @@ if {[info exists port_buffer]} {
     if {[$bterm getIoType] eq "INPUT"} {
       set logic_loads 0
       foreach iterm $loads {
-        if {![is_buffer_cell [$iterm getInst]]} {
-          incr logic_loads
-        }
+        set inst [$iterm getInst]
+        if {[is_buffer_cell $inst]} continue
+        if {[info exists port_registers_buffer] && !$port_registers_buffer && [is_register_cell $inst]} continue
+        incr logic_loads
       }
       if {$logic_loads == 0} continue
     } else {
       if {$driver ne "NULL" && [is_buffer_cell [$driver getInst]] && [llength $loads] == 0} continue
+      if {$driver ne "NULL" && [info exists port_registers_buffer] && !$port_registers_buffer
+          && [is_register_cell [$driver getInst]] && [llength $loads] == 0} continue
     }
 
     regsub -all {[^A-Za-z0-9]+} $name _ label
@@ -164,6 +176,14 @@ if {[info exists port_buffer]} {
     incr added
   }
   utl::info FLW 45 "$added port buffers added"
+}
+
+# A level that sets port_buffers_after_hold adds them once hold is
+# repaired, so that a port whose path already starts at a hold buffer
+# needs none. On the top that spares the ingress data ports, whose
+# buffers beside the pins crowded the west arm's end.
+if {[info exists port_buffer] && !([info exists port_buffers_after_hold] && $port_buffers_after_hold)} {
+  add_port_buffers
 }
 
 # ==========================================================================
@@ -556,6 +576,10 @@ if {$unstitched == 0} {
 repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit] \
   -max_buffer_percent 40
 set_case_analysis [dict get {func 0 shift 1 capture 0} $::env(SIGNOFF_MODE)] [get_ports scan_en]
+
+if {[info exists port_buffer] && [info exists port_buffers_after_hold] && $port_buffers_after_hold} {
+  add_port_buffers
+}
 
 detailed_placement
 optimize_mirroring
