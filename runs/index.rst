@@ -30,8 +30,11 @@ groute-probe-top-1       top       place   --       --       --     970       --
 groute-probe-top-2       top       place   --       --       --     0         --     --           bca3e5a
 backend-top-2            top       final   -0.4     -0.5     -9.3   0         0      6,230        bca3e5a
 signoff-top-trial-1      top       signoff -0.4     -0.5     -9.3   0         0      6,231        bca3e5a
+signoff-top-full-1       top       signoff -0.4     -0.5     -439   0         0      6,231        bca3e5a
+own-checks-trial         top       checks  -18.5    --       -424.8 --        --     --           bca3e5a
 signoff-partition-2      partition signoff +22.1    0.0      +2.1   0         0      4,307        55e9c87
 signoff-partition-3      partition signoff +22.1    0.0      +2.1   0         0      4,307        09d1c3f
+backend-top-3            top       groute  --       --       --     2,375     --     6,357        aba2c67
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,

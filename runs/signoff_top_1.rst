@@ -80,3 +80,46 @@ The partition's views in this run were older than the partition's second
 sign-off run, the bench and DRC and LVS were not run, and no pending row
 was written for it. The spread of the top's own register tree was not
 fixed.
+
+4. Whole run and own checks
+===========================
+
+The same layout was then judged by a whole sign-off run
+(signoff-top-full-1), which added the function, decks and project groups.
+It failed on structure, crossings, electrical, slack, IR drop, clocks,
+constraints, levels (the partition under it was not the one that passes)
+and record, with the figures of section 1. The bench (17 of 17), coverage,
+gate simulation (24 of 24), equivalence, RTL match, DRC and LVS passed, and
+mutants stayed open at 25 of 30. The project's own checks on it
+(own-checks-trial) gave the figures in the following table.
+
+======================== ====== =============================================
+Check                    Result Figure
+======================== ====== =============================================
+Flat timing, func        fail   setup -18.5 ps at SS, hold -16.9 ps at FF
+Flat timing, shift       fail   hold -424.8 ps at SS, -284.0 ps at FF
+Clock tree, SS           fail   insertion 521.6 to 663.5 ps, skew 141.9 ps
+Clock tree, FF           pass   insertion 294.1 to 393.4 ps, skew 99.4 ps
+SLVT share               pass   0% of 166,645 cells
+Utilization              pass   26.3% of the top's free area (figures only)
+Scan chains              pass   827 to 829 flops, 48 lockup latches
+Scan shift simulation    pass   956 shifts of 48 chains
+BIST on the gate netlist pass   all 34 macros, and one faulted bank found
+Shift IR, partition      pass   0.238% at 1.25 times, against 0.5%
+Shift IR, top            fail   2.98% at 1.25 times, against 2.5%
+======================== ====== =============================================
+
+5. The flow at the final commit
+===============================
+
+With the fixes of section 2, the top's clock tree stage added 7,976 hold
+buffers in func, 771 in shift and 432 in capture, and 192 port buffers
+after hold repair. Global routing then overflowed 2,375 times at the west
+arm's end (x 0 to 40 um), among the ingress data nets and their hold
+buffers (backend-top-3, aba2c67). A hold margin of 15 ps with a buffer
+beside every ingress pin had overflowed 18,346 times there. The ingress
+data ports need about 60 ps of hold delay, because the skid registers are
+clocked that much after the mean arrival from which the port budget
+counts, and the arm's end cannot hold those buffers. Clocking the port
+registers at the mean, or a taller arm, is the next change. It was not
+made, and no top of the final commit was routed.
