@@ -35,6 +35,7 @@ own-checks-trial         top       checks  -18.5    --       -424.8 --        --
 signoff-partition-2      partition signoff +22.1    0.0      +2.1   0         0      4,307        55e9c87
 signoff-partition-3      partition signoff +22.1    0.0      +2.1   0         0      4,307        09d1c3f
 backend-top-3            top       groute  --       --       --     2,375     --     6,357        aba2c67
+backend-top-4            top       groute  --       --       --     1,392     --     6,189        aba2c67 + margin 5 ps
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,

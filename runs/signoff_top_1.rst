@@ -117,7 +117,10 @@ buffers in func, 771 in shift and 432 in capture, and 192 port buffers
 after hold repair. Global routing then overflowed 2,375 times at the west
 arm's end (x 0 to 40 um), among the ingress data nets and their hold
 buffers (backend-top-3, aba2c67). A hold margin of 15 ps with a buffer
-beside every ingress pin had overflowed 18,346 times there. The ingress
+beside every ingress pin had overflowed 18,346 times there, and a probe
+with a margin of 5 ps, as in the routed trial, still overflowed 1,392 times
+(backend-top-4), so the hold repair in the test modes and the port buffers
+at that end, not the margin alone, fill it. The ingress
 data ports need about 60 ps of hold delay, because the skid registers are
 clocked that much after the mean arrival from which the port budget
 counts, and the arm's end cannot hold those buffers. Clocking the port
