@@ -6,10 +6,15 @@
 # Read after flow.mk, whose stamps, directories and settings it uses. The
 # back-end scripts are stage scripts of their own, so that a change to one
 # of them reruns its own stage and not the floorplan.
-backend_scripts := $(addprefix $(FLOW_DIR)/scripts/,cts.tcl clock_trunk.tcl test_hold.tcl route.tcl \
+backend_scripts := $(addprefix $(FLOW_DIR)/scripts/,cts.tcl clock_trunk.tcl clock_balance.tcl test_hold.tcl route.tcl \
                      finish.tcl views.tcl corners.tcl)
 stage_scripts   += $(backend_scripts)
 backend_common   = $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/config/$(1).tcl constraints/$(1).sdc
+
+# The top's trunk, leaf balance and test-mode hold repair are read by the
+# top's clock tree stage alone.
+cts_scripts_rob_partition := $(FLOW_DIR)/scripts/cts.tcl
+cts_scripts_rob_top       := $(addprefix $(FLOW_DIR)/scripts/,cts.tcl clock_trunk.tcl clock_balance.tcl test_hold.tcl)
 
 # The clock tree starts from the placed database until the scan chains
 # are stitched, and from the scan stage after that.
@@ -33,7 +38,7 @@ define backend_rules
 
 # Clock tree and repair
 $$($(1)_dir)/6_cts.stamp: $$($(1)_dir)/$$(CTS_SOURCE).odb $$(backend_blocks_$(1)) force
-	$$(call write_stamp,$$($(1)_dir)/$$(CTS_SOURCE).odb $$(FLOW_DIR)/scripts/cts.tcl $$(FLOW_DIR)/scripts/clock_trunk.tcl $$(FLOW_DIR)/scripts/test_hold.tcl $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT) $$(CTS_SOURCE))
+	$$(call write_stamp,$$($(1)_dir)/$$(CTS_SOURCE).odb $$(cts_scripts_$(1)) $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT) $$(CTS_SOURCE))
 
 $$($(1)_dir)/6_cts.odb: $$($(1)_dir)/6_cts.stamp
 	$$($(1)_env) CTS_SOURCE=$$(CTS_SOURCE) $$(OPENROAD_RUN) -log $$($(1)_dir)/6_cts.log $$(FLOW_DIR)/scripts/cts.tcl

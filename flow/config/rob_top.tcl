@@ -145,3 +145,11 @@ set delay_buffer_ps       30.0
 # Clock buffers of the top are LVT, which takes about a fifth off each
 # stage of a tree that spans the die
 set clock_vt              LVT
+
+# The tree builder's delay buffers are replaced by a chain at each leaf
+# driver that brings the leaf's registers to the latest leaf's mean, in
+# steps of one BUFx4 (clock_balance.tcl)
+set leaf_balance          1
+set leaf_balance_buffer   BUFx4
+set leaf_balance_passes   4
+set leaf_balance_step     28.5

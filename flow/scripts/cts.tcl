@@ -429,6 +429,18 @@ foreach {gate root_net} $macro_gates {
 }
 
 # ==========================================================================
+# Leaf balance
+# ==========================================================================
+if {[info exists leaf_balance] && $leaf_balance} {
+  source $script_dir/clock_balance.tcl
+  if {$level eq "rob_top"} {
+    balance_leaves $top_net core_clk
+  } else {
+    balance_leaves [[$block findBTerm $clock_port] getNet] $clock_port
+  }
+}
+
+# ==========================================================================
 # Partition branches of the top
 # ==========================================================================
 if {$level eq "rob_top"} {
