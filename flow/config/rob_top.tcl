@@ -114,6 +114,11 @@ set max_channel       12.0
 # global routing at the west arm's end (18,346).
 set setup_margin          5
 set hold_margin           10
+
+# Hold repair alone may use the kit's delay cells, which the platform bars.
+# One HB4xp67 mends a path that takes two or three buffers, so the arm's
+# end holds a third fewer cells.
+set hold_cells            {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set slew_margin           10
 set layer_adjustment      {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set diode_master          ""
@@ -153,3 +158,10 @@ set leaf_balance          1
 set leaf_balance_buffer   BUFx4
 set leaf_balance_passes   4
 set leaf_balance_step     28.5
+
+# Input and output delays count from the reference register's early
+# arrival, so the ingress skid registers, clocked late, needed 60 to 94 ps
+# of hold delay at the west arm's end. Registers that the ingress ports
+# reach are clocked 35 ps ahead of the rest, within the 47 ps that port
+# registers may stand from the mean.
+set leaf_port_offsets     {{in_valid in_data* in_tag*} -35.0}

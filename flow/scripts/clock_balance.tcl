@@ -73,12 +73,37 @@ proc leaf_groups {clock_name} {
   return $groups
 }
 
+# Mean arrival of a leaf's pins, each less the offset that its register
+# takes from the target
 proc group_mean {pins} {
+  global leaf_offsets
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set offset 0.0
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $leaf_offsets $name]} {
+      set offset [dict get $leaf_offsets $name]
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] - $offset}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+# Registers that ports reach take the offset given with the ports
+proc port_offsets {} {
+  global leaf_port_offsets
+  set offsets [dict create]
+  if {![info exists leaf_port_offsets]} {
+    return $offsets
+  }
+  foreach {patterns offset} $leaf_port_offsets {
+    foreach path [find_timing_paths -from [get_ports $patterns] -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set cell [get_cells -of_objects [get_property $path endpoint]]
+      dict set offsets [get_full_name $cell] $offset
+    }
+  }
+  return $offsets
 }
 
 # Children of every clock cell below a net, by instance name, with ROOT
@@ -169,6 +194,10 @@ proc balance_leaves {root_net clock_name} {
     }
   }
   utl::info FLW 70 "leaf balance: $removed delay buffers of the tree builder removed"
+
+  global leaf_offsets
+  set leaf_offsets [port_offsets]
+  utl::info FLW 73 "leaf balance: [dict size $leaf_offsets] port registers offset"
 
   set balance_master [[ord::get_db] findMaster ${leaf_balance_buffer}_ASAP7_75t_$clock_suffix]
   set step $::leaf_balance_step

@@ -585,8 +585,14 @@ if {$unstitched == 0} {
 }
 # The stitched chains need a hold buffer on about two thirds of the scan
 # inputs, more than the repair's default limit of 20% of the instances.
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit] \
   -max_buffer_percent 40
+if {[info exists hold_cells]} {
+  set_dont_use $hold_cells
+}
 set_case_analysis [dict get {func 0 shift 1 capture 0} $::env(SIGNOFF_MODE)] [get_ports scan_en]
 
 if {[info exists port_buffer] && [info exists port_buffers_after_hold] && $port_buffers_after_hold} {

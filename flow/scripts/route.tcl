@@ -70,7 +70,13 @@ if {!$resume} {
 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -max_utilization [repair_limit]
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+  }
   repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit]
+  if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_congestion.rpt

@@ -13,8 +13,14 @@ set_routing_layers -signal $min_route_layer-$max_route_layer \
   -clock $min_clock_layer-$max_route_layer
 estimate_parasitics -placement
 
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit] \
   -max_buffer_percent 40
+if {[info exists hold_cells]} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 check_placement -verbose
 report_stage 6_cts_$::env(SIGNOFF_MODE)
