@@ -226,7 +226,8 @@ proc check {} {
 
   # The partition is fed over its M6 pins. The top is fed at its bumps,
   # where the M9 and M8 straps of a rail cross: the M9 pins are replaced
-  # by one box at each crossing.
+  # by one box at each crossing, as long along the M9 strap as the 16 um
+  # bump pad above it, which is how the sign-off run feeds the top.
   if {$level eq "rob_top"} {
     set tech [ord::get_db_tech]
     set m9 [$tech findLayer M9]
@@ -257,6 +258,7 @@ proc check {} {
         }
       }
       set pin [odb::dbBPin_create $bterm]
+      set pad_reach [expr {8 * [$tech getDbUnitsPerMicron]}]
       $pin setPlacementStatus FIRM
       set bumps 0
       foreach vertical $verticals {
@@ -264,7 +266,9 @@ proc check {} {
         foreach horizontal $horizontals {
           lassign $horizontal hx0 hy0 hx1 hy1
           if {$hx0 <= $vx0 && $hx1 >= $vx1 && $vy0 <= $hy0 && $vy1 >= $hy1} {
-            odb::dbBox_create $pin $m9 $vx0 $hy0 $vx1 $hy1
+            set centre [expr {($hy0 + $hy1) / 2}]
+            set reach [expr {min($pad_reach, $centre - $vy0, $vy1 - $centre)}]
+            odb::dbBox_create $pin $m9 $vx0 [expr {$centre - $reach}] $vx1 [expr {$centre + $reach}]
             incr bumps
           }
         }

@@ -158,10 +158,11 @@ set leaf_balance          1
 set leaf_balance_buffer   BUFx4
 set leaf_balance_passes   4
 set leaf_balance_step     28.5
+set leaf_gate_cell        ICGx4
 
 # Input and output delays count from the reference register's early
 # arrival, so the ingress skid registers, clocked late, needed 60 to 94 ps
 # of hold delay at the west arm's end. Registers that the ingress ports
-# reach are clocked 35 ps ahead of the rest, within the 47 ps that port
-# registers may stand from the mean.
-set leaf_port_offsets     {{in_valid in_data* in_tag*} -35.0}
+# reach aim 25 ps ahead of the rest, which with the balance's half step
+# keeps them within the 47 ps that port registers may stand from the mean.
+set leaf_port_offsets     {{in_valid in_data* in_tag*} -25.0}

@@ -165,8 +165,37 @@ proc delay_cell {inst count prefix} {
 
 # Delay at each node, the whole steps of the lead that all pins below it
 # share, less what the nodes above it took
+# Buffers between a clock cell's output and the register pins on it,
+# where the cell also drives later branches
+proc delay_sinks {inst count prefix} {
+  global block balance_master row_height
+  set net [driver_of_inst $inst]
+  set sinks {}
+  foreach iterm [loads_of $net] {
+    if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${prefix}_$i
+    set buffer [odb::dbInst_create $block $balance_master $name]
+    $buffer setLocation $x [expr {$y - [um [expr {($i + 1) * $row_height}]]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 proc place_delays {node taken pass} {
-  upvar 1 children children lead_below lead_below step step added added
+  upvar 1 children children lead_below lead_below step step added added leads leads
   set count 0
   if {$node ne "ROOT" && [dict get $lead_below $node] < 1e8} {
     set count [expr {int(floor(([dict get $lead_below $node] - $taken) / $step + 0.5))}]
@@ -176,6 +205,15 @@ proc place_delays {node taken pass} {
     } else {
       set count 0
     }
+
+    # Registers on a cell whose later branches hold it back
+    if {[dict exists $leads $node]} {
+      set own [expr {int(floor(([dict get $leads $node] - $taken - $count * $step) / $step + 0.5))}]
+      if {$own > 0} {
+        delay_sinks [[ord::get_db_block] findInst $node] $own clkbal_${pass}_$added
+        incr added $own
+      }
+    }
   }
   foreach child [dict get $children $node] {
     place_delays $child [expr {$taken + $count * $step}] $pass
@@ -184,6 +222,17 @@ proc place_delays {node taken pass} {
 
 proc balance_leaves {root_net clock_name} {
   global block clock_suffix leaf_balance_buffer leaf_balance_passes balance_master
+
+  # Slice clock gates sized up, which takes about 25 ps off the latest
+  # branches
+  if {[info exists ::leaf_gate_cell]} {
+    set gate_master [[ord::get_db] findMaster ${::leaf_gate_cell}_ASAP7_75t_$clock_suffix]
+    foreach inst [clock_cells_below $root_net] {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+      }
+    }
+  }
 
   # The tree builder's delay buffers below the root
   set removed 0

@@ -94,6 +94,14 @@ proc feed_path {net load path_points prefix} {
 # ==========================================================================
 # Trunk
 # ==========================================================================
+
+# The clock muxes take the clock buffers' threshold flavour
+foreach inst [$block getInsts] {
+  if {![string match u_test_clocking/u_*_mux* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  regsub {_[A-Z]+$} $master _$clock_suffix master
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
 lassign [dict get $partition_place 0] - north_y
 lassign [dict get $partition_place 2] - south_y
 set hub_x [um [expr {$core_margin + $partition_side + $spine_width / 2}]]
