@@ -12,8 +12,8 @@ against its data flow, budgets, clocking, power and test architecture. Every
 case in the table below failed the plan as it then stood, and the current
 specification holds its fix or the reason for none. Cases R12 to R17 come
 from a second reading of the plan after the first fixes, cases R18 and
-R19 from the bench and the first placement of the RTL, and case R20 from
-the first global routing of the top.
+R19 from the bench and the first placement of the RTL, and cases R20 and
+R21 from the global routing of the top.
 
 1. Findings
 ===========
@@ -164,4 +164,14 @@ R20  With the south partitions mirrored  high     The south copies are placed R0
      gather at the arm's mouth. Global             partitions get a placement halo of
      routing of the top ended with 1,675           4.32 um.
      overflows there.
+R21  Input delays count from the          high     The top's register tree is balanced  Global routing of the top,
+     reference register's early clock              leaf by leaf in place of the tree    no overflow
+     arrival, and a capture register               builder's delay buffers, the         (runs/backend_top_5.rst),
+     takes its late one. With 5% derates           registers that the ingress ports     and hold in every mode at
+     on a clock path of about 500 ps, the          reach are clocked 25 ps ahead of     both corners in the
+     ingress skid registers needed 60 to           the mean, and hold repair may use    sign-off run
+     94 ps of hold delay on each of 512            the HB delay cells.
+     data bits, and their buffers
+     overflowed global routing at the
+     west arm's end 2,375 times.
 ==== ==================================== ======== ==================================== ============================

@@ -554,8 +554,10 @@ spine, and both gaps hold top logic, so there are no plain channels. The east
 arm is the densest top region. Its flops alone fill 66% of the arm before the
 FIFO's read multiplexers, so the FIFO is placed from the spine end of the arm
 and may extend into the east half of the spine. Signals route on M2 to M6 in
-the partitions and on M2 to M7 in the top. M8 and M9 carry power only. All
-cells are RVT at present, against a limit of 25% SLVT.
+the partitions and on M2 to M7 in the top. M8 and M9 carry power only. Logic
+cells are RVT. The clock buffers of both levels and the clock muxes and
+slice clock gates of the top are LVT, and no cell is SLVT, against a limit
+of 25%.
 
 8. Clock Tree
 =============
@@ -568,7 +570,7 @@ registers, including the port registers at the ends of both arms. The
 longest top branch is about 280 um, from the pin to the far end of an arm,
 and the path to a north partition's ``clk`` pin is about 230 um. The
 partition branches run from the muxes to the hub and out to each ``clk`` pin,
-buffered every 80 um.
+buffered every 120 um.
 
 The insertion limit is 600 ps from the ``core_clk`` pin to every flop and
 macro clock pin at the slow corner, with all of them within 100 ps. It is
@@ -588,6 +590,16 @@ under the limit like the flops. Each is driven by its own clock gate, and the
 tree balances the pin behind the gate. The margin between the planned 580 ps
 and the limit is 20 ps. Insertion and skew are to be measured by the clock
 tree check on the final layout of both levels (planned).
+
+The top's register tree is balanced leaf by leaf once the tree builder has
+run. Its delay buffers are removed, and each node of the tree takes whole
+BUFx4 steps of about 28 ps at SS until the mean arrival of every leaf is
+within half a step of the latest leaf's. The registers that the ingress
+ports reach aim 25 ps ahead of the rest. Input delays count from the
+reference register's early arrival and a capture register takes its late
+one, so a late ingress register needs hold delay on every one of its 530
+ports (R21). Port registers must stand within 5% of the period (47 ps) of
+the mean.
 
 In test mode the same muxes select the shift clocks, and the tree carries
 ``shift_clk<p>`` to partition ``p`` and ``shift_clk0`` to the top. The skew

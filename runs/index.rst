@@ -36,6 +36,10 @@ signoff-partition-2      partition signoff +22.1    0.0      +2.1   0         0 
 signoff-partition-3      partition signoff +22.1    0.0      +2.1   0         0      4,307        09d1c3f
 backend-top-3            top       groute  --       --       --     2,375     --     6,357        aba2c67
 backend-top-4            top       groute  --       --       --     1,392     --     6,189        aba2c67 + margin 5 ps
+backend-top-5            top       groute  --       --       --     3,673     --     6,289        b88ef55
+backend-top-6            top       groute  +15.3    0.0      +9.5   0         --     6,275        a2a80a0
+backend-top-7            top       groute  +5.7     0.0      +10.0  0         --     6,222        4cad587
+signoff-partition-4      partition signoff +17.7    0.0      +4.7   0         0      4,305        b88ef55
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -53,3 +57,5 @@ The records are:
   floorplan fix)
 * :doc:`signoff_top_1` (the first routed top and its trial sign-off)
 * :doc:`signoff_partition_2` (the partition's closure to SIGNOFF PASS)
+* :doc:`backend_top_5` (the top's register tree balance and the ingress
+  hold that filled the west arm)

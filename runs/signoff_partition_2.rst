@@ -221,3 +221,28 @@ whole run on commit 09d1c3f (``--record``), which gave SIGNOFF PASS with
 the banks, and the drop stayed at 0.352% (2.46 mV), since the worst point
 lies under the register clock tree and not at the banks. The Makefile's
 prerequisite of the clock tree stage now names the scan stage.
+
+7. Rebuild from a clean checkout
+================================
+
+The partition was then built from an empty build folder on commit b88ef55
+with ``make signoff-rob_partition`` (4 threads), which runs every stage
+from synthesis and the whole sign-off run. The run gave SIGNOFF PASS with
+28 checks passed (signoff-partition-4). Its first global route reported
+the same cell count and slack as the build of signoff-partition-3, and the
+repairs that follow it took 27 fewer cells, so the two layouts differ. The
+top is built on this one from now on. Its figures are listed in the
+following table.
+
+===================================== ===================== =====================
+Figure                                signoff-partition-3   signoff-partition-4
+===================================== ===================== =====================
+Setup, SS                             +22.1 ps              +17.7 ps
+Hold, FF                              +2.1 ps               +4.7 ps
+Placed cells                          22,088                22,061
+Power                                 20.29 mW              20.28 mW
+IR drop                               0.352%                0.353%
+Clock latency, skew (SS)              260 ps, 68 ps         261.4 ps, 62.6 ps
+Latency at the clk pin for the top    274.8 ps              276.4 ps
+Mutants (all, control)                27 of 30, 18 of 20    27 of 30, 18 of 20
+===================================== ===================== =====================
