@@ -1241,6 +1241,7 @@ module rob_tb;
     if (reuse_stalls < 4) fail($sformatf("only %0d slot reuses seen", reuse_stalls));
     vector_mode = 0;
     producer_order_broken();
+    repeated_limb_every_slot();
   endtask
 
   // A limb of a later digit on a slot, sent before the earlier digit is
@@ -1318,6 +1319,30 @@ module rob_tb;
       fail("digits after a broken producer order left with wrong tags");
     reg_check(REG_SLOTS, 32'h0, 32'hFFFF_FFFF, "SLOTS after traffic");
     reg_check(REG_STATUS, STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after traffic");
+  endtask
+
+  // A digit sent again on each slot, its second copy led by a limb that the
+  // first copy had accepted after the claim, so the busy-slot stall rests on
+  // that limb's accepted bit and not on the claiming limb's.
+  task automatic repeated_limb_every_slot();
+    int stalls_before;
+    stalls_before = reuse_stalls;
+    for (int s = 0; s < 8; s++) program_digit(44 + s, 4, s);
+    for (int s = 0; s < 8; s++) begin
+      int first;
+      int second;
+      int lead;
+      first = new_inst();
+      second = new_inst();
+      lead = 1 + s % 3;
+      for (int l = 0; l < 4; l++) tile_q.push_back(make_tile(44 + s, l, first, l == 0 ? WAIT_DRAIN : 0));
+      tile_q.push_back(make_tile(44 + s, lead, second, HOLD_OUT, 200));
+      for (int l = 0; l < 4; l++) if (l != lead) tile_q.push_back(make_tile(44 + s, l, second));
+      wait_drained(3000, $sformatf("digit repeated on slot %0d", s));
+    end
+    if (reuse_stalls - stalls_before != 8)
+      fail($sformatf("%0d of 8 repeated digits met a held slot", reuse_stalls - stalls_before));
+    reg_check(REG_SLOTS, 32'h0, 32'hFFFF_FFFF, "SLOTS after the repeated digits");
   endtask
 
   // ------------------------------------------------------------------------
