@@ -12,8 +12,9 @@ against its data flow, budgets, clocking, power and test architecture. Every
 case in the table below failed the plan as it then stood, and the current
 specification holds its fix or the reason for none. Cases R12 to R17 come
 from a second reading of the plan after the first fixes, cases R18 and
-R19 from the bench and the first placement of the RTL, and cases R20 and
-R21 from the global routing of the top.
+R19 from the bench and the first placement of the RTL, cases R20 and R21
+from the global routing of the top, and case R22 from the survivor round
+of the top's mutants.
 
 1. Findings
 ===========
@@ -174,4 +175,12 @@ R21  Input delays count from the          high     The top's register tree is ba
      data bits, and their buffers
      overflowed global routing at the
      west arm's end 2,375 times.
+R22  A host access to the descriptor or   low      None yet, open. The RTL is frozen,   None, open
+     schedule table while ``test_mode``            and the tester makes no host access
+     is high is never granted, so by the           in test mode.
+     RTL it waits until a core reset.
+     The specification lists no response
+     for it, and no bench run makes such
+     an access. Found by reading the RTL,
+     not simulated.
 ==== ==================================== ======== ==================================== ============================
