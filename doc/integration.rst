@@ -203,7 +203,10 @@ Chains      Phase          ``scan_in`` sampled at edge      ``scan_out``
 
 The shift period is 10 ns. The tester should change each ``scan_in`` and
 strobe each ``scan_out`` about half a shift period away from the edges in the
-table. On the stitched netlists every chain holds 827 or 828 flops, so one
+table. The constraints budget a quarter period (2.5 ns) each way, so a
+``scan_in`` must hold for 2.5 ns after its edge, because the first flop of
+every chain lies in a partition, whose clock arrives about 0.6 ns after the
+phase leaves the divider. On the stitched netlists every chain holds 827 or 828 flops, so one
 pattern takes 828 shifts (8.28 us), and each chain holds exactly as many bits
 as it has flops. Every scan flop inverts, so a chain of odd length returns
 the complement of the bits shifted in. The shift simulation passed through

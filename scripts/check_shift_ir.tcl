@@ -225,28 +225,32 @@ proc check {} {
   # ========================================================================
 
   # The partition is fed over its M6 pins. The top is fed at its bumps,
-  # where the M9 and M8 straps of a rail cross: the M9 pins are replaced
-  # by one box at each crossing, as long along the M9 strap as the 16 um
-  # bump pad above it, which is how the sign-off run feeds the top.
+  # which stand on the M9 straps of their rail on a square grid, so that a
+  # rail's bump rows lie at the same offsets as its M9 straps. Each bump
+  # feeds its strap over the 16 um of its pad, as in the sign-off run.
   if {$level eq "rob_top"} {
     set tech [ord::get_db_tech]
     set m9 [$tech findLayer M9]
+    set pad_reach [expr {8 * [$tech getDbUnitsPerMicron]}]
+    set die [$block getDieArea]
     foreach net_name {VDD VSS} {
       set net [$block findNet $net_name]
-      set verticals {}
-      set horizontals {}
+      set straps {}
       foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-          if {[$wire isVia]} continue
-          set layer [[$wire getTechLayer] getName]
-          set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-          if {$layer eq "M9"} {
-            lappend verticals $box
-          } elseif {$layer eq "M8"} {
-            lappend horizontals $box
-          }
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+          lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
         }
       }
+      set rows {}
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        set centre [expr {($x0 + $x1) / 2}]
+        if {$centre > [$die yMin] && $centre < [$die yMax]} {
+          lappend rows $centre
+        }
+      }
+      set rows [lsort -unique -integer $rows]
       set bterms [$net getBTerms]
       if {![llength $bterms]} {
         fail "$net_name has no pin"
@@ -258,25 +262,20 @@ proc check {} {
         }
       }
       set pin [odb::dbBPin_create $bterm]
-      set pad_reach [expr {8 * [$tech getDbUnitsPerMicron]}]
       $pin setPlacementStatus FIRM
       set bumps 0
-      foreach vertical $verticals {
-        lassign $vertical vx0 vy0 vx1 vy1
-        foreach horizontal $horizontals {
-          lassign $horizontal hx0 hy0 hx1 hy1
-          if {$hx0 <= $vx0 && $hx1 >= $vx1 && $vy0 <= $hy0 && $vy1 >= $hy1} {
-            set centre [expr {($hy0 + $hy1) / 2}]
-            set reach [expr {min($pad_reach, $centre - $vy0, $vy1 - $centre)}]
-            odb::dbBox_create $pin $m9 $vx0 [expr {$centre - $reach}] $vx1 [expr {$centre + $reach}]
-            incr bumps
-          }
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        foreach row $rows {
+          if {$row - $pad_reach < $y0 || $row + $pad_reach > $y1} continue
+          odb::dbBox_create $pin $m9 $x0 [expr {$row - $pad_reach}] $x1 [expr {$row + $pad_reach}]
+          incr bumps
         }
       }
       if {$bumps == 0} {
-        fail "no crossing of M9 and M8 straps on $net_name"
+        fail "no bump site on the M9 straps of $net_name"
       }
-      puts "$net_name: $bumps bumps at the crossings of [llength $verticals] M9 and [llength $horizontals] M8 straps"
+      puts "$net_name: $bumps bumps on [llength $straps] M9 straps"
     }
   }
 

@@ -43,10 +43,12 @@ output_ns = [0.0, 1.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
+# The tester changes scan_in about half a shift period away from the
+# sampling edge (integration notes, section 6), budgeted at a quarter
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift", "capture"]
-input_ns  = [0.0, 2.5]
+input_ns  = [2.5, 2.5]
 output_ns = [0.0, 2.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
@@ -188,8 +190,15 @@ sdc  = ["constraints/rob_top.sdc"]
 # ==========================================================================
 
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift", "capture"]
+reason = "in shift and capture each reset pin bypasses its synchronizer and is driven by the tester on shift_clk0, with input delays in the constraints"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain by reset_sync"
 
 [[crossing]]
@@ -204,13 +213,13 @@ reason = "the synchronized core reset is carried into the fabric domain through 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb_slave.request_write_reg", "u_ahb_slave.request_wdata", "u_ahb_slave.request_index"]
-to     = ["access_write_reg", "access_wdata", "access_index"]
+from   = ["u_ahb_slave.request_write_reg", "u_ahb_slave.request_wdata[*]_reg", "u_ahb_slave.request_index[*]_reg"]
+to     = ["access_write_reg", "access_wdata[*]_reg", "access_index[*]_reg"]
 reason = "request held by the fabric half from the request's rise until the acknowledge returns, and taken by the core half on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["response_rdata", "u_ahb_bridge.core_error_reg"]
+from   = ["response_rdata[*]_reg", "u_ahb_bridge.core_error_reg"]
 reason = "read data and error held by the core half from the acknowledge's rise until the request falls, and taken by the fabric half on the synchronized acknowledge"
 
 # ==========================================================================

@@ -85,10 +85,15 @@ set m7_spacing        0.544
 set m7_pitch          10.8
 set m7_offset         2.0
 
-# Bumps at 50 um for each rail, VSS 25 um from VDD in both directions
+# Bumps at 50 um for each rail, VSS 25 um from VDD in both directions. With
+# M8 at the bump pitch the drop at the top was 3.29% (a trial on the routed
+# top of 4cad587 with the partitions' power), and with M8 at a quarter of it
+# 1.77% on VDD.
 set bump_pitch        50.0
 set bump_offset       12.5
-set m8_width          1.6
+set m8_width          2.0
+set m8_pitch          12.5
+set m8_offset         6.25
 set m9_width          1.6
 set supply_pin_layer  M9
 
@@ -108,18 +113,20 @@ set max_channel       12.0
 # Clock tree, repair and routing
 # ==========================================================================
 # Extraction read hold up to 9.3 ps below the global route's estimate at
-# FF and slews a few percent higher (trial sign-off of the routed top), so
-# hold is repaired to 10 ps and slew to 10% below the limit. A margin of
-# 15 ps took 10,985 hold buffers, which with the port buffers overflowed
-# global routing at the west arm's end (18,346).
+# FF (trial sign-off of the routed top), and 13 ps on two scan paths of
+# 4cad587, so hold is repaired to 13 ps. A
+# margin of 15 ps took 10,985 hold buffers, which with the port buffers
+# overflowed global routing at the west arm's end (18,346). Slews of the
+# egress merge nets read up to 22% above the estimate once extracted, so
+# slew is repaired to 25% below the limit.
 set setup_margin          5
-set hold_margin           10
+set hold_margin           13
 
 # Hold repair alone may use the kit's delay cells, which the platform bars.
 # One HB4xp67 mends a path that takes two or three buffers, so the arm's
 # end holds a third fewer cells.
 set hold_cells            {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
-set slew_margin           10
+set slew_margin           25
 set layer_adjustment      {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set diode_master          ""
 set route_setup_floor     -25

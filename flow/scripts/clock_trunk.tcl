@@ -114,6 +114,36 @@ set length [buffer_path $top_net [list [list $hub_x $start_y] [list $hub_x $hub_
 utl::info FLW 63 [format "top trunk: %.1f um" [expr {double($length) / $dbu}]]
 
 # ==========================================================================
+# Test clocks
+# ==========================================================================
+
+# The shift clock gates stand beside the muxes that they feed, and the first
+# phase, which also feeds the lockup latches, drives one buffer. The test
+# clock reaches the divider and the gates through a buffer of its own,
+# since the tree builder sees core_clk alone.
+set gate_x [expr {$mux_x + [um 6.0]}]
+foreach phase {0 1 2 3} {
+  set gate [$block findInst u_test_clocking/u_shift_clock$phase]
+  $gate setLocation [expr {$gate_x + [um [expr {2.0 * $phase}]]}] $mux_y
+  $gate setPlacementStatus PLACED
+}
+set shift_gate [$block findInst u_test_clocking/u_shift_clock0]
+lassign [$shift_gate getLocation] x y
+set shift_net [add_buffer [[$shift_gate findITerm GCLK] getNet] clkshift_root \
+  $x [expr {$y + [um $row_height]}]]
+
+set test_net [[$block findBTerm test_clk] getNet]
+set sum_x 0
+set sum_y 0
+set loads [loads_of $test_net]
+foreach iterm $loads {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+add_buffer $test_net clkbuf_test_clk [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+
+# ==========================================================================
 # Lockup latch clock
 # ==========================================================================
 
@@ -121,9 +151,7 @@ utl::info FLW 63 [format "top trunk: %.1f um" [expr {double($length) / $dbu}]]
 # the tree builder, which sees core_clk alone, builds nothing. Each group of
 # twelve beside a partition's scan_out pins gets a buffer, fed along the
 # spine from the shift clock gate.
-set shift_gate [$block findInst u_test_clocking/u_shift_clock0]
-set shift_net  [[$shift_gate findITerm GCLK] getNet]
-lassign [$shift_gate getLocation] gate_x gate_y
+lassign [[$block findInst clkshift_root] getLocation] gate_x gate_y
 set groups [dict create]
 foreach iterm [$shift_net getITerms] {
   set inst [$iterm getInst]
