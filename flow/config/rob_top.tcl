@@ -113,12 +113,9 @@ set max_channel       12.0
 # Clock tree, repair and routing
 # ==========================================================================
 # Extraction read hold up to 9.3 ps below the global route's estimate at
-# FF (trial sign-off of the routed top), and 13 ps on two scan paths of
-# 4cad587, so hold is repaired to 13 ps. A
-# margin of 15 ps took 10,985 hold buffers, which with the port buffers
-# overflowed global routing at the west arm's end (18,346). Slews of the
-# egress merge nets read up to 22% above the estimate once extracted, so
-# slew is repaired to 25% below the limit.
+# FF in the trial top, and 13 ps on two scan paths of 4cad587, so hold is
+# repaired to 13 ps. Slews of the egress merge nets read up to 22% above
+# the estimate once extracted, so slew is repaired to 25% below the limit.
 set setup_margin          5
 set hold_margin           13
 
