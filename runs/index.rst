@@ -40,6 +40,8 @@ backend-top-5            top       groute  --       --       --     3,673     --
 backend-top-6            top       groute  +15.3    0.0      +9.5   0         --     6,275        a2a80a0
 backend-top-7            top       groute  +5.7     0.0      +10.0  0         --     6,222        4cad587
 signoff-partition-4      partition signoff +17.7    0.0      +4.7   0         0      4,305        b88ef55
+signoff-partition-5      partition signoff +12.8    0.0      +2.1   0         0      4,311        4cad587
+signoff-top-trial-2      top       signoff +0.4     0.0      -256   0         --     6,223        4cad587
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -59,3 +61,5 @@ The records are:
 * :doc:`signoff_partition_2` (the partition's closure to SIGNOFF PASS)
 * :doc:`backend_top_5` (the top's register tree balance and the ingress
   hold that filled the west arm)
+* :doc:`signoff_top_2` (the trial sign-off of the balanced top, the IR
+  trial of the M8 pitch and the fixes that followed)

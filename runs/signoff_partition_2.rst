@@ -230,8 +230,14 @@ with ``make signoff-rob_partition`` (4 threads), which runs every stage
 from synthesis and the whole sign-off run. The run gave SIGNOFF PASS with
 28 checks passed (signoff-partition-4). Its first global route reported
 the same cell count and slack as the build of signoff-partition-3, and the
-repairs that follow it took 27 fewer cells, so the two layouts differ. The
-top is built on this one from now on. Its figures are listed in the
+repairs that follow it took 27 fewer cells, so the two layouts differ.
+
+The same folder was built again from the clock tree stage on a2a80a0,
+whose clock tree and routing scripts differ only in lines that the
+partition's settings leave unused, and judged on 4cad587
+(signoff-partition-5). It passed again, though the layout differs once
+more, so the flow does not repeat the partition's layout exactly across
+these runs. The top is built on this one from now on. Its figures are listed in the
 following table.
 
 ===================================== ===================== =====================
@@ -246,3 +252,7 @@ Clock latency, skew (SS)              260 ps, 68 ps         261.4 ps, 62.6 ps
 Latency at the clk pin for the top    274.8 ps              276.4 ps
 Mutants (all, control)                27 of 30, 18 of 20    27 of 30, 18 of 20
 ===================================== ===================== =====================
+
+signoff-partition-5 read setup +12.8 ps at SS, hold +2.1 ps at FF,
+22,139 placed cells, 20.30 mW, 0.350% of drop, a clock latency of 262.3 ps
+with 69.5 ps of skew, and 277.0 ps at the clk pin for the top.
