@@ -588,8 +588,11 @@ Every sink of the block                          500 to 600 ps
 The 66 macro clock pins, 16 in each partition and 2 at the top, are sinks
 under the limit like the flops. Each is driven by its own clock gate, and the
 tree balances the pin behind the gate. The margin between the planned 580 ps
-and the limit is 20 ps. Insertion and skew are to be measured by the clock
-tree check on the final layout of both levels (planned).
+and the limit is 20 ps. The clock tree check read 459.0 to 590.7 ps at SS
+on the final layouts of d31c321, within the limit, and a skew of 131.8 ps,
+over it, because each partition's own sinks spread over 96 ps and the
+top's registers arrived about 25 ps after the partitions' (runs, top
+sign-off from a clean checkout).
 
 The top's register tree is balanced leaf by leaf once the tree builder has
 run. Its delay buffers are removed, and each node of the tree takes whole

@@ -42,6 +42,10 @@ backend-top-7            top       groute  +5.7     0.0      +10.0  0         --
 signoff-partition-4      partition signoff +17.7    0.0      +4.7   0         0      4,305        b88ef55
 signoff-partition-5      partition signoff +12.8    0.0      +2.1   0         0      4,311        4cad587
 signoff-top-trial-2      top       signoff +0.4     0.0      -256   0         --     6,223        4cad587
+backend-top-8            top       final   -11.4    -14.2    +1.3   0         0      6,393        d31c321
+signoff-partition-6      partition signoff +12.8    0.0      +2.1   0         0      4,311        d31c321
+signoff-top-full-2       top       signoff -12.4    -16.2    -3.2   0         0      6,393        d31c321
+own-checks-final         both      checks  -2.2     --       -19.0  --        --     --           d31c321
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -63,3 +67,5 @@ The records are:
   hold that filled the west arm)
 * :doc:`signoff_top_2` (the trial sign-off of the balanced top, the IR
   trial of the M8 pitch and the fixes that followed)
+* :doc:`signoff_top_3` (the whole sign-off run of the top built from a
+  clean checkout, and the own checks of both levels)

@@ -11,31 +11,35 @@ descriptor table in `fakeram7_256x32` and the digit schedule in
 
 ![Routed top](runs/rob_top_final.png)
 
-The routed top of commit bca3e5a is shown above: the four partitions in a
+The routed top of commit d31c321 is shown above: the four partitions in a
 2 x 2 array, the spine with the tables, hub and egress FIFO between them,
-and the west and east arms to the ingress and egress pins, under the M8 and
-M9 straps.
+and the west and east arms to the ingress and egress pins, under the M8
+straps (every 6.25 um, alternating rails) and the M9 straps under the
+bumps.
 
 The design is **not signed off**. The partition passes a whole sign-off
-run (SIGNOFF PASS, signoff-partition-3 at 09d1c3f). The top was routed to
-GDS at bca3e5a and judged by a whole sign-off run in all three modes, which
-failed on structure, crossings, electrical, slack, IR drop, clocks,
-constraints, levels and record (runs/signoff_top_1.rst). The fixes that
-run called for are committed, but with them the top's flow stops in global
-routing with 2,375 overflows at the west arm's end, so no top layout of
-the final commit exists. Every miss stands in `signoff/pending` with its
-figure, together with those of the project's own checks.
+run (SIGNOFF PASS, signoff-partition-6 at d31c321). The top was built from
+a clean checkout at d31c321 and judged by a whole sign-off run in all three
+modes (signoff-top-full-2, runs/signoff_top_3.rst). It passes size,
+structure, equivalence, RTL match, bench, coverage, gate simulation,
+crossings, placement, grid, macros, parasitics, routing, power, IR drop,
+corners, clocks, exceptions, constraints, DRC, LVS, levels and record. It
+misses on slack by 12.4 ps of setup on three ingress data paths and 3.2 ps
+of hold on the core reset pin in test modes, on 44 slew pins of the egress
+merge nets, and on mutants (25 of 30 against 26). No ECO stage has been
+written yet. Every miss stands in `signoff/pending` with its figure,
+together with those of the project's own checks.
 
 ## RTL freeze
 
 The RTL is frozen at the content of `rtl/` in commit 55e9c87, which is
 unchanged in every later commit. The outlines that go with it are listed
-in the following table.
+in the following table, with the utilization of the layouts of d31c321.
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
-| `rob_top` | 301.968 | 251.64 | 75,987 | 26.3% of the free area |
-| `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.1% of the core |
+| `rob_top` | 301.968 | 251.64 | 75,987 | 27.0% of the free area |
+| `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.2% of the core |
 
 ## Targets and results
 
@@ -44,31 +48,35 @@ described in [runs/](runs/index.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Ingress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 | function, c45f3d7 |
-| Egress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 | function, c45f3d7 |
-| Release latency without contention | 20 cycles or fewer | 16 | function, c45f3d7 |
-| Mutants, top (all, control) | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (open) | function, c45f3d7 |
-| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function, c45f3d7 |
-| Coverage, top (lines, branches) | 90%, 90% | 98.1%, 98.0% | function, c45f3d7 |
-| Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% | function, c45f3d7 |
-| Partition size | about 22,000 instances | 20,373 at synthesis, 22,088 placed | signoff-partition-3, 09d1c3f |
-| Top size of its own | about 14,000 planned, 28,000 limit | 23,867 at synthesis, 36,899 routed | signoff-top-full-1, bca3e5a |
-| Partition utilization | 54% starting | 55.1% routed | signoff-partition-3, 09d1c3f |
-| Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +22.1 ps (SS), hold +2.1 ps (FF) | signoff-partition-3, 09d1c3f |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | func: setup -0.4 ps (SS), hold -9.3 ps (FF); shift and capture: hold -439 ps (open) | signoff-top-full-1, bca3e5a |
-| Routing | no overflow, no DRC marker | partition 0 and 0; top 0 and 0, but 2,375 overflows with the settings of the final commit (open) | signoff-partition-3, 09d1c3f; signoff-top-full-1, bca3e5a; backend-top-3, aba2c67 |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 521.6 to 663.5 ps, skew 141.9 ps; FF: 294.1 to 393.4 ps, skew 99.4 ps (open) | own-checks-trial, bca3e5a |
-| SLVT share | 25% of cells at most | 0% SLVT, 4.7% LVT of 166,645 cells | own-checks-trial, bca3e5a |
-| Scan chains | 48, balanced within 5% | 48 chains of 827 to 829 flops (0.24% spread), 48 lockup latches, shift simulation of 956 shifts with no failure | own-checks-trial, bca3e5a |
-| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.352% at 20.3 mW; top 2.46% (open) | signoff-partition-3, 09d1c3f; signoff-top-full-1, bca3e5a |
-| Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 2.98% (open) | own-checks-trial, bca3e5a |
-| DRC and LVS | clean | partition and top pass (stock marker classes only) | signoff-partition-3, 09d1c3f; signoff-top-full-1, bca3e5a |
-| Equivalence, RTL match, gate simulation | proved, passes | partition and top pass | signoff-partition-3, 09d1c3f; signoff-top-full-1, bca3e5a |
-| BIST of all 34 macros on the final netlist | passes | passes, and a stuck bit in one bank is reported | own-checks-trial, bca3e5a |
-| Flat timing across the hierarchy | 0 ps or better | func: setup -18.5 ps (SS), hold -16.9 ps (FF); shift and capture: hold -424.8 ps (SS) (open) | own-checks-trial, bca3e5a |
+| Ingress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 | signoff-top-full-2, d31c321 |
+| Egress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 | signoff-top-full-2, d31c321 |
+| Release latency without contention | 20 cycles or fewer | 16 | signoff-top-full-2, d31c321 |
+| Mutants, top (all, control) | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (open) | signoff-top-full-2, d31c321 |
+| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-partition-6, d31c321 |
+| Coverage, top (lines, branches) | 90%, 90% | 98.1%, 98.0% | signoff-top-full-2, d31c321 |
+| Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% | signoff-partition-6, d31c321 |
+| Partition size | about 22,000 instances | 20,373 at synthesis, 22,139 placed | signoff-partition-6, d31c321 |
+| Top size of its own | about 14,000 planned, 28,000 limit | 23,867 at synthesis, 35,908 routed | signoff-top-full-2, d31c321 |
+| Partition utilization | 54% starting | 55.2% routed | own checks, d31c321 |
+| Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +12.8 ps (SS), hold +2.1 ps (FF) | signoff-partition-6, d31c321 |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | func: setup -12.4 ps (SS, 3 endpoints); shift and capture: hold -3.2 ps (FF, 2 endpoints) (open) | signoff-top-full-2, d31c321 |
+| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top: 44 pins over 0.32 ns at SS, worst 0.363 ns (open) | signoff-partition-6, signoff-top-full-2, d31c321 |
+| Port register skew | 5% of the period (47 ps) | top 41.4 ps at SS | signoff-top-full-2, d31c321 |
+| Routing | no overflow, no DRC marker | partition 0 and 0; top 0 and 0 | signoff-partition-6, signoff-top-full-2, d31c321 |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 459.0 to 590.7 ps, skew 131.8 ps (open); FF: 285.1 to 365.9 ps, skew 80.7 ps | own checks, d31c321 |
+| SLVT share | 25% of cells at most | 0% SLVT, 5.8% LVT of 124,464 cells | own checks, d31c321 |
+| Scan chains | 48, balanced within 5% | 48 chains of 827 to 829 flops (0.24% spread), 48 lockup latches, shift simulation of 957 shifts with no failure | own checks, d31c321 |
+| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.350% at 20.3 mW; top 1.79% at 108.5 mW | signoff-partition-6, signoff-top-full-2, d31c321 |
+| Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.435% (VSS) at 99.7 mW | own checks, d31c321 |
+| DRC and LVS | clean | partition and top pass (stock marker classes only) | signoff-partition-6, signoff-top-full-2, d31c321 |
+| Equivalence, RTL match, gate simulation | proved, passes | partition and top pass | signoff-partition-6, signoff-top-full-2, d31c321 |
+| BIST of all 34 macros on the final netlist | passes | passes, and a stuck bit in one bank is reported | own checks, d31c321 |
+| Flat timing across the hierarchy | 0 ps or better | func: setup -2.2 ps (SS), hold -4.3 ps (FF); shift and capture: hold -19.0 ps (SS), -12.9 ps (FF) (open) | own checks, d31c321 |
 
-The trial top and its own checks used the routed partition of the first
-partition sign-off run (57182fd), not the one that now passes.
+The own checks of d31c321 ran on the layouts of signoff-top-full-2 and
+signoff-partition-6. The partition under the top was built on a2a80a0,
+whose scripts differ from d31c321 only in lines that the partition's
+settings leave unused, and its whole run passed again on d31c321.
 
 ## Tools
 
