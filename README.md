@@ -30,6 +30,13 @@ merge nets, and on mutants (25 of 30 against 26). No ECO stage has been
 written yet. Every miss stands in `signoff/pending` with its figure,
 together with those of the project's own checks.
 
+These results come from one clean checkout, built in steps rather than by
+a single `make signoff`: `make signoff-rob_partition` from an empty build
+folder, then `make finish-rob_top` with the partition's outputs held, the
+sign-off command on each level, and `make own-checks check-clock-tree
+check-scan scan-sim reset-x`. A single `make signoff` from an empty
+folder has not been run.
+
 ## RTL freeze
 
 The RTL is frozen at the content of `rtl/` in commit 55e9c87, which is
