@@ -91,5 +91,13 @@ The three timing and slew misses are small and lie on paths that an ECO
 on the routed database could mend: the three ingress data paths lose the
 25 ps by which their registers are clocked early, the reset path needs a
 few picoseconds of delay in test modes, and the egress merge nets need
-stronger drivers. No ECO stage was written in this run. The flat skew
-needs the partition branches balanced on routed parasitics.
+stronger drivers. No ECO stage is in the flow yet. A probe script on the
+routed database of this run, kept outside the repository, extracted the
+wires (setup -11.4 ps at SS, hold +1.3 ps at FF), then inserted 74 slew
+buffers on 82 nets, swapped 4 cells to LVT for setup, added 2 hold buffers
+and a delay cell on the core reset pin, placed only the new and resized
+cells and removed the wires of the 168 nets they touched. The detailed
+router then reported over a million markers at 60% of its first pass, so
+the incremental global route had not kept the guides of the untouched
+nets, and the probe was stopped. The flat skew needs the partition
+branches balanced on routed parasitics.
