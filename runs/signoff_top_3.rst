@@ -97,7 +97,6 @@ wires (setup -11.4 ps at SS, hold +1.3 ps at FF), then inserted 74 slew
 buffers on 82 nets, swapped 4 cells to LVT for setup, added 2 hold buffers
 and a delay cell on the core reset pin, placed only the new and resized
 cells and removed the wires of the 168 nets they touched. The detailed
-router then reported over a million markers at 60% of its first pass, so
-the incremental global route had not kept the guides of the untouched
-nets, and the probe was stopped. The flat skew needs the partition
+router then reported over a million markers at 60% of its first pass, and
+the probe was stopped before the cause was found. The flat skew needs the partition
 branches balanced on routed parasitics.
