@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 111.51 x 111.51 um, 55.2% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12434.0
+max = 12435.0

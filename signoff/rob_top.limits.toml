@@ -83,3 +83,9 @@ min = 15.9
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 20
+
+# outline fixed at RTL freeze: 301.968 x 251.64 um, 1.2:1
+[[goal]]
+figure = "die_area_um2"
+min = 75987.0
+max = 75988.0
