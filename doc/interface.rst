@@ -171,6 +171,9 @@ Registers are reset in either case.
 * Any access while the core is in reset, as seen by the fabric domain.
 * A transfer in flight when the core enters reset.
 * A table access while BIST is running.
+* A table access while ``test_mode`` is high. It is refused in the fabric
+  domain, without a request to the core domain, because the core clock
+  then comes from the tester and may be stopped.
 
 3.2 Register map
 ----------------
