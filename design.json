@@ -30,7 +30,9 @@
     "rtl/top/test_clocking.sv",
     "rtl/top/rob_top.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/macros"
+  ],
   "clocks": [
     {
       "port": "core_clk",

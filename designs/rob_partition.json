@@ -12,7 +12,9 @@
     "rtl/partition/partition_bist.sv",
     "rtl/partition/rob_partition.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/macros"
+  ],
   "clocks": [
     {
       "port": "clk",

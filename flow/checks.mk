@@ -73,7 +73,7 @@ check-utilization: $(top_dir)/final.odb $(partition_dir)/final.odb scripts/check
 # ==========================================================================
 
 .PHONY: check-bist-gates
-check-bist-gates: $(final_netlists) scripts/bist_gates_sim.sh tb/bist_gates_tb.sv $(wildcard rtl/macros/*.v)
+check-bist-gates: $(final_netlists) scripts/bist_gates_sim.sh tb/bist_gates_tb.sv $(wildcard rtl/macros/*.v) rtl/macros/macro_fault.vh
 	BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) BIST_SIM_DIR=$(checks_dir)/bist_gates scripts/bist_gates_sim.sh
 
 # ==========================================================================

@@ -97,7 +97,7 @@ timeout "$time_limit" verilator --binary --timing -j "$threads" --build-jobs "$t
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-SPECIFYIGN \
   -CFLAGS -O0 --top-module bist_gates_tb --Mdir "$work/obj" -o bist_gates_tb \
   "$repo/tb/bist_gates_tb.sv" "$top_netlist" "$partition_netlist" \
-  "$repo"/rtl/macros/*.v "${kit_models[@]}" "$work/cells_L.v" "$work/cells_SL.v" \
+  -I"$repo/rtl/macros" "$repo"/rtl/macros/*.v "${kit_models[@]}" "$work/cells_L.v" "$work/cells_SL.v" \
   "$work/cells_sequential.v" \
   > "$work/build.log" 2>&1 || fail "verilator build, see $work/build.log"
 built=$SECONDS

@@ -59,7 +59,7 @@ yosys -q -l "$out/yosys.log" -p "read_verilog -lib ${stubs[*]}; read_slang ${fil
   > /dev/null 2>&1 || die "yosys elaboration failed (see $out/yosys.log)"
 
 # simulation
-iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb "$root/tb/reset_x_tb.sv" "${macros[@]}" "$out/rob_top_rtl.v" \
+iverilog -g2012 -I "$root/rtl/macros" -o "$out/reset_x.vvp" -s reset_x_tb "$root/tb/reset_x_tb.sv" "${macros[@]}" "$out/rob_top_rtl.v" \
   > "$out/compile.log" 2>&1 || die "iverilog failed (see $out/compile.log)"
 timeout 300 vvp -n "$out/reset_x.vvp" > "$out/reset_x.log" 2>&1 || die "vvp failed or timed out (see $out/reset_x.log)"
 grep -v '\$finish' "$out/reset_x.log" | tail -4

@@ -89,7 +89,7 @@ timeout "$time_limit" verilator --binary --timing -j "$threads" --build-jobs "$t
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -CFLAGS -O0 \
   --top-module scan_shift_tb --Mdir "$work/obj" -o scan_shift_tb \
   "$repo/tb/scan_shift_tb.sv" "$top_netlist" "$partition_netlist" \
-  "$repo"/rtl/macros/*.v "$work/cells.v" "$work/cells_extra.v" \
+  -I"$repo/rtl/macros" "$repo"/rtl/macros/*.v "$work/cells.v" "$work/cells_extra.v" \
   > "$work/build.log" 2>&1 || fail "verilator build, see $work/build.log"
 built=$SECONDS
 
