@@ -15,11 +15,10 @@
     "rtl/partition/partition_bist.sv",
     "rtl/partition/rob_partition.sv",
     "rtl/top/ingress_port.sv",
-    "rtl/top/descriptor_table.sv",
+    "rtl/top/table_ram.sv",
     "rtl/top/ingress_lookup.sv",
     "rtl/top/ingress_distribute.sv",
     "rtl/top/scoreboard.sv",
-    "rtl/top/schedule_table.sv",
     "rtl/top/egress_merge.sv",
     "rtl/top/egress_fifo.sv",
     "rtl/top/egress_port.sv",

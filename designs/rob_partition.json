@@ -36,11 +36,10 @@
       "rtl/common/synchronizer.sv",
       "rtl/common/reset_sync.sv",
       "rtl/top/ingress_port.sv",
-      "rtl/top/descriptor_table.sv",
+      "rtl/top/table_ram.sv",
       "rtl/top/ingress_lookup.sv",
       "rtl/top/ingress_distribute.sv",
       "rtl/top/scoreboard.sv",
-      "rtl/top/schedule_table.sv",
       "rtl/top/egress_merge.sv",
       "rtl/top/egress_fifo.sv",
       "rtl/top/egress_port.sv",

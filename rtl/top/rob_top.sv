@@ -327,7 +327,9 @@ module rob_top
   logic [31:0]                            descriptor_bist_rdata;
   logic [63:0]                            schedule_bist_rdata;
 
-  descriptor_table u_descriptor_table (
+  table_ram #(
+    .WIDTH (32)
+  ) u_descriptor_table (
     .clk           (top_core_clk),
     .rst_n         (core_reset_n),
     .test_mode     (test_mode),
@@ -348,7 +350,9 @@ module rob_top
     .bist_rdata    (descriptor_bist_rdata)
   );
 
-  schedule_table u_schedule_table (
+  table_ram #(
+    .WIDTH (64)
+  ) u_schedule_table (
     .clk           (top_core_clk),
     .rst_n         (core_reset_n),
     .test_mode     (test_mode),

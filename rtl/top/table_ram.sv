@@ -1,47 +1,50 @@
 // ==========================================================================
-// schedule_table.sv
-// Digit schedule table on fakeram_256x64
+// table_ram.sv
+// Lookup table on a 256-entry kit RAM
 // ==========================================================================
 
-module schedule_table (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          test_mode,
+module table_ram #(
+  // 32 selects fakeram7_256x32, 64 selects fakeram_256x64
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
 
-  input  logic          lookup_enable,
-  input  logic [7:0]    lookup_index,
-  output logic [63:0]   lookup_data,
+  input  logic             lookup_enable,
+  input  logic [7:0]       lookup_index,
+  output logic [WIDTH-1:0] lookup_data,
 
-  input  logic          host_request,
-  input  logic          host_write,
-  input  logic [7:0]    host_index,
-  input  logic [63:0]   host_wdata,
-  output logic          host_grant,
-  output logic [63:0]   host_rdata,
+  input  logic             host_request,
+  input  logic             host_write,
+  input  logic [7:0]       host_index,
+  input  logic [WIDTH-1:0] host_wdata,
+  output logic             host_grant,
+  output logic [WIDTH-1:0] host_rdata,
 
-  input  logic          bist_select,
-  input  logic          bist_enable,
-  input  logic          bist_write,
-  input  logic [7:0]    bist_index,
-  input  logic [63:0]   bist_wdata,
-  output logic [63:0]   bist_rdata
+  input  logic             bist_select,
+  input  logic             bist_enable,
+  input  logic             bist_write,
+  input  logic [7:0]       bist_index,
+  input  logic [WIDTH-1:0] bist_wdata,
+  output logic [WIDTH-1:0] bist_rdata
 );
 
-  logic          lookup_access;
-  logic          bist_access;
-  logic          chip_enable;
-  logic          write_enable;
-  logic [7:0]    address;
-  logic [63:0]   write_data;
-  logic [63:0]   read_data;
-  logic          macro_clk;
-  logic          lookup_clk;
-  logic          host_clk;
+  logic             lookup_access;
+  logic             bist_access;
+  logic             chip_enable;
+  logic             write_enable;
+  logic [7:0]       address;
+  logic [WIDTH-1:0] write_data;
+  logic [WIDTH-1:0] read_data;
+  logic             macro_clk;
+  logic             lookup_clk;
+  logic             host_clk;
 
-  logic          lookup_fresh;
-  logic [63:0]   lookup_hold;
-  logic          host_fresh;
-  logic [63:0]   host_hold;
+  logic             lookup_fresh;
+  logic [WIDTH-1:0] lookup_hold;
+  logic             host_fresh;
+  logic [WIDTH-1:0] host_hold;
 
   // --------------------------------------------------------------------------
   // Port arbitration
@@ -79,14 +82,25 @@ module schedule_table (
     .gated_clk   (macro_clk)
   );
 
-  fakeram_256x64 u_macro (
-    .clk     (macro_clk),
-    .ce_in   (chip_enable),
-    .we_in   (write_enable),
-    .addr_in (address),
-    .wd_in   (write_data),
-    .rd_out  (read_data)
-  );
+  if (WIDTH == 32) begin : g_macro
+    fakeram7_256x32 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (chip_enable),
+      .we_in   (write_enable),
+      .addr_in (address),
+      .wd_in   (write_data),
+      .rd_out  (read_data)
+    );
+  end else begin : g_macro
+    fakeram_256x64 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (chip_enable),
+      .we_in   (write_enable),
+      .addr_in (address),
+      .wd_in   (write_data),
+      .rd_out  (read_data)
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Read data
