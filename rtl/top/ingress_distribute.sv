@@ -12,9 +12,9 @@ module ingress_distribute
   input  logic                                    rst_n,
   input  logic                                    test_mode,
 
-  input  logic                                    descriptor_valid,
-  input  logic [1:0]                              descriptor_partition,
-  input  logic                                    descriptor_first,
+  input  logic                                    schedule_read_valid,
+  input  logic [1:0]                              schedule_read_partition,
+  input  logic                                    schedule_read_first,
   input  logic                                    schedule_valid,
   input  logic [BEAT_WIDTH-1:0]                   schedule_beat_data,
   input  logic [3:0]                              schedule_beat,
@@ -31,7 +31,7 @@ module ingress_distribute
   input  logic [SLOTS-1:0][LIMBS-1:0]             slot_accepted,
 
   output logic [SLICES:0]                         port_stall,
-  output logic [2*SLICES:0]                       lookup_stall,
+  output logic [4*SLICES:0]                       lookup_stall,
 
   output logic [PARTITIONS-1:0]                   partition_in_valid,
   output logic [BEAT_WIDTH-1:0]                   partition_in_data,
@@ -76,14 +76,14 @@ module ingress_distribute
   logic [PARTITIONS-1:0]                 credit_full;
 
   logic [SLICES:0]                       port_stall_copy;
-  logic [2*SLICES:0]                     lookup_stall_copy;
+  logic [4*SLICES:0]                     lookup_stall_copy;
 
   // --------------------------------------------------------------------------
   // Slot check
   // --------------------------------------------------------------------------
-  // The check uses the entry that the descriptor wrapper holds for the tile,
-  // both while its first beat waits in the descriptor stage and while it is
-  // held in the schedule stage.
+  // The check uses the descriptor entry that the table wrapper holds for the
+  // tile, both while its first beat waits in the schedule read stage and
+  // while it is held in the schedule stage.
   assign slot_conflict    = slots_claimed[tile_slot]
                           & ((slot_owner[tile_slot] != tile_digit) | slot_accepted[tile_slot][tile_limb]);
   assign limb_range_error = (tile_limb > tile_limbs);
@@ -93,13 +93,13 @@ module ingress_distribute
   // --------------------------------------------------------------------------
   // The stall is decided one cycle ahead for the beat that will sit in the
   // schedule stage, so that every wide enable comes straight from a register.
-  // The schedule entry is not yet read when a first beat arrives from the
-  // descriptor stage, so a first beat that fails the check waits one cycle
+  // The schedule entry is not yet registered when a first beat arrives from
+  // the schedule read stage, so a first beat that fails the check waits one cycle
   // before an out-of-range limb is seen and discarded. Credit returns of the
   // current cycle are left out to keep the path from the partitions short.
-  assign next_valid     = stall ? schedule_valid : descriptor_valid;
-  assign next_first     = stall ? schedule_first : descriptor_first;
-  assign next_partition = stall ? schedule_beat[1:0] : descriptor_partition;
+  assign next_valid     = stall ? schedule_valid : schedule_read_valid;
+  assign next_first     = stall ? schedule_first : schedule_read_first;
+  assign next_partition = stall ? schedule_beat[1:0] : schedule_read_partition;
 
   assign check_stall = next_first & slot_conflict & ~(stall & schedule_first & limb_range_error);
 
@@ -133,7 +133,7 @@ module ingress_distribute
     end
   end
 
-  for (genvar copy = 0; copy <= 2 * SLICES; copy++) begin : g_lookup_stall
+  for (genvar copy = 0; copy <= 4 * SLICES; copy++) begin : g_lookup_stall
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
         lookup_stall_copy[copy] <= 1'b0;

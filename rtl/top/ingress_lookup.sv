@@ -12,9 +12,9 @@ module ingress_lookup
   input  logic                        rst_n,
   input  logic                        test_mode,
 
-  // copies [SLICES-1:0] and [2*SLICES-1:SLICES] enable the data slices of the
-  // two stages, copy [2*SLICES] the control
-  input  logic [2*SLICES:0]           stall,
+  // copies [4*SLICES-1:0] enable the data slices of the four stages, SLICES
+  // copies each, copy [4*SLICES] the control
+  input  logic [4*SLICES:0]           stall,
 
   input  logic                        port_valid,
   input  logic [BEAT_WIDTH-1:0]       port_data,
@@ -33,9 +33,9 @@ module ingress_lookup
   input  logic [63:0]                 schedule_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  output logic                        descriptor_valid,
-  output logic [1:0]                  descriptor_partition,
-  output logic                        descriptor_first,
+  output logic                        schedule_read_valid,
+  output logic [1:0]                  schedule_read_partition,
+  output logic                        schedule_read_first,
   output logic                        schedule_valid,
   output logic [BEAT_WIDTH-1:0]       schedule_beat_data,
   output logic [3:0]                  schedule_beat,
@@ -51,20 +51,29 @@ module ingress_lookup
 
   localparam int SLICE_WIDTH = BEAT_WIDTH / SLICES;
 
-  logic                  stall_control;
-  logic [3:0]            descriptor_beat;
-  logic [BEAT_WIDTH-1:0] descriptor_beat_data;
+  // Stages in order: descriptor read, descriptor, schedule read, schedule
+  localparam int STAGES          = 4;
+  localparam int DESCRIPTOR      = 1;
+  localparam int SCHEDULE_READ   = 2;
+  localparam int SCHEDULE        = 3;
 
-  assign stall_control = stall[2*SLICES];
+  logic                                 stall_control;
+  logic [STAGES-1:0]                    stage_valid;
+  logic [STAGES-1:0]                    stage_first;
+  logic [STAGES-1:0][3:0]               stage_beat;
+  logic [STAGES-1:0][BEAT_WIDTH-1:0]    stage_data;
+
+  assign stall_control = stall[STAGES*SLICES];
 
   // --------------------------------------------------------------------------
   // Table reads
   // --------------------------------------------------------------------------
-  // Each table is read as a tile's first beat enters the stage, and the table
-  // wrapper holds the entry until the next tile's first beat does the same.
+  // Each table is read as a tile's first beat enters its read stage. The
+  // wrapper registers the entry at the end of that stage and holds it until
+  // the next tile's first beat is read, which is more than four beats later.
   assign descriptor_lookup_enable = port_valid & port_first & ~stall_control;
   assign descriptor_lookup_index  = port_tag;
-  assign schedule_lookup_enable   = descriptor_valid & descriptor_first & ~stall_control;
+  assign schedule_lookup_enable   = stage_valid[DESCRIPTOR] & stage_first[DESCRIPTOR] & ~stall_control;
   assign schedule_lookup_index    = descriptor_data[7:0];
 
   // --------------------------------------------------------------------------
@@ -77,84 +86,82 @@ module ingress_lookup
   assign tile_limbs      = schedule_data[33:32];
 
   // --------------------------------------------------------------------------
-  // Descriptor stage
+  // Stages
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      descriptor_valid <= 1'b0;
-    end else if (!stall_control) begin
-      descriptor_valid <= port_valid;
-    end
-  end
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    logic                  in_valid;
+    logic                  in_first;
+    logic [3:0]            in_beat;
+    logic [BEAT_WIDTH-1:0] in_data;
+    logic                  valid;
+    logic                  first;
+    logic [3:0]            beat;
 
-  always_ff @(posedge clk) begin
-    if (!stall_control) begin
-      descriptor_beat  <= port_beat;
-      descriptor_first <= port_first;
-    end
-  end
-
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_descriptor_slice
-    logic slice_clock;
-
-    clock_gate u_slice_gate (
-      .clk         (clk),
-      .enable      (~stall[slice]),
-      .test_enable (test_mode),
-      .gated_clk   (slice_clock)
-    );
-
-    logic [SLICE_WIDTH-1:0] data_slice;
-
-    always_ff @(posedge slice_clock) begin
-      data_slice <= port_data[slice*SLICE_WIDTH +: SLICE_WIDTH];
+    if (stage == 0) begin : g_from_port
+      assign in_valid = port_valid;
+      assign in_first = port_first;
+      assign in_beat  = port_beat;
+      assign in_data  = port_data;
+    end else begin : g_from_stage
+      assign in_valid = stage_valid[stage-1];
+      assign in_first = stage_first[stage-1];
+      assign in_beat  = stage_beat[stage-1];
+      assign in_data  = stage_data[stage-1];
     end
 
-    assign descriptor_beat_data[slice*SLICE_WIDTH +: SLICE_WIDTH] = data_slice;
-  end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else if (!stall_control) begin
+        valid <= in_valid;
+      end
+    end
 
-  assign descriptor_partition = descriptor_beat[1:0];
+    always_ff @(posedge clk) begin
+      if (!stall_control) begin
+        beat  <= in_beat;
+        first <= in_first;
+      end
+    end
+
+    assign stage_valid[stage] = valid;
+    assign stage_first[stage] = first;
+    assign stage_beat[stage]  = beat;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      logic                   slice_clock;
+      logic [SLICE_WIDTH-1:0] data_slice;
+
+      clock_gate u_slice_gate (
+        .clk         (clk),
+        .enable      (~stall[stage*SLICES+slice]),
+        .test_enable (test_mode),
+        .gated_clk   (slice_clock)
+      );
+
+      always_ff @(posedge slice_clock) begin
+        data_slice <= in_data[slice*SLICE_WIDTH +: SLICE_WIDTH];
+      end
+
+      assign stage_data[stage][slice*SLICE_WIDTH +: SLICE_WIDTH] = data_slice;
+    end
+  end
 
   // --------------------------------------------------------------------------
-  // Schedule stage
+  // Outputs to the hub
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      schedule_valid <= 1'b0;
-    end else if (!stall_control) begin
-      schedule_valid <= descriptor_valid;
-    end
-  end
+  assign schedule_read_valid     = stage_valid[SCHEDULE_READ];
+  assign schedule_read_partition = stage_beat[SCHEDULE_READ][1:0];
+  assign schedule_read_first     = stage_first[SCHEDULE_READ];
 
-  always_ff @(posedge clk) begin
-    if (!stall_control) begin
-      schedule_beat  <= descriptor_beat;
-      schedule_first <= descriptor_first;
-    end
-  end
-
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_schedule_slice
-    logic slice_clock;
-
-    clock_gate u_slice_gate (
-      .clk         (clk),
-      .enable      (~stall[SLICES+slice]),
-      .test_enable (test_mode),
-      .gated_clk   (slice_clock)
-    );
-
-    logic [SLICE_WIDTH-1:0] data_slice;
-
-    always_ff @(posedge slice_clock) begin
-      data_slice <= descriptor_beat_data[slice*SLICE_WIDTH +: SLICE_WIDTH];
-    end
-
-    assign schedule_beat_data[slice*SLICE_WIDTH +: SLICE_WIDTH] = data_slice;
-  end
+  assign schedule_valid     = stage_valid[SCHEDULE];
+  assign schedule_beat_data = stage_data[SCHEDULE];
+  assign schedule_beat      = stage_beat[SCHEDULE];
+  assign schedule_first     = stage_first[SCHEDULE];
 
   // --------------------------------------------------------------------------
   // Status
   // --------------------------------------------------------------------------
-  assign lookup_idle = port_idle & ~descriptor_valid & ~schedule_valid;
+  assign lookup_idle = port_idle & ~(|stage_valid);
 
 endmodule

@@ -226,7 +226,7 @@ module rob_top
   // --------------------------------------------------------------------------
   logic                                   traffic_enable;
   logic [8:0]                             port_stall;
-  logic [16:0]                            lookup_stall;
+  logic [32:0]                            lookup_stall;
   logic                                   port_valid;
   logic [BEAT_WIDTH-1:0]                  port_data;
   logic [3:0]                             port_beat;
@@ -258,9 +258,9 @@ module rob_top
   logic                                   schedule_lookup_enable;
   logic [7:0]                             schedule_lookup_index;
   logic [63:0]                            schedule_data;
-  logic                                   descriptor_valid;
-  logic [1:0]                             descriptor_partition;
-  logic                                   descriptor_first;
+  logic                                   schedule_read_valid;
+  logic [1:0]                             schedule_read_partition;
+  logic                                   schedule_read_first;
   logic                                   schedule_valid;
   logic [BEAT_WIDTH-1:0]                  schedule_beat_data;
   logic [3:0]                             schedule_beat;
@@ -289,9 +289,9 @@ module rob_top
     .schedule_lookup_enable   (schedule_lookup_enable),
     .schedule_lookup_index    (schedule_lookup_index),
     .schedule_data            (schedule_data),
-    .descriptor_valid         (descriptor_valid),
-    .descriptor_partition     (descriptor_partition),
-    .descriptor_first         (descriptor_first),
+    .schedule_read_valid      (schedule_read_valid),
+    .schedule_read_partition  (schedule_read_partition),
+    .schedule_read_first      (schedule_read_first),
     .schedule_valid           (schedule_valid),
     .schedule_beat_data       (schedule_beat_data),
     .schedule_beat            (schedule_beat),
@@ -391,42 +391,42 @@ module rob_top
   logic                                   ingress_idle;
 
   ingress_distribute u_ingress_distribute (
-    .clk                  (top_core_clk),
-    .rst_n                (core_reset_n),
-    .test_mode            (test_mode),
-    .descriptor_valid     (descriptor_valid),
-    .descriptor_partition (descriptor_partition),
-    .descriptor_first     (descriptor_first),
-    .schedule_valid       (schedule_valid),
-    .schedule_beat_data   (schedule_beat_data),
-    .schedule_beat        (schedule_beat),
-    .schedule_first       (schedule_first),
-    .tile_digit           (tile_digit),
-    .tile_slot            (tile_slot),
-    .tile_limb            (tile_limb),
-    .tile_egress_tag      (tile_egress_tag),
-    .tile_limbs           (tile_limbs),
-    .lookup_idle          (lookup_idle),
-    .slots_claimed        (slots_claimed),
-    .slot_owner           (slot_owner),
-    .slot_accepted        (slot_accepted),
-    .port_stall           (port_stall),
-    .lookup_stall         (lookup_stall),
-    .partition_in_valid   (partition_in_valid),
-    .partition_in_data    (partition_in_data),
-    .partition_in_slot    (partition_in_slot),
-    .partition_in_limb    (partition_in_limb),
-    .partition_in_beat    (partition_in_beat),
-    .partition_in_credit  (partition_in_credit),
-    .claim_valid          (claim_valid),
-    .claim_new            (claim_new),
-    .claim_slot           (claim_slot),
-    .claim_digit          (claim_digit),
-    .claim_limb           (claim_limb),
-    .claim_limbs          (claim_limbs),
-    .claim_egress_tag     (claim_egress_tag),
-    .limb_error           (limb_error),
-    .ingress_idle         (ingress_idle)
+    .clk                     (top_core_clk),
+    .rst_n                   (core_reset_n),
+    .test_mode               (test_mode),
+    .schedule_read_valid     (schedule_read_valid),
+    .schedule_read_partition (schedule_read_partition),
+    .schedule_read_first     (schedule_read_first),
+    .schedule_valid          (schedule_valid),
+    .schedule_beat_data      (schedule_beat_data),
+    .schedule_beat           (schedule_beat),
+    .schedule_first          (schedule_first),
+    .tile_digit              (tile_digit),
+    .tile_slot               (tile_slot),
+    .tile_limb               (tile_limb),
+    .tile_egress_tag         (tile_egress_tag),
+    .tile_limbs              (tile_limbs),
+    .lookup_idle             (lookup_idle),
+    .slots_claimed           (slots_claimed),
+    .slot_owner              (slot_owner),
+    .slot_accepted           (slot_accepted),
+    .port_stall              (port_stall),
+    .lookup_stall            (lookup_stall),
+    .partition_in_valid      (partition_in_valid),
+    .partition_in_data       (partition_in_data),
+    .partition_in_slot       (partition_in_slot),
+    .partition_in_limb       (partition_in_limb),
+    .partition_in_beat       (partition_in_beat),
+    .partition_in_credit     (partition_in_credit),
+    .claim_valid             (claim_valid),
+    .claim_new               (claim_new),
+    .claim_slot              (claim_slot),
+    .claim_digit             (claim_digit),
+    .claim_limb              (claim_limb),
+    .claim_limbs             (claim_limbs),
+    .claim_egress_tag        (claim_egress_tag),
+    .limb_error              (limb_error),
+    .ingress_idle            (ingress_idle)
   );
 
   // --------------------------------------------------------------------------

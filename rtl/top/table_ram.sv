@@ -105,9 +105,10 @@ module table_ram #(
   // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
-  // Read data passes straight through in the cycle after the access and is
-  // held in a register after that, so a lookup and a host read never disturb
-  // each other's result.
+  // A lookup's entry is registered before any logic sees it, and is held
+  // until the next lookup. Host read data passes straight through in the
+  // cycle after the access and is held after that, so a lookup and a host
+  // read never disturb each other's result.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_fresh <= 1'b0;
@@ -140,7 +141,7 @@ module table_ram #(
     host_hold <= read_data;
   end
 
-  assign lookup_data = lookup_fresh ? read_data : lookup_hold;
+  assign lookup_data = lookup_hold;
   assign host_rdata  = host_fresh ? read_data : host_hold;
   assign bist_rdata  = read_data;
 
