@@ -6,6 +6,7 @@
 module ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // AHB-Lite
   input  logic        hsel,
@@ -88,7 +89,10 @@ module ahb_slave (
   assign size_error      = (transfer_size != 3'd2) || (transfer_address[1:0] != 2'd0);
   assign register_window = (transfer_address[15:5] == 11'd0);
   assign table_window    = (transfer_address[15:12] == 4'd0) && (transfer_address[11:10] != 2'd0);
-  assign decode_error    = size_error || !(register_window || table_window) || core_in_reset;
+  // Table accesses are refused in test mode, because the core clock then
+  // comes from the tester and may be stopped. test_mode is quasi-static.
+  assign decode_error    = size_error || !(register_window || table_window) || core_in_reset
+                        || (table_window && test_mode);
 
   assign request_start = (state == DATA) && !decode_error && request_ready;
   assign request_write = transfer_write;

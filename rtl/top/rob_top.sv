@@ -556,6 +556,7 @@ module rob_top
   ahb_slave u_ahb_slave (
     .clk            (top_fabric_clk),
     .rst_n          (fabric_reset_n),
+    .test_mode      (test_mode),
     .hsel           (hsel),
     .haddr          (haddr),
     .htrans         (htrans),
