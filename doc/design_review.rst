@@ -136,10 +136,10 @@ R16  A BIST start while digits are stored high     A start is refused, and      
      patterns.                                     low until software sets
                                                    ``CONTROL.ENABLE`` again.
 R17  The claim needs the limb count and   medium   A second lookup stage for the        Latency of
-     egress tag of the descriptor's                schedule table. The latency is 16    ``+test=workload``, 16
-     digit, which is known only after the          cycles, and four of the 20 allowed   cycles
-     descriptor lookup. With one lookup            stay held for wire stages.
-     stage the schedule data arrives 240
+     egress tag of the descriptor's                schedule table. With the registered  ``+test=workload``, 18
+     digit, which is known only after the          reads of R19 the latency is 18       cycles
+     descriptor lookup. With one lookup            cycles, and two of the 20 allowed
+     stage the schedule data arrives 240           stay held for wire stages.
      ps into the hub's cycle, so every
      tile loses a cycle or that path runs
      to the hub enables.
@@ -149,13 +149,15 @@ R18  The partition's ingress buffer       low      None yet, open. The plan size
      starts BIST only when the block is            an architecture change that needs    that logic
      idle. Inside `rob_top` its storage            the same review.
      serves no function.
-R19  The descriptor table's read data     medium   None yet, open.                      Timing at placement, and
-     passes about 11 gate levels into the                                               after routing (planned)
-     stall registers of
-     `ingress_distribute` before any
-     register, with 9.4 ps of slack at
-     placement, against the rule that
-     macro read data is registered first.
+R19  The descriptor table's read data     medium   `table_ram` registers a lookup's     Rate and latency of
+     passes about 11 gate levels into the          read data at the end of the cycle    ``+test=workload``, 16
+     stall registers of                            that reads it. `ingress_lookup` has  residues per cycle each way
+     `ingress_distribute` before any               a read stage and a registered stage  and 18 cycles; timing at
+     register, with 9.4 ps of slack at             for each table, and the slot check   placement (planned)
+     placement, against the rule that              and the schedule read use the
+     macro read data is registered first.          registered descriptor entry. The
+                                                   rate is unchanged, and the latency
+                                                   rises from 16 to 18 cycles.
 R20  With the south partitions mirrored  high     The south copies are placed R0 and   Global routing of the top,
      about x (MX, R180), bit i of the              MY, so that every bit of a south     no overflow
      low merge pair and of each ingress            partition lies 137.664 um below the  (runs/backend_top_2.rst)
@@ -175,12 +177,12 @@ R21  Input delays count from the          high     The top's register tree is ba
      data bits, and their buffers
      overflowed global routing at the
      west arm's end 2,375 times.
-R22  A host access to the descriptor or   low      None yet, open. The RTL is frozen,   None, open
-     schedule table while ``test_mode``            and the tester makes no host access
-     is high is never granted, so by the           in test mode.
-     RTL it waits until a core reset.
-     The specification lists no response
-     for it, and no bench run makes such
-     an access. Found by reading the RTL,
-     not simulated.
+R22  A host access to the descriptor or   low      `ahb_slave` decodes a table access   A bench run with a table
+     schedule table while ``test_mode``            while ``test_mode`` is high as an    access in test mode
+     is high is never granted, so by the           error in the fabric domain and       (planned)
+     RTL it waits until a core reset. The          answers with the two-cycle ERROR
+     specification lists no response for           response, without a request to the
+     it, and no bench run makes such an            core domain. ``test_mode`` is
+     access. Found by reading the RTL,             static, so it enters the decode
+     not simulated.                                without a synchronizer.
 ==== ==================================== ======== ==================================== ============================

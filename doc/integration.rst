@@ -158,7 +158,7 @@ release order, each as 64 beats with its egress tag on every beat, and an
 L-limb digit carries ``4L`` residues per beat.
 
 The workload run of the top-level bench measures 16 residues per cycle each
-way for four-limb digits, and a release latency of 16 cycles without
+way for four-limb digits, and a release latency of 18 cycles without
 contention against the specification's 20. The latency counts the rising
 edges of ``core_clk`` from the edge that accepts a digit's last beat to the
 edge after which ``out_valid`` is high with its first egress beat.

@@ -99,18 +99,21 @@ Unit                         Function
 ============================ ===================================================
 `ingress_port`               Skid and port registers at the west edge, beat
                              count within the tile, tag capture
-`descriptor_table`           Wrapper of `fakeram7_256x32`, one entry per limb
-                             tag (digit, slot, limb index, modulus index)
-`ingress_lookup`             Two lookup stages on the west arm, descriptor and
-                             then schedule, made on a tile's first beat and
-                             held for the tile
+`table_ram` (2)              Wrapper of a table macro with the lookup read
+                             register, as `u_descriptor_table` on
+                             `fakeram7_256x32` (one entry per limb tag: digit,
+                             slot, limb index, modulus index) and
+                             `u_schedule_table` on `fakeram_256x64` (limb
+                             count and egress tag of each digit)
+`ingress_lookup`             Four lookup stages on the west arm, a read stage
+                             and a registered stage for the descriptor and
+                             then for the schedule, made on a tile's first
+                             beat and held for the tile
 `ingress_distribute`         Slot check and claim, accepted-limb masks, hub
                              register, bus to the four partitions, credit
                              counters
 `scoreboard`                 Owner, limb count, egress tag, landed mask and
                              age of each slot, one-cycle release decision
-`schedule_table`             Wrapper of `fakeram_256x64`, limb count and
-                             egress tag of each digit
 `egress_merge`               Credits to the partitions in egress order, queue
                              of egress tags, two hub merge registers
 `egress_fifo`                Receive FIFO beside the hub, 8 beats, entries
@@ -215,33 +218,37 @@ edge that accepts the last beat.
 Edge  Unit                         Step
 ===== ============================ ============================================
 0     `ingress_port`               Beat accepted into the port register
-1     `ingress_lookup`             Descriptor stage
-2     `ingress_lookup`             Schedule stage
-3     `ingress_distribute`         Slot check and hub register
-4     `rob_partition`              Partition input register
-5     `partition_write_rotator`    Beat passed through the ingress buffer,
+1     `ingress_lookup`             Descriptor read stage, descriptor table read
+2     `ingress_lookup`             Descriptor stage, entry registered in
+                                   `table_ram`
+3     `ingress_lookup`             Schedule read stage, schedule table read
+4     `ingress_lookup`             Schedule stage, entry registered in
+                                   `table_ram`
+5     `ingress_distribute`         Slot check and hub register
+6     `rob_partition`              Partition input register
+7     `partition_write_rotator`    Beat passed through the ingress buffer,
                                    rotated write data and address registered
-6     `bank_ram`                   Bank write, landed report registered at the
+8     `bank_ram`                   Bank write, landed report registered at the
                                    partition output
-7     `scoreboard`                 Landed mask updated
-8     `scoreboard`                 Release decision registered
-9     `rob_partition`              Release at the partition input register
-10    `partition_read_sequencer`   Bank read addresses registered
-11    `bank_ram`                   Bank read
-12    `partition_read_rotator`     Read data registered
-13    `partition_egress_buffer`    Rotated beat passed through the egress
+9     `scoreboard`                 Landed mask updated
+10    `scoreboard`                 Release decision registered
+11    `rob_partition`              Release at the partition input register
+12    `partition_read_sequencer`   Bank read addresses registered
+13    `bank_ram`                   Bank read
+14    `partition_read_rotator`     Read data registered
+15    `partition_egress_buffer`    Rotated beat passed through the egress
                                    buffer into the partition output register
-14    `egress_merge`               Hub merge register
-15    `egress_fifo`                FIFO entry written
-16    `egress_port`                Egress register, ``out_valid`` high
+16    `egress_merge`               Hub merge register
+17    `egress_fifo`                FIFO entry written
+18    `egress_port`                Egress register, ``out_valid`` high
 ===== ============================ ============================================
 
-The latency is 16 cycles. The workload run of the top-level bench
+The latency is 18 cycles. The workload run of the top-level bench
 (``+test=workload``) measures the same figure. For each digit whose first
 egress beat meets no contention, it counts the rising edges from the edge
 that accepts the digit's last beat to the edge after which ``out_valid`` is
 first seen high with the digit's first beat, and it reports the worst case,
-16 cycles. Four of the 20 cycles are left for wire stages on the arms and the
+18 cycles. Two of the 20 cycles are left for wire stages on the arms and the
 spine, should the final layout need them. A wire stage on the release or
 landed path adds to the latency once. A wire stage between the hub and a
 partition also lengthens the ingress and egress credit loops by one cycle
@@ -315,11 +322,12 @@ estimate. In both test modes the macro clock gates and enables are held off.
 The Liberty views are given at the typical corner only (0.7 V, 25 C). A 10%
 derate is applied to them at both corners, so the clock-to-output time of 218
 ps is taken as 240 ps at the slow corner and 196 ps at the fast corner. The
-read data of a macro is to be registered before any logic. The descriptor
-table breaks this rule, because its read data passes through about 11 gate
-levels into the stall registers of `ingress_distribute` before the first
-register, with 9.4 ps of slack at placement. This is open as case R19 of the
-Beaminster-ROB Design Review. Every figure that rests on these views, macro
+read data of a macro is registered before any logic. In `table_ram` a
+lookup's read data is registered at the end of the cycle that reads it, and
+the slot check and the schedule read use that register. This costs one cycle
+on each table (case R19 of the Beaminster-ROB Design Review). Host read data
+passes one 2:1 multiplexer into the read register of `core_registers`, and
+BIST read data is registered in `bist_control` before its compare. Every figure that rests on these views, macro
 timing and macro power alike, is an estimate.
 
 5. Clocks, Resets and Modes
@@ -344,6 +352,12 @@ The fabric clock is asynchronous to the core clock. The only crossings
 between them are the level handshake of `ahb_bridge` and the synchronized
 core reset, and the data of a request is held stable until its handshake
 signal has been synchronized.
+
+`ahb_slave` refuses a table access while ``test_mode`` is high with the
+ERROR response, in the fabric domain and without a request to the core
+domain, because the core clock then comes from the tester and may be
+stopped. ``test_mode`` enters this decode without a synchronizer, because it
+is static in every mode and held by case analysis in the constraints.
 
 The divider is a two-bit Johnson counter, so the four phases have 50% duty.
 It is held at its first state while ``test_mode``, synchronized to
