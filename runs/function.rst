@@ -152,6 +152,46 @@ schedule tables grant no host access while ``test_mode`` is high, so by the
 RTL such an access waits until a core reset, which no response in the
 specification's list covers. This was read from the RTL and not simulated.
 
+1.2 Registered table reads at cb239d1
+-------------------------------------
+
+Commit cb239d1 registers the lookup read data of both tables (review case
+R19), answers a table access in test mode with ERROR (review case R22),
+folds the two table wrappers into `table_ram` and moves the fault injection
+of the macro models into one include file. ``make function-rob_top`` and
+``make function-rob_partition`` were run on it, with the sign-off command
+limited to three cores. Every bench run passed at both levels. The top's
+figures are listed in the following table.
+
+================================ ======================== =================
+Figure                           d31c321                  cb239d1
+================================ ======================== =================
+Bench runs passed                12 of 12                 12 of 12
+Ingress and egress rate          16.0, 16.0 residues      16.0, 16.0
+                                 per cycle                residues per cycle
+Release latency                  16 cycles                18 cycles
+Lines covered                    98.1% (891/908)          98.1% (856/873)
+Branches covered                 98.0% (392/400)          97.7% (375/384)
+Mutants caught, all modules      25 of 30                 26 of 30
+Mutants caught, control logic    18 of 20                 18 of 20
+================================ ======================== =================
+
+The d31c321 figures are those of signoff-top-full-2. The line and branch
+totals fell because the two wrappers became one module. The branch lost is
+the wait of `core_registers` for a table grant, which is reached only when a
+host access meets a lookup in the same cycle. The lookups now come at other
+cycles of the bench's traffic, and no run makes that meeting.
+
+The rise to 26 of 30 comes from the draw and not from a better test. The
+host hold register of `descriptor_table` is no longer drawn after the fold,
+and the six other survivors are the ones traced in section 1.1 (the bridge
+wait, reads above the limb count, the ingress buffer's slot select, the
+partition's egress credit, the test-mode bank write enable and the ingress
+credit stall). The top's mutant score therefore left ``signoff/pending``.
+
+The partition's figures are unchanged at 100% of lines (270/270), 100% of
+branches (112/112), 27 of 30 mutants and 18 of 20 in control logic.
+
 2. Partition
 ============
 

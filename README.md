@@ -39,9 +39,28 @@ folder has not been run.
 
 ## RTL freeze
 
-The RTL is frozen at the content of `rtl/` in commit 55e9c87, which is
-unchanged in every later commit. The outlines that go with it are listed
-in the following table, with the utilization of the layouts of d31c321.
+The RTL is frozen at the content of `rtl/` in commit 55e9c87, with only
+the changes listed in the following table, each with its reason.
+
+| Change | Reason |
+|---|---|
+| Lookup read data of both tables registered in the table wrapper, two more lookup stages (review case R19) | The descriptor read data passed about 11 gate levels into the stall registers of `ingress_distribute` before any register |
+| A table access while `test_mode` is high ends with ERROR from `ahb_slave` (review case R22) | Such an access was never answered, and the interface calls for ERROR |
+| `descriptor_table` and `schedule_table` folded into one wrapper, `table_ram` | The two wrappers differed only in width |
+| Fault injection of the three macro models moved into `rtl/macros/macro_fault.vh` | The three models repeated the same code |
+
+The layouts, figures and outlines of this README are those of d31c321,
+built before these changes. On the changed RTL (cb239d1) the function run
+of the top passes every bench run with 16.0 residues per cycle each way
+and a release latency of 18 cycles, covers 98.1% of lines and 97.7% of
+branches, and catches 26 of 30 mutants and 18 of 20 in control logic. The
+partition's function figures are unchanged (Bench, Coverage and Mutants
+run record, section 1.2). The top synthesizes to 25,835 cells against
+23,867 at d31c321. Neither level has been placed, routed or signed off on
+this RTL.
+
+The outlines are listed in the following table, with the utilization of
+the layouts of d31c321.
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
