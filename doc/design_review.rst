@@ -158,7 +158,7 @@ R19  The descriptor table's read data     medium   `table_ram` registers a looku
      macro read data is registered first.          registered descriptor entry. The
                                                    rate is unchanged, and the latency
                                                    rises from 16 to 18 cycles.
-R20  With the south partitions mirrored high     The south copies are placed R0 and   Global routing of the top,
+R20  With the south partitions mirrored   high     The south copies are placed R0 and   Global routing of the top,
      about x (MX, R180), bit i of the              MY, so that every bit of a south     no overflow
      low merge pair and of each ingress            partition lies 137.664 um below the  (runs/backend_top_2.rst)
      broadcast net lies at the same                same bit of the north one. Merge
