@@ -37,8 +37,9 @@ mkdir -p "$work"
 # ==========================================================================
 
 # Logic and flops come from the kit's Liberty functions. read_liberty skips
-# the clock gate, which has only a state table, so its model is written
-# here, and the tap cell has no logic at all.
+# the clock gates, which have only a state table, so their models are
+# written here. The final netlists also hold the tree's other gate sizes,
+# fillers and decaps, which have no logic, like the tap cell.
 libraries=()
 for vt in RVT LVT SLVT; do
   libraries+=("$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz)
@@ -49,16 +50,19 @@ yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func ${libraries[*]}
 
 {
   for suffix in R L SL; do
-    cat <<EOF
-module ICGx1_ASAP7_75t_${suffix} (input CLK, input ENA, input SE, output GCLK);
+    for drive in 1 2 3 4 5 2p67DC 4DC 5p33DC 6p67DC 8DC; do
+      cat <<EOF
+module ICGx${drive}_ASAP7_75t_${suffix} (input CLK, input ENA, input SE, output GCLK);
   reg enabled;
   always @*
     if (!CLK) enabled = ENA | SE;
   assign GCLK = CLK & enabled;
 endmodule
-module TAPCELL_ASAP7_75t_${suffix} ();
-endmodule
 EOF
+    done
+    for cell in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do
+      echo "module ${cell}_ASAP7_75t_${suffix} (); endmodule"
+    done
   done
 } > "$work/cells_extra.v"
 

@@ -112,6 +112,8 @@ sign-off of both levels. Other targets:
 | `make function` | The bench under `signoff` at both levels |
 | `make final-views-rob_partition` | The routed partition, its GDS and hand-off views |
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
+| `make views` | Hand-off views of both levels under `build/views/`, from the final databases, with each SDC read back |
+| `make views-sim` | Scan shift and BIST simulations on the hand-off netlists |
 | `make own-checks` | Flat timing in every mode at both corners, SLVT share, utilization, BIST on the gate netlists and shift IR drop of the final layouts |
 
 ## Documents
