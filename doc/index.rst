@@ -21,7 +21,7 @@ Beaminster-ROB Specification        Architecture, buffer depth, pipeline and
                                     power estimate
 Beaminster-ROB Integration Notes    Clocks, resets, pins and port budgets,
                                     AHB-Lite deviations, traffic rules, test
-                                    mode, power and hand-off views
+                                    mode, BIST, power and hand-off views
 Beaminster-ROB Design Review        Failing cases found in the plan and the
                                     RTL, their fixes, and the runs and checks
                                     that cover them

@@ -14,8 +14,8 @@ the ingress stream on the west edge, basis extension takes the egress stream
 on the east edge, the AHB-Lite fabric connects on the north edge and the test
 pins lie on the south edge. Ports, registers and behaviour are given in the
 Beaminster-ROB Interface document. A figure below is measured where the run
-that gave it is named, and planned otherwise until the final layout has been
-signed off.
+that gave it is named, and planned otherwise. Figures measured on the build
+of d31c321 will be replaced by those of the release build.
 
 1. Clocks
 =========
@@ -35,17 +35,51 @@ Clock          Frequency  Source                        Relation
 
 Both ``core_clk`` and ``fabric_clk`` must run during either reset. In
 functional mode ``test_clk`` may be stopped. In test mode the block uses only
-``test_clk``, and ``core_clk`` and ``fabric_clk`` are not used.
+``test_clk``, and ``core_clk`` and ``fabric_clk`` are held low.
 
 The core clock is timed at the slow corner (SS, 0.63 V, 100 C) for setup and
 at the fast corner for hold, with 30 ps of setup and 8 ps of hold
-uncertainty. The block's insertion delay is at most 600 ps from the
-``core_clk`` pin to every flop and macro clock pin, with every sink within
-100 ps of the others. The planned window is 500 to 600 ps. The NTT and
-basis-extension units balance their own interface registers to the same
-insertion delay, so that the port budgets of section 3 hold as written. The
-measured mean arrival at the port registers will be stated with the hand-off
-views (planned).
+uncertainty. The specification's insertion limit is 600 ps from the
+``core_clk`` pin to every flop and macro clock pin at SS, with every sink
+within 100 ps of the others.
+
+1.1 Core clock insertion
+------------------------
+
+The insertion of ``core_clk`` was measured on the build of d31c321 in the
+hand-off view sessions, one for each corner. The pin is driven by a BUFx4,
+as in the constraints, and every figure counts from the input of the port
+buffer behind the pin and lies midway between the early and late arrival
+with the 5% derates, as the sign-off takes the mean. The figures are listed
+in the following table, in ps.
+
+======= ================ ================ ================ ================
+Corner  Mean of the top  Ingress port     Egress port      Partition
+        registers        registers        registers        ``clk`` pins
+======= ================ ================ ================ ================
+SS      516.0            483.5 to 536.5   500.7 to 548.1   221.1 to 234.3
+TT      386.9            364.9 to 402.9   377.0 to 418.0   170.0 to 180.5
+FF      312.6            295.4 to 325.6   305.5 to 341.9   140.1 to 148.9
+======= ================ ================ ================ ================
+
+The port budgets of section 3 count from the mean of the top's registers.
+The NTT and basis-extension units therefore balance their own interface
+registers to 516 ps at SS and 313 ps at FF after the ``core_clk`` pin of
+each block. The tree aims the 1,062 registers that the ingress inputs reach
+(port and skid registers) 25 ps ahead of the rest, and at SS they stand
+21.5 ps ahead of the mean on average. The 529 egress registers stand up to
+32.1 ps after it.
+
+Inside a partition the clock takes a further 277.0 ps at SS from its ``clk``
+pin to the mean of its sinks. The flat clock tree check of the same build
+reads the latest arrival at every flop and macro clock pin as 459.0 to
+590.7 ps at SS and 285.1 to 365.9 ps at FF.
+
+The Liberty views of the top give the insertion as clock tree paths without
+derate. At SS the maximum is 556.6 ps on the rising edge, against 584.4 ps
+with the late derate. The minimum, 213.7 ps at SS, 165.1 ps at TT and
+136.6 ps at FF, stops at the partitions' ``clk`` pins and leaves out the
+partitions' own trees, so it is not the earliest sink of the block.
 
 2. Resets
 =========
@@ -69,8 +103,11 @@ Reset            Minimum length                               Domain cleared
 
 The two resets may be asserted and released in any order, and each may be
 asserted alone. A fabric reset alone does not disturb ingress or egress
-traffic. A core reset alone ends every AHB-Lite transfer to the block with
-ERROR while it lasts. The macros keep their contents through both resets.
+traffic, and holds ``hreadyout`` low while it lasts. A core reset alone ends
+every AHB-Lite transfer to the block with ERROR while it lasts and ends a
+running BIST. The macros keep their contents through both resets. In test
+mode each reset bypasses its synchronizer and is timed like a data input on
+``shift_clk0`` (section 6.3).
 
 The following sequence brings the block up. Both clocks run while both resets
 are asserted for at least their minimum lengths, and the resets are then
@@ -85,29 +122,57 @@ programs the descriptor and schedule tables and sets ``CONTROL.ENABLE``, and
 ====================
 
 Every input is captured by a register beside its pin, and every output is
-driven by one, with no combinational path through the block. The west edge
-carries 522 pins on M4 and M6, the east edge 530 on M4 and M6, the north
-edge 99 on M5 and M7 and the south edge 101 on M5 and M7. The port
-budgets are listed in the following table. Each applies to the ports of its
-interface in both directions and is counted from the mean clock arrival at
-the port registers. The time inside the block is the period less the
-external delay and the setup uncertainty.
+driven by one, with no combinational path through the block. The pins lie on
+the edges and layers listed in the following table, as read from the top's
+final layout of d31c321. Positions are measured along the edge from the die's
+lower left corner, and every signal pin is 0.24 um deep.
 
-================= ====== =============================== ========= ============
-Interface         Edge   Ports                           External  Inside
-================= ====== =============================== ========= ============
-NTT ingress       West   ``in_valid``, ``in_ready``,     420 ps    491 ps
-                         ``in_data``, ``in_tag``
-Basis extension   East   ``out_valid``, ``out_ready``,   470 ps    441 ps
-                         ``out_data``, ``out_tag``
-AHB-Lite          North  ``hsel`` to ``hresp``,          1.1 ns    1.325 ns
-                         ``fabric_clk``,
-                         ``fabric_rst_n``
-Test              South  ``test_clk``, ``test_mode``,    Section 6
-                         ``scan_en``, ``scan_in``,
-                         ``scan_out``
-Core clock        South  ``core_clk``, ``core_rst_n``    None
-================= ====== =============================== ========= ============
+====== ===== ============= =================== ===============================
+Edge   Pins  Layers        Span (um)           Ports, in order along the edge
+====== ===== ============= =================== ===============================
+West   522   M4 319,       y 113.164 to        ``in_valid``, ``in_tag``,
+             M6 203        138.316             ``in_data``, ``in_ready``
+East   530   M4 324,       y 113.164 to        ``out_valid``, ``out_tag``,
+             M6 206        138.316             ``out_data``, ``out_ready``
+North  99    M5 64,        x 113.424 to        ``fabric_clk``,
+             M7 35         188.508             ``fabric_rst_n``, ``haddr``,
+                                               ``hburst``, ``hprot``,
+                                               ``hrdata``, ``hready``,
+                                               ``hreadyout``, ``hresp``,
+                                               ``hsel``, ``hsize``,
+                                               ``htrans``, ``hwdata``,
+                                               ``hwrite``
+South  101   M5 60,        x 113.424 to        ``test_clk``, ``test_mode``,
+             M7 41         188.508             ``scan_en``, ``scan_in``,
+                                               ``core_clk``, ``core_rst_n``,
+                                               ``scan_out``
+====== ===== ============= =================== ===============================
+
+``core_clk`` is on M7 at x 150.992 um of the south edge and ``fabric_clk`` on
+M7 at x 113.424 um of the north edge. The west and east pins face the arms
+between the partitions, and the north and south pins the spine.
+
+The functional budgets are listed in the following table. Each counts from
+the mean clock arrival of its reference clock at the top's registers
+(section 1.1), and applies to every port of its interface in the direction
+given. The time inside the block is the period less the external delay and
+the setup uncertainty. The constraints drive every input with a
+``BUFx4_ASAP7_75t_R`` and load every output with 5 fF.
+
+================= ====== ============== ============== ============= ==========
+Interface         Edge   Reference      Inputs (min,   Outputs (min, Inside
+                         clock          max)           max)
+================= ====== ============== ============== ============= ==========
+NTT ingress       West   ``core_clk``   0, 420 ps      0, 420 ps     491 ps
+Basis extension   East   ``core_clk``   0, 470 ps      0, 470 ps     441 ps
+AHB-Lite          North  ``fabric_clk`` 0, 1.1 ns      0, 1.1 ns     1.325 ns
+Scan, functional  South  ``core_clk``   0, 470 ps      0, 470 ps     441 ps
+================= ====== ============== ============== ============= ==========
+
+``core_rst_n`` is bounded to 941 ps and ``fabric_rst_n`` to 2.5 ns from the
+pin to the first stage of its synchronizer, without clock latency and
+without a hold check. ``test_mode`` and ``scan_en`` are static in every
+mode and carry no timing. The test mode budgets are given in section 6.3.
 
 The input ``out_ready`` drives the enable of the egress register and the pop
 of the egress FIFO directly, so it has the tightest input path of the block.
@@ -178,13 +243,40 @@ Pin            Width  Use
 ``scan_out``   48     Chain outputs
 ============== ====== ======================================================
 
-``test_mode`` is changed only while both resets are asserted, because the
-clock muxes that select the shift clocks are plain multiplexers. The divider
-is held at its first state until ``test_mode``, synchronized to ``test_clk``,
-is high. The first rising edge of ``shift_clk0`` is then the third rising
-edge of ``test_clk`` after ``test_mode`` rises, and ``shift_clk<p>`` rises
-``p`` cycles of ``test_clk`` later. In test mode each reset reaches the
-registers from its pin.
+The divider is a two-bit Johnson counter on ``test_clk`` that steps through
+00, 01, 11 and 10. ``shift_clk0`` is its bit 0, ``shift_clk1`` its bit 1,
+and ``shift_clk2`` and ``shift_clk3`` the inverses of bits 0 and 1, each
+through its own clock gate. Partition ``p`` runs on ``shift_clk<p>`` and
+every register of the top on ``shift_clk0``, each selected by a clock mux on
+``test_mode``. The macros are held off in both test modes and are tested by
+BIST from the AHB-Lite port (section 7).
+
+6.1 Entering and leaving test mode
+----------------------------------
+
+Test mode is entered as follows.
+
+1. Assert both resets and run ``test_clk``. The divider is held at its start
+   state 00 while ``test_mode``, synchronized to ``test_clk`` by two flops,
+   is low. In that state ``shift_clk0`` and ``shift_clk1`` are low and
+   ``shift_clk2`` and ``shift_clk3`` are high.
+2. Raise ``test_mode`` while both resets are asserted, because the clock
+   muxes are plain multiplexers and the partition clocks can glitch as they
+   switch. Partitions 2 and 3 see their clock go high at this point unless
+   ``core_clk`` was already high. Hold ``core_clk`` and ``fabric_clk`` low
+   from then on.
+3. ``shift_clk0`` first rises at the third rising edge of ``test_clk`` after
+   ``test_mode`` rises, and ``shift_clk<p>`` rises ``p`` edges later. Every
+   phase then rises once in every four ``test_clk`` cycles (10 ns).
+4. Drive the resets as pattern inputs on ``shift_clk0`` (section 6.3), and
+   set ``scan_en`` for shift or capture.
+
+Test mode is left by asserting both resets, lowering ``test_mode`` and then
+releasing the resets after their minimum lengths with ``core_clk`` and
+``fabric_clk`` running.
+
+6.2 Shift phases
+----------------
 
 Chain ``c`` shifts in on the phase of its partition and out on
 ``shift_clk0``, as listed in the following table. Edge numbers count rising
@@ -201,59 +293,260 @@ Chains      Phase          ``scan_in`` sampled at edge      ``scan_out``
 36 to 47    ``shift_clk3`` ``6 + 4n``                       ``3 + 4n``
 =========== ============== ================================ ==================
 
-The shift period is 10 ns. The tester should change each ``scan_in`` and
-strobe each ``scan_out`` about half a shift period away from the edges in the
-table. The constraints budget a quarter period (2.5 ns) each way, so a
-``scan_in`` must hold for 2.5 ns after its edge, because the first flop of
-every chain lies in a partition, whose clock arrives about 0.6 ns after the
-phase leaves the divider. On the stitched netlists every chain holds 827 or 828 flops, so one
-pattern takes 828 shifts (8.28 us), and each chain holds exactly as many bits
-as it has flops. Every scan flop inverts, so a chain of odd length returns
-the complement of the bits shifted in. The shift simulation passed through
-all 48 chains. The macros are held off in both test modes and are tested by
-BIST from the AHB-Lite port.
+Every lockup latch between a partition and the top is clocked by
+``shift_clk0`` and is transparent while it is low, so each phase's bit
+reaches the top's first flop at the next rising edge of ``shift_clk0``.
 
-7. Power
+6.3 Tester timing
+-----------------
+
+The constraints of shift and capture differ only in ``scan_en``, so the
+timing of every pin in the following table holds in both modes. Each delay
+counts from the mean arrival of the reference clock at the registers. For
+``shift_clk0`` that arrival, counted from ``test_clk``, was 809.5 ps at SS,
+586.9 ps at TT and 460.9 ps at FF in signoff-top-full-2 (d31c321).
+
+================================ ============================= =================================
+Pin                              Reference                     Timing in shift and capture
+================================ ============================= =================================
+``test_clk``                     --                            2.5 ns period, 50% duty
+``test_mode``                    --                            High, static
+``scan_en``                      --                            High in shift, low in capture,
+                                                               static in each
+``core_clk``, ``fabric_clk``     --                            Held low
+``scan_in[c]``                   ``shift_clk<c div 12>``       Changes 2.5 ns after the phase's
+                                                               rising edge (input delay 2.5 ns,
+                                                               min and max)
+``scan_out``                     ``shift_clk0``                Changes after a rising edge and
+                                                               is valid 2.5 ns before the next
+                                                               (output delay 0 to 2.5 ns)
+``core_rst_n``, ``fabric_rst_n`` ``shift_clk0``                Input delay 0 to 2.5 ns
+``in_valid``, ``in_data``,       ``shift_clk0``                Input delay 0 to 420 ps
+``in_tag``
+``out_ready``                    ``shift_clk0``                Input delay 0 to 470 ps
+AHB-Lite inputs                  ``shift_clk0``                Input delay 0 to 1.1 ns
+``in_ready``                     ``shift_clk0``                Output delay 0 to 420 ps
+``out_valid``, ``out_data``,     ``shift_clk0``                Output delay 0 to 470 ps
+``out_tag``
+AHB-Lite outputs                 ``shift_clk0``                Output delay 0 to 1.1 ns
+================================ ============================= =================================
+
+The tester should change each ``scan_in`` and strobe each ``scan_out`` about
+half a shift period away from its edge. A ``scan_in`` must hold for 2.5 ns
+after its edge, because the first flop of every chain lies in a partition,
+whose clock arrives about 0.6 ns after the phase leaves the divider. Because
+``scan_en`` is static in the constraints, its change between shift and
+capture is not timed, and the tester must let it settle between the edges
+around it.
+
+6.4 Scan chains
+---------------
+
+Chain ``c`` runs through the elements listed in the following table, in
+shift order. The lengths are those of the chain records of d31c321.
+
+===== ========================================= ======================= ===============
+Order Element                                   Flops                   Clock
+===== ========================================= ======================= ===============
+1     ``scan_in[c]``                            --                      --
+2     Segment ``c mod 12`` of partition         618 or 619              ``shift_clk<c
+      ``c div 12``                                                      div 12>``
+3     Lockup latch ``scan_lockup_<c>``          --                      ``shift_clk0``
+      (``DLLx1_ASAP7_75t_R``)
+4     Share ``c`` of the top's flops            209 or 210              ``shift_clk0``
+5     ``scan_out[c]``                           --                      --
+===== ========================================= ======================= ===============
+
+The 48 chains hold 827 to 829 flops, so one pattern takes 829 shifts
+(8.29 us). Each chain holds exactly as many bits as it has flops. Every scan
+flop inverts, so a chain of odd length returns the complement of the bits
+shifted in. The four flops on ``test_clk``, the divider and its
+``test_mode`` synchronizer, are not in any chain. The files
+``rob_partition_chains.tsv`` and ``rob_top_chains.tsv`` of the hand-off
+views list every flop and latch of each chain in shift order, the
+partition's segments once for all four copies.
+
+7. BIST
+=======
+
+BIST tests all 34 macros by March C-, the eight banks of every partition in
+parallel and the two tables, and is run from the AHB-Lite port in functional
+mode. Its registers are listed in the following table.
+
+========= ================ ====== ===========================================
+Offset    Name             Access Fields used by BIST
+========= ================ ====== ===========================================
+0x0004    ``CONTROL``      RW     [0] ENABLE, must be 0 to start
+0x0008    ``STATUS``       RO     [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE,
+                                  [3] BIST_PASS, [4] BIST_REFUSED
+0x0010    ``BIST_CONTROL`` WO     [0] START
+0x0014    ``BIST_BANKS``   RO     Fail bit 8p+b for bank b of partition p
+0x0018    ``BIST_TABLES``  RO     [0] descriptor table, [1] schedule table
+========= ================ ====== ===========================================
+
+The test is run as follows.
+
+1. Run both clocks with both resets released and ``test_mode`` low.
+2. Write 0 to ``CONTROL.ENABLE`` and wait until ``STATUS.IDLE`` is 1.
+3. Write 1 to ``BIST_CONTROL.START``. A start while ENABLE is 1 or IDLE is
+   0 is refused and sets ``STATUS.BIST_REFUSED``.
+4. Read ``STATUS`` until ``BIST_DONE`` is 1. ``BIST_BUSY`` is 1 meanwhile, a
+   table access ends with ERROR and a write of 1 to ENABLE is ignored.
+5. Read ``STATUS.BIST_PASS``, ``BIST_BANKS`` and ``BIST_TABLES``.
+6. Reload both tables, which BIST leaves at zero, before setting
+   ENABLE.
+
+A core reset during the test ends it, and ``BIST_DONE`` then reads 0. The
+results of the BIST simulation on the hand-off netlists of d31c321 (run
+handoff-1) are listed in the following table.
+
+============================== ============ ============ =============
+Run                            ``STATUS``   BIST_BANKS   BIST_TABLES
+============================== ============ ============ =============
+All macros good                0x0000000D   0x00000000   0x00000000
+Read bit 17 of bank 5 of       0x00000005   0x00200000   0x00000000
+partition 2 stuck at 1
+============================== ============ ============ =============
+
+In both runs ``BIST_DONE`` was read within 2,574 ``core_clk`` cycles of the
+start.
+
+8. Power
 ========
 
-The block has the two rails VDD and VSS. Their pins are the M9 straps of the
-top, and bumps stand over them on a 50 um grid for each rail, the VSS grid
-offset from the VDD grid by 25 um in both directions. The figures are given
-in the following table.
+The block has the two rails VDD and VSS. Their pins are the top's M9 straps,
+six for each rail, 1.6 um wide and running the full height of the die at a
+50 um pitch. M8 straps 2.0 um wide cross the die at 12.5 um, and M7 reaches
+down to the partitions' M6 pins and the top's own grid. The strap and bump
+positions that the sign-off uses are listed in the following table, from
+the block's lower left corner, with ``i`` = 0 to 5 and ``j`` = 0 to 4.
 
-=================== ======================================================
-Item                Value
-=================== ======================================================
-Die                 301.968 x 251.64 um
-Bumps               About 30 for each rail at a 50 um pitch
-Power estimate      About 160 mW at the full-rate workload
-Static IR drop      At most 3% per rail at 1.25 times the workload and at
-                    1.25 times shift power with random fill
-=================== ======================================================
+====== ============================ ==========================================
+Rail   M9 strap centres, x (um)     Bump centres (um)
+====== ============================ ==========================================
+VDD    38.58 + 50i                  (38.58 + 50i, 38.58 + 50j), 30 bumps
+VSS    13.58 + 50i                  (13.58 + 50i, 13.58 + 50j), 30 bumps
+====== ============================ ==========================================
 
-The power estimate rests on the typical-only SRAM views and on first
-estimates of the logic, so it is an estimate. M8 and M9 carry only the
-block's power grid.
+The sign-off feeds each bump into its strap at five points over 16 um. The
+chip's bumps of each rail must stand over these points in every one of the
+eight placements. In an R0 placement at (X, Y) the chip's VDD bumps stand at
+(X + 38.58 + 50i, Y + 38.58 + 50j) and its VSS bumps 25 um below and to the
+left of them, so the placements lie whole multiples of 50 um apart in both
+directions. M8 and M9 carry only the block's grid, and the LEF obstructs
+every layer from M1 to M9 over the whole block, so no chip wire crosses it.
 
-8. Hand-off Views
+The power figures are listed in the following table. The workload is the
+full-rate run of the top-level bench, and shift power is taken with an
+activity of 0.5 on every register output and input against the shift clock.
+
+=========================== =============== ============= =====================
+Item                        Value           Limit         Run
+=========================== =============== ============= =====================
+Die                         301.968 x       --            --
+                            251.64 um
+Workload power, block       108.5 mW        --            signoff-top-full-2
+Workload power, partition   20.3 mW         --            signoff-partition-6
+Static IR drop at the       1.79%           2.0%          signoff-top-full-2
+workload, top
+Static IR drop at the       0.350%          0.4%          signoff-partition-6
+workload, partition
+Shift power, block          79.8 mW         --            own-checks-final
+Shift power, partition      15.2 mW         --            own-checks-final
+Static IR drop at 1.25      1.435% (VSS)    2.5%          own-checks-final
+times shift power, top
+Static IR drop at 1.25      0.238% (VSS)    0.5%          own-checks-final
+times shift power,
+partition
+=========================== =============== ============= =====================
+
+The specification's limit is 3% static drop per rail at 1.25 times the
+workload and at 1.25 times shift power. The drops of the two levels add, so
+the limit at the workload itself, 2.4%, is divided into 2.0% for the top and
+0.4% for the partition. The shift check holds the top to 2.5% and the
+partition to 0.5% at 1.25 times shift power. The shift figures count each
+table at 2 mW and each bank at 1.5 mW where the views give less. Every power
+and IR figure rests on the typical-only SRAM views and is an estimate.
+
+9. Hand-off Views
 =================
 
-The views listed in the following table are built for each level by the
-Makefile, under ``build/rob_partition/`` and ``build/rob_top/``. None has
-been built yet.
+``make views`` writes the views of both levels from their final databases,
+netlists, parasitics and layouts into ``build/views/rob_partition/`` and
+``build/views/rob_top/``, and reads every SDC back (section 9.2). Its own
+rules run no flow stage, and in an empty build folder make builds the final
+files first. The views are listed in the following table, with
+``LEVEL`` for the level's name.
 
-=============== ========================================= =====================
-View            Contents                                  Corners or modes
-=============== ========================================= =====================
-GDS             Final layout                              One view
-LEF             Abstract with pins, blockages and power   One view
-                pins
-Liberty         Timing model of the block's ports         Slow, fast, typical
-Netlist         Post-layout Verilog with scan chains      One view
-SPEF            Extracted parasitics                      Slow, fast
-SDC             Constraints                               Func, shift, capture
-=============== ========================================= =====================
+======================== ============================================ ==========
+File                     Contents                                     Corner or
+                                                                      mode
+======================== ============================================ ==========
+``LEVEL.gds``            Final layout. The top's holds the            --
+                         partitions', and the kit macros are empty
+                         cells
+``LEVEL.lef``            Abstract with signal pins, VDD and VSS pins  --
+                         and obstructions on M1 to M9
+``LEVEL_slow.lib``       Timing model of the ports in functional      SS
+                         mode, 0.63 V, 100 C
+``LEVEL_typical.lib``    The same, 0.70 V, 25 C                       TT
+``LEVEL_fast.lib``       The same, 0.77 V, 0 C                        FF
+``LEVEL.v``              Final gate netlist with the scan chains,     --
+                         fillers and tap cells
+``LEVEL.spef``           Extracted parasitics                         SS, TT
+                                                                      and FF
+``LEVEL_func.sdc``,      Constraints of each mode with every value    func,
+``LEVEL_shift.sdc``,     resolved                                     shift,
+``LEVEL_capture.sdc``                                                 capture
+``LEVEL_chains.tsv``     Flops and lockup latches of every chain in   --
+                         shift order
+======================== ============================================ ==========
 
-The limits files of both levels, the scan shift simulation through every
-chain and the BIST simulation on the final netlist are handed over with the
-views.
+The partition's LEF and Liberty views are those that the top was built and
+signed off against. Each Liberty view of a level is written in a session of
+its own, because with several corners loaded every view takes the slow
+clock-to-output, and with the ports undriven, because a driving cell on the
+clock port would be counted into every arc. The top's Liberty views carry the
+insertion of ``core_clk`` and ``fabric_clk`` as clock tree paths (section
+1.1). ``test_clk`` has no arc in them, since it is stopped in functional
+mode.
+
+9.1 Parasitics
+--------------
+
+The kit has one extraction corner. The finish stage extracts every level
+once with the kit's rules, and the sign-off reads that one file at every
+corner (124.09 pF of wire at SS, TT and FF for the top in
+signoff-top-full-2). The single SPEF of each level therefore serves SS, TT
+and FF, and no corner has a file of its own.
+
+9.2 Constraints
+---------------
+
+Each SDC is written by OpenSTA's ``write_sdc`` after the level's own
+constraints are read in that mode on the final database, with the extracted
+parasitics at SS, TT and FF and the clocks propagated. Every port budget
+names as ``-reference_pin`` the register whose clock arrival lies nearest
+the mean at all three corners. Times are in ps and capacitances in fF, the
+units of the kit's Liberty views, and the files need nothing beyond a
+standard timer. ``make views`` reads each file back with ``sta`` on the
+hand-off netlist and stops on any error or warning.
+
+9.3 Estimates
+-------------
+
+Every port of both levels is timed between the port and a register beside
+it, so the port timing in the views passes through no macro. The figures
+that rest on the typical-only SRAM views, and are therefore estimates, are
+the timing of paths into and out of a macro, which take a 10% derate at SS
+and FF, the power figures and the IR drops of section 8.
+
+9.4 Simulations on the views
+----------------------------
+
+``make views-scan-sim`` shifts a random pattern through all 48 chains of the
+hand-off netlists, using the chain records for the lengths, and ``make
+views-bist-sim`` runs BIST from the AHB-Lite port on them, once with all
+macros good and once with a stuck bit in one bank. ``make views-sim`` runs
+both. Each reads the netlists and chain records from the views folder, with
+the kit's cell models, the macro models and the project's benches.
