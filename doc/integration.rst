@@ -527,7 +527,9 @@ Each SDC is written by OpenSTA's ``write_sdc`` after the level's own
 constraints are read in that mode on the final database, with the extracted
 parasitics at SS, TT and FF and the clocks propagated. Every port budget
 names as ``-reference_pin`` the register whose clock arrival lies nearest
-the mean at all three corners. Times are in ps and capacitances in fF, the
+the mean at all three corners. The sign-off reads each corner in a session
+of its own and names the register nearest the mean at that corner, so its
+reference registers can differ from those of the files. Times are in ps and capacitances in fF, the
 units of the kit's Liberty views, and the files need nothing beyond a
 standard timer. ``make views`` reads each file back with ``sta`` on the
 hand-off netlist and stops on any error or warning.

@@ -9,7 +9,6 @@
 # built against.
 views_root   := $(BUILD_ROOT)/views
 views_checks := $(checks_dir)/views
-VIEW_SCRIPTS := scripts/write_views.tcl scripts/write_sdc_views.tcl
 
 # ==========================================================================
 # Copies of the final files
@@ -46,7 +45,7 @@ $(partition_views): $(views_root)/rob_partition/%: $(partition_dir)/%
 # The top's views, one corner in each session. Each session also measures
 # the core clock insertion at the pin into rob_top_insertion_CORNER.txt.
 top_view_inputs := $(top_dir)/final.odb $(top_dir)/final.spef $(backend_blocks_rob_top) \
-                   scripts/write_views.tcl constraints/rob_top_views.sdc constraints/rob_top.sdc
+                   $(call backend_common,rob_top) scripts/write_views.tcl constraints/rob_top_views.sdc
 top_views       := $(views_root)/rob_top/rob_top.lef \
                    $(foreach corner,$(CORNER_VIEWS),$(views_root)/rob_top/rob_top_$(corner).lib)
 
@@ -72,7 +71,7 @@ define sdc_rules
 views_sdc_$(1) := $(foreach mode,$(MODES),$(views_root)/$(1)/$(1)_$(mode).sdc)
 
 $$(views_sdc_$(1)): $(views_root)/$(1)/$(1)_%.sdc: $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/final.spef \
-                    $$(backend_blocks_$(1)) scripts/write_sdc_views.tcl constraints/$(1).sdc
+                    $$(backend_blocks_$(1)) $$(call backend_common,$(1)) scripts/write_sdc_views.tcl
 	@mkdir -p $$(@D)
 	$$($(1)_env) SIGNOFF_MODE=$$* VIEWS_DIR=$$(@D) \
 	  $$(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/handoff_sdc_$$*.log scripts/write_sdc_views.tcl
@@ -110,7 +109,7 @@ check-views-sdc: $(views_sdc_rob_partition) $(views_sdc_rob_top) \
 # ==========================================================================
 
 # The shift simulation through all 48 chains and the BIST of every macro,
-# each read from the views folder alone
+# each on the netlists and chain records of the views folder
 .PHONY: views-scan-sim views-bist-sim
 views-scan-sim: $(views_root)/rob_top/rob_top.v $(views_root)/rob_partition/rob_partition.v \
                 $(views_root)/rob_top/rob_top_chains.tsv $(views_root)/rob_partition/rob_partition_chains.tsv \

@@ -54,9 +54,12 @@ File                           Result Clocks, worst setup slack without
                                       ``shift_clk3``, 0.0 ps
 ============================== ====== =======================================
 
-The top's port budgets name ``u_egress_fifo/g_entry[0].g_slice[4].data_slice[11]_reg``
-for ``core_clk`` and ``u_ahb_bridge.u_core_reset_sync.stage1_reg`` for
-``fabric_clk`` as their reference registers in functional mode.
+In functional mode the top's files name
+``u_egress_fifo/g_entry[0].g_slice[4].data_slice[11]_reg`` for ``core_clk``
+and ``u_ahb_bridge.u_core_reset_sync.stage1_reg`` for ``fabric_clk`` as the
+reference registers of the port budgets. The sign-off, one session for each
+corner, named other registers for ``core_clk`` at every corner and for
+``fabric_clk`` at TT and FF, each nearest the mean at its own corner.
 
 3. Clock Insertion
 ==================
@@ -125,6 +128,7 @@ BIST simulation netlists       Final netlists in the build   The same, or the vi
 
 The Liberty views were not compared with flat timing of the same build, and
 the read-back check proves that each SDC reads, not that it times as the
-sign-off does. The GDS, netlists and SPEF are copies of the files that the
+sign-off does. How far each file's reference register stands from the mean
+at each corner was not measured. The GDS, netlists and SPEF are copies of the files that the
 sign-off runs of d31c321 judged, and were not judged again. The switching
 of ``scan_en`` between shift and capture is not timed by the constraints.

@@ -18,8 +18,8 @@ foreach corner $corners {
 }
 
 # The constraints are read once the extracted clock arrivals are known.
-# Port loads set after the parasitics are timed wrongly until the SPEF is
-# read again, which write_sdc does not need.
+# Their port loads then stay untimed until the SPEF is read again, which
+# write_sdc does not need.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 write_sdc -no_timestamp -digits 3 $views_dir/${design_name}_$mode.sdc
