@@ -486,7 +486,8 @@ File                     Contents                                     Corner or
                          partitions', and the kit macros are empty
                          cells
 ``LEVEL.lef``            Abstract with signal pins, VDD and VSS pins  --
-                         and obstructions on M1 to M9
+                         (M6 in the partition, M9 in the top) and
+                         obstructions on every layer the level uses
 ``LEVEL_slow.lib``       Timing model of the ports in functional      SS
                          mode, 0.63 V, 100 C
 ``LEVEL_typical.lib``    The same, 0.70 V, 25 C                       TT
