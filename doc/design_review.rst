@@ -175,10 +175,10 @@ R21  Input delays count from the          high     The top's register tree is ba
      data bits, and their buffers
      overflowed global routing at the
      west arm's end 2,375 times.
-R22  A host access to the descriptor or   low      None yet, open. The RTL is frozen,   None, open
-     schedule table while ``test_mode``            and the tester makes no host access
-     is high is never granted, so by the           in test mode.
-     RTL it waits until a core reset.
+R22  A host access to the descriptor or   low      None yet, open. The RTL is frozen,   ``+test=test_mode_tables``,
+     schedule table while ``test_mode``            and the tester makes no host access  an extra bench run, which
+     is high is never granted, so by the           in test mode.                        fails with a hang on the
+     RTL it waits until a core reset.                                                   frozen RTL (open)
      The specification lists no response
      for it, and no bench run makes such
      an access. Found by reading the RTL,

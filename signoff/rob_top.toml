@@ -70,6 +70,48 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
 # ==========================================================================
+# Benches
+# ==========================================================================
+
+# Table access in test mode, kept out of design.json, whose bench holds the
+# twelve runs that the sign-off command allows
+[[extra_bench]]
+top      = "rob_tb"
+files    = ["rtl/common/rob_pkg.sv",
+            "rtl/common/clock_gate.sv",
+            "rtl/common/clock_mux.sv",
+            "rtl/common/synchronizer.sv",
+            "rtl/common/reset_sync.sv",
+            "rtl/partition/partition_ingress_buffer.sv",
+            "rtl/partition/partition_write_rotator.sv",
+            "rtl/partition/bank_ram.sv",
+            "rtl/partition/partition_read_sequencer.sv",
+            "rtl/partition/partition_read_rotator.sv",
+            "rtl/partition/partition_egress_buffer.sv",
+            "rtl/partition/partition_bist.sv",
+            "rtl/partition/rob_partition.sv",
+            "rtl/top/ingress_port.sv",
+            "rtl/top/descriptor_table.sv",
+            "rtl/top/ingress_lookup.sv",
+            "rtl/top/ingress_distribute.sv",
+            "rtl/top/scoreboard.sv",
+            "rtl/top/schedule_table.sv",
+            "rtl/top/egress_merge.sv",
+            "rtl/top/egress_fifo.sv",
+            "rtl/top/egress_port.sv",
+            "rtl/top/ahb_slave.sv",
+            "rtl/top/ahb_bridge.sv",
+            "rtl/top/core_registers.sv",
+            "rtl/top/bist_control.sv",
+            "rtl/top/test_clocking.sv",
+            "rtl/top/rob_top.sv",
+            "rtl/macros/fakeregfile_128x64.v",
+            "rtl/macros/fakeram7_256x32.v",
+            "rtl/macros/fakeram_256x64.v",
+            "tb/rob_tb.sv"]
+plusargs = ["+test=test_mode_tables"]
+
+# ==========================================================================
 # Macros
 # ==========================================================================
 

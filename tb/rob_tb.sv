@@ -1970,6 +1970,187 @@ module rob_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Run: table access in test mode
+  // ------------------------------------------------------------------------
+
+  // One transfer on shift_clk0 with its whole response checked: wait states
+  // with hresp low, then OKAY or the two-cycle ERROR. A response later than
+  // AHB_LIMIT shift cycles is a hang, and one later than max_waits is slow.
+  task automatic shift_expect(logic [15:0] addr, bit write, logic [31:0] wdata, int expected, int max_waits,
+                              logic [31:0] expected_rdata, string what, output int waits);
+    int          cycles;
+    int          status;
+    bit          error_first;
+    logic [31:0] rdata;
+    waits = -1;
+
+    // address phase
+    cycles = 0;
+    while (!hreadyout && cycles < AHB_LIMIT) begin
+      shift_cycles(1);
+      cycles++;
+    end
+    if (!hreadyout) begin
+      fail($sformatf("test mode %s: slave busy, hreadyout low for %0d shift cycles before the address phase", what,
+                     AHB_LIMIT));
+      return;
+    end
+    hsel <= 1'b1;
+    haddr <= addr;
+    htrans <= 2'b10;
+    hwrite <= write;
+    hsize <= 3'd2;
+    hburst <= 3'd0;
+    hprot <= 4'($urandom);
+    shift_cycles(1);
+    drive_bus_idle();
+    hwdata <= write ? wdata : 32'($urandom);
+
+    // data phase
+    cycles = 0;
+    error_first = 0;
+    status = AHB_PENDING;
+    while (status == AHB_PENDING) begin
+      shift_cycles(1);
+      if (hreadyout) begin
+        status = hresp ? AHB_ERROR : AHB_OKAY;
+        rdata = hrdata;
+        if (hresp && !error_first) fail($sformatf("test mode %s: ERROR without its first cycle", what));
+        if (!hresp && error_first) fail($sformatf("test mode %s: first ERROR cycle followed by OKAY", what));
+      end else if (hresp) begin
+        if (error_first) fail($sformatf("test mode %s: first ERROR cycle longer than one cycle", what));
+        error_first = 1;
+      end else begin
+        if (error_first) fail($sformatf("test mode %s: hresp fell inside the ERROR response", what));
+        cycles++;
+        if (cycles > AHB_LIMIT) begin
+          fail($sformatf("test mode %s: hang, no response within %0d shift_clk0 cycles", what, AHB_LIMIT));
+          shift_cycles(1);
+          return;
+        end
+      end
+    end
+    waits = cycles;
+    shift_cycles(1);
+
+    if (status != expected)
+      fail($sformatf("test mode %s: %s, expected %s", what, status_name(status), status_name(expected)));
+    else if (waits > max_waits)
+      fail($sformatf("test mode %s: %s after %0d wait states, at most %0d allowed", what, status_name(status), waits,
+                     max_waits));
+    else if (status == AHB_OKAY && !write && rdata !== expected_rdata)
+      fail($sformatf("test mode %s: reads %08h, expected %08h", what, rdata, expected_rdata));
+  endtask
+
+  // Both changes of test_mode are made under both resets, with core_clk and
+  // fabric_clk kept running
+  task automatic test_mode_enter();
+    armed = 0;
+    core_reset_window = 1;
+    fabric_reset_window = 1;
+    @(negedge core_clk);
+    core_rst_n <= 1'b0;
+    fabric_rst_n <= 1'b0;
+    core_cycles(20);
+    scan_en = 0;
+    test_mode = 1;
+    test_clock_run = 1;
+    shift_cycles(4);
+    fabric_rst_n <= 1'b1;
+    shift_cycles(4);
+    core_rst_n <= 1'b1;
+    shift_cycles(4);
+  endtask
+
+  task automatic test_mode_leave();
+    core_rst_n <= 1'b0;
+    fabric_rst_n <= 1'b0;
+    shift_cycles(2);
+    @(negedge core_clk);
+    test_mode = 0;
+    test_clock_run = 0;
+    core_cycles(40);
+    core_rst_n <= 1'b1;
+    fabric_rst_n <= 1'b1;
+    tracker_flush();
+    fabric_cycles(8);
+    core_reset_window = 0;
+    fabric_reset_window = 0;
+    prev_hreadyout = hreadyout;
+    prev_hresp = hresp;
+    armed = 1;
+  endtask
+
+  task automatic run_test_mode_tables();
+    logic [15:0] descriptor_addr;
+    logic [15:0] schedule_addr;
+    logic [31:0] descriptor_old;
+    logic [63:0] schedule_old;
+    int          register_waits;
+    int          waits;
+    int          a;
+
+    // entries in use by digit 21, programmed in functional mode
+    program_digit(21, 2);
+    descriptor_addr = DESCRIPTOR_BASE + 16'(4 * tag_for[21][0]);
+    schedule_addr = SCHEDULE_BASE + 16'(8 * 21);
+    descriptor_old = shadow_desc[tag_for[21][0]];
+    schedule_old = shadow_sched[21];
+    reg_check(descriptor_addr, descriptor_old, 32'hFFFF_FFFF, "descriptor before test mode");
+    reg_check(schedule_addr + 16'h4, schedule_old[63:32], 32'hFFFF_FFFF, "schedule before test mode");
+
+    test_mode_enter();
+
+    // registers cross to the core and back, so they take wait states
+    shift_expect(REG_ID, 0, 0, AHB_OKAY, AHB_LIMIT, ID_VALUE, "read of ID", register_waits);
+    if (register_waits == 0) fail("test mode read of ID: OKAY with no wait state");
+    $display("test mode: register read in %0d wait states", register_waits);
+
+    shift_expect(16'h0020, 0, 0, AHB_ERROR, AHB_LIMIT, 0, "unmapped read", waits);
+    $display("test mode: unmapped read refused in %0d wait states", waits);
+
+    // A refused table access makes no request to the core domain, so its
+    // ERROR cannot come later than a register transfer's OKAY.
+    if (register_waits < 0) register_waits = AHB_LIMIT;
+    shift_expect(descriptor_addr, 0, 0, AHB_ERROR, register_waits, 0, "descriptor read", waits);
+    shift_expect(descriptor_addr, 1, ~descriptor_old, AHB_ERROR, register_waits, 0, "descriptor write", waits);
+    shift_expect(schedule_addr, 0, 0, AHB_ERROR, register_waits, 0, "schedule low word read", waits);
+    shift_expect(schedule_addr + 16'h4, 0, 0, AHB_ERROR, register_waits, 0, "schedule high word read", waits);
+    shift_expect(schedule_addr, 1, ~schedule_old[31:0], AHB_ERROR, register_waits, 0, "schedule low word write",
+                 waits);
+    shift_expect(schedule_addr + 16'h4, 1, ~schedule_old[63:32], AHB_ERROR, register_waits, 0,
+                 "schedule high word write", waits);
+
+    // registers still served after the refusals
+    shift_expect(REG_ID, 0, 0, AHB_OKAY, AHB_LIMIT, ID_VALUE, "read of ID after table accesses", waits);
+    shift_expect(REG_CONTROL, 1, 32'h1, AHB_OKAY, AHB_LIMIT, 0, "write of CONTROL after table accesses", waits);
+    shift_expect(REG_CONTROL, 0, 0, AHB_OKAY, AHB_LIMIT, 32'h1, "read of CONTROL after table accesses", waits);
+    shift_expect(REG_CONTROL, 1, 32'h0, AHB_OKAY, AHB_LIMIT, 0, "clear of CONTROL", waits);
+
+    test_mode_leave();
+
+    // entries written in test mode kept, and normal accesses served
+    check_after_core_reset("functional mode after table accesses in test mode");
+    reg_check(descriptor_addr, descriptor_old, 32'hFFFF_FFFF, "descriptor written in test mode");
+    reg_check(schedule_addr, schedule_old[31:0], 32'hFFFF_FFFF, "schedule low word written in test mode");
+    reg_check(schedule_addr + 16'h4, schedule_old[63:32], 32'hFFFF_FFFF, "schedule high word written in test mode");
+    enable_traffic();
+    a = send_digit(21);
+    wait_drained(2000, "traffic after test mode");
+    if (inst_tag_out[a] != standard_tag(21))
+      fail($sformatf("digit 21 after test mode left with tag %04h, expected %04h", inst_tag_out[a], standard_tag(21)));
+    rewrite_tag(21, 16'h21A5);
+    reg_check(schedule_addr, shadow_sched[21][31:0], 32'hFFFF_FFFF, "schedule low word rewritten after test mode");
+    write_descriptor(tag_for[21][1], shadow_desc[tag_for[21][1]] ^ 32'hFF00_0000);
+    reg_check(DESCRIPTOR_BASE + 16'(4 * tag_for[21][1]), shadow_desc[tag_for[21][1]], 32'hFFFF_FFFF,
+              "descriptor rewritten after test mode");
+    a = send_digit(21);
+    wait_drained(2000, "traffic after rewrites");
+    if (inst_tag_out[a] != 16'h21A5)
+      fail($sformatf("digit 21 after its rewrite left with tag %04h, expected 21a5", inst_tag_out[a]));
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run: BIST
   // ------------------------------------------------------------------------
 
@@ -2506,19 +2687,20 @@ module rob_tb;
     armed = 1;
 
     case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "mixed":        run_mixed();
-      "slots":        run_slots();
-      "tables":       run_tables();
-      "reset_core":   run_reset_core();
-      "reset_fabric": run_reset_fabric();
-      "reset_random": run_reset_random();
-      "bist":         run_bist();
-      "bist_fault":   run_bist_fault();
-      "registers":    run_registers();
-      "test_mode":    run_test_mode();
-      default:        bench_error({"unknown test ", test_name});
+      "workload":         run_workload();
+      "backpressure":     run_backpressure();
+      "mixed":            run_mixed();
+      "slots":            run_slots();
+      "tables":           run_tables();
+      "reset_core":       run_reset_core();
+      "reset_fabric":     run_reset_fabric();
+      "reset_random":     run_reset_random();
+      "bist":             run_bist();
+      "bist_fault":       run_bist_fault();
+      "registers":        run_registers();
+      "test_mode":        run_test_mode();
+      "test_mode_tables": run_test_mode_tables();
+      default:            bench_error({"unknown test ", test_name});
     endcase
 
     core_cycles(20);
