@@ -152,6 +152,71 @@ schedule tables grant no host access while ``test_mode`` is high, so by the
 RTL such an access waits until a core reset, which no response in the
 specification's list covers. This was read from the RTL and not simulated.
 
+1.2 Table access in test mode
+-----------------------------
+
+The Beaminster-ROB Interface (section 3.1) now lists a table access while
+``test_mode`` is high among the transfers that end with the two-cycle
+ERROR response, refused in the fabric domain. The ``test_mode_tables`` run
+checks this. It programs digit 21 in functional mode and asserts both
+resets with ``core_clk`` and ``fabric_clk`` running. It then raises
+``test_mode`` with ``scan_en`` low, starts ``test_clk`` and releases the
+resets on ``shift_clk0``, as the Beaminster-ROB Integration Notes
+(section 6) require. The accesses made in test mode are listed in the
+following table.
+
+============================================== ================= ==============================
+Access                                         Expected          Bound
+============================================== ================= ==============================
+Read of ``ID``                                 OKAY, 0x524F_4201 At least one wait state
+Unmapped read (0x0020)                         Two-cycle ERROR   100 shift cycles
+Descriptor entry 84, read and write            Two-cycle ERROR   Wait states of the ``ID`` read
+Schedule entry 21, read and write of each word Two-cycle ERROR   Wait states of the ``ID`` read
+``ID`` and ``CONTROL`` again                   OKAY              100 shift cycles
+============================================== ================= ==============================
+
+A refused table access makes no request to the core domain, so its ERROR
+may take no more wait states than a register read, which crosses to the
+core and back. A transfer that has no response after 100 shift cycles is
+reported as a hang. ``test_mode`` then falls under both resets. In
+functional mode the descriptor entry and both schedule words must still
+hold the values written before test mode, digit 21 must leave with its
+tag, and a rewrite of each table must read back and take effect.
+
+The run is an extra bench of the top's sign-off configuration, because the
+bench of ``design.json`` already holds the twelve runs that the sign-off
+command allows. The sign-off command runs extra benches in its coverage
+and mutant checks, not in its bench check.
+
+On the frozen RTL, with the bench of 5ec3abb, the run fails as expected.
+Lines of its log in the coverage probe are these:
+
+.. code-block:: text
+
+   test mode: register read in 8 wait states
+   test mode: unmapped read refused in 0 wait states
+   ERROR [test_mode_tables] core cycle 1647 fabric cycle 620: test mode descriptor read: hang, no response within 100 shift_clk0 cycles
+   ERROR [test_mode_tables] core cycle 2721 fabric cycle 1024: test mode descriptor write: slave busy, hreadyout low for 100 shift cycles before the address phase
+
+The slave stays busy after the hang, so each of the nine later transfers
+in test mode reports ``hreadyout`` low before its address phase, ten
+errors in all. The checks after test mode pass. The sign-off runs at
+5ec3abb are listed in the following table.
+
+=========================== ======================= ==========================================
+Run                         Checks                  Result
+=========================== ======================= ==========================================
+signoff_bench_top           lock, design, bench     Pass. The twelve runs of ``design.json``
+                                                    pass, and ``bench/runs`` counts 12 of 12
+coverage probe              coverage                Open, ``test_mode_tables`` does not pass,
+                                                    no line or branch figure
+mutant probe                mutants                 Open, the same run fails with no mutant
+                                                    on, no mutant drawn
+=========================== ======================= ==========================================
+
+Both failures stand in ``signoff/pending`` until the RTL refuses the
+access. Gate simulation was not run.
+
 2. Partition
 ============
 
