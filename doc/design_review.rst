@@ -177,10 +177,10 @@ R21  Input delays count from the          high     The top's register tree is ba
      data bits, and their buffers
      overflowed global routing at the
      west arm's end 2,375 times.
-R22  A host access to the descriptor or   low      `ahb_slave` decodes a table access   A bench run with a table
-     schedule table while ``test_mode``            while ``test_mode`` is high as an    access in test mode
-     is high is never granted, so by the           error in the fabric domain and       (planned)
-     RTL it waits until a core reset. The          answers with the two-cycle ERROR
+R22  A host access to the descriptor or   low      `ahb_slave` decodes a table access   ``+test=test_mode_tables``,
+     schedule table while ``test_mode``            while ``test_mode`` is high as an    an extra bench run (runs
+     is high is never granted, so by the           error in the fabric domain and       with the coverage and
+     RTL it waits until a core reset. The          answers with the two-cycle ERROR     mutant checks)
      specification lists no response for           response, without a request to the
      it, and no bench run makes such an            core domain. ``test_mode`` is
      access. Found by reading the RTL,             static, so it enters the decode
