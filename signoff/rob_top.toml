@@ -91,11 +91,10 @@ files    = ["rtl/common/rob_pkg.sv",
             "rtl/partition/partition_bist.sv",
             "rtl/partition/rob_partition.sv",
             "rtl/top/ingress_port.sv",
-            "rtl/top/descriptor_table.sv",
+            "rtl/top/table_ram.sv",
             "rtl/top/ingress_lookup.sv",
             "rtl/top/ingress_distribute.sv",
             "rtl/top/scoreboard.sv",
-            "rtl/top/schedule_table.sv",
             "rtl/top/egress_merge.sv",
             "rtl/top/egress_fifo.sv",
             "rtl/top/egress_port.sv",
@@ -109,6 +108,7 @@ files    = ["rtl/common/rob_pkg.sv",
             "rtl/macros/fakeram7_256x32.v",
             "rtl/macros/fakeram_256x64.v",
             "tb/rob_tb.sv"]
+inc      = ["rtl/macros"]
 plusargs = ["+test=test_mode_tables"]
 
 # ==========================================================================
