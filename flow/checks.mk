@@ -69,6 +69,24 @@ check-utilization: $(top_dir)/final.odb $(partition_dir)/final.odb scripts/check
 	exit $$status
 
 # ==========================================================================
+# Cells by unit and class
+# ==========================================================================
+
+# Figures for both levels. A missing input or a cell of no known class
+# fails.
+.PHONY: count-cells
+count-cells: $(top_dir)/final.odb $(partition_dir)/final.odb scripts/count_cells.tcl
+	@mkdir -p $(checks_dir)
+	status=0; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level DATABASE=$(BUILD_ROOT)/$$level/final.odb SYNTH_NETLIST=$(BUILD_ROOT)/$$level/1_synth.v \
+	    $(OPENROAD_RUN) scripts/count_cells.tcl \
+	    > $(checks_dir)/cells_$$level.log 2>&1 || status=1; \
+	  grep -v -e '^\[INFO' -e '^\[WARNING' $(checks_dir)/cells_$$level.log || true; \
+	done; \
+	exit $$status
+
+# ==========================================================================
 # BIST on gates
 # ==========================================================================
 

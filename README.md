@@ -113,6 +113,7 @@ sign-off of both levels. Other targets:
 | `make final-views-rob_partition` | The routed partition, its GDS and hand-off views |
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
 | `make own-checks` | Flat timing in every mode at both corners, SLVT share, utilization, BIST on the gate netlists and shift IR drop of the final layouts |
+| `make count-cells` | Placed cells of both levels by unit and class, and the paths that carry hold buffers |
 
 ## Documents
 
