@@ -134,6 +134,7 @@ sign-off of both levels. Other targets:
 | `make views` | Hand-off views of both levels under `build/views/`, from the final databases, with each SDC read back |
 | `make views-sim` | Scan shift and BIST simulations on the hand-off netlists |
 | `make own-checks` | Flat timing in every mode at both corners, SLVT share, utilization, BIST on the gate netlists and shift IR drop of the final layouts |
+| `make count-cells` | Placed cells of both levels by unit and class, and the paths that carry hold buffers |
 
 ## Documents
 
