@@ -75,7 +75,8 @@ check-utilization: $(top_dir)/final.odb $(partition_dir)/final.odb scripts/check
 # Figures for both levels. A missing input or a cell of no known class
 # fails.
 .PHONY: count-cells
-count-cells: $(top_dir)/final.odb $(partition_dir)/final.odb scripts/count_cells.tcl
+count-cells: $(top_dir)/final.odb $(partition_dir)/final.odb $(top_dir)/1_synth.v $(partition_dir)/1_synth.v \
+             scripts/count_cells.tcl
 	@mkdir -p $(checks_dir)
 	status=0; \
 	for level in $(LEVELS); do \

@@ -46,6 +46,14 @@ backend-top-8            top       final   -11.4    -14.2    +1.3   0         0 
 signoff-partition-6      partition signoff +12.8    0.0      +2.1   0         0      4,311        d31c321
 signoff-top-full-2       top       signoff -12.4    -16.2    -3.2   0         0      6,393        d31c321
 own-checks-final         both      checks  -2.2     --       -19.0  --        --     --           d31c321
+repeat-place-1           partition place   +54.3    0.0      --     --        --     --           8164eb3
+repeat-cts-1             partition cts     +16.5    0.0      +5.9   --        --     4,272        8164eb3
+repeat-groute-1          partition groute  +18.0    0.0      +10.0  0         --     4,288        8164eb3
+repeat-droute-1          partition route   +28.3    0.0      +10.1  --        0      4,288        8164eb3
+repeat-route-1           partition route   +28.3    0.0      +10.1  0         0      4,288        8164eb3
+repeat-cts-2             partition cts     +15.3    0.0      +10.0  --        --     4,272        2e8c46b
+repeat-groute-2          partition groute  +20.0    0.0      +9.2   0         --     4,282        2e8c46b
+added-cells              both      final   --       --       --     --        --     --           d31c321
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -69,3 +77,7 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`repeatability` (the partition's stages run twice on one input, and
+  the mirroring that made the clock tree stage differ)
+* :doc:`added_cells` (the placed cells of both levels by unit and class,
+  and the paths that hold the top's hold buffers)
