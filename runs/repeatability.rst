@@ -12,10 +12,10 @@ Repeatable Partition Layout
 
 Two builds of one commit had given partition layouts that differ after
 global routing, though both passed sign-off (signoff-partition-3 and
-signoff-partition-4). The partition's stages were therefore run by hand,
-most of them twice, each run on a copy of the same input database from the
-build folder of d31c321 and in a folder of its own. Every run used the
-flow of 8164eb3, whose flow inputs equal those of d31c321, with 4
+signoff-partition-4). The partition's stages were therefore run outside
+make, most of them twice, each run on a copy of the same input database
+from the build folder of d31c321 and in a folder of its own. Every run used
+the flow of 8164eb3, whose flow inputs equal those of d31c321, with 4
 threads. A stage run has the following form, with the stage's
 settings added (``GLOBAL_ROUTE_ONLY=1`` for global routing and its
 repairs, ``CTS_SOURCE=5_scan`` for the clock tree stage and
@@ -147,13 +147,13 @@ hold repair aims at.
 5. Not checked
 ==============
 
-The top, whose clock tree stage mirrored its cells in the same way, was
-not run again. No whole build of either level was made from a clean
-checkout with the fix, the fixed flow was not taken through detailed
-routing, and its layout was not judged by the sign-off command. The clock
-tree stage's report now reads the layout before mirroring, so its figures
-differ slightly from the build's (setup +15.3 ps at SS against +16.5 ps,
-hold +10.0 ps at FF against +5.9 ps). The placement stage mirrors its
-cells in a session that has placed and repaired them, the case that
-failed in the clock tree stage, and only its three equal runs speak for
-it.
+The top, whose clock tree stage mirrored its cells in the same way, was not
+run again. No whole build of either level was made from a clean checkout
+with the fix, the fixed flow was not taken through detailed routing, and
+its layout was not judged by the sign-off command. The clock tree stage's
+report now reads the layout before mirroring, so its figures differ
+slightly from the build's (setup +15.3 ps at SS against +16.5 ps, hold
++10.0 ps at FF against +5.9 ps). The placement stage mirrors its cells in a
+session that has placed and repaired them, the case that failed in the
+clock tree stage, and it is covered only by its three equal runs.
+
