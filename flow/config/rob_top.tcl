@@ -124,6 +124,12 @@ set hold_margin           13
 # end holds a third fewer cells.
 set hold_cells            {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set slew_margin           25
+
+# The egress merge and ingress broadcast nets run 113 to 181 um along the
+# spine and arms. A BUFx2 on such a wire read 0.32 to 0.36 ns of slew at SS
+# once extracted, although repaired to the slew margin at global routing,
+# so no repair buffer drives more than 90 um.
+set max_wire_length       90
 set layer_adjustment      {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set diode_master          ""
 set route_setup_floor     -25
@@ -150,6 +156,13 @@ set route_congestion_iterations 10
 set partition_clock_pin   clk
 set trunk_buffer_distance 120.0
 set delay_buffer_ps       30.0
+
+# Routed, the top's registers arrived 23 to 36 ps after each partition's
+# (flat timing of d31c321 at SS: top mean 551 ps, partitions 515 to 528 ps),
+# where the tree stage's estimate had them 3 to 14 ps apart, because it
+# reads the top's long leaf nets short. Each partition branch therefore
+# takes one delay buffer (about 22 ps at SS) beyond the balance.
+set partition_branch_buffers 1
 
 # Clock buffers of the top are LVT, which takes about a fifth off each
 # stage of a tree that spans the die

@@ -244,7 +244,8 @@ if {$level eq "rob_top"} {
   # The nets that stitching made after placement get their first repair.
   unset_case_analysis [get_ports {scan_en test_mode}]
   estimate_parasitics -placement
-  repair_design -max_utilization [repair_limit]
+  set wire_args [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+  repair_design -max_utilization [repair_limit] {*}$wire_args
   load_constraints
 }
 
@@ -549,6 +550,18 @@ if {$level eq "rob_top"} {
       incr added $buffers
     }
     if {$added == 0} break
+  }
+
+  # Delay on every partition branch beyond what the estimate asks for
+  if {[info exists partition_branch_buffers]} {
+    dict for {index entry} $branch_nets {
+      set net [lindex $entry 0]
+      lassign [[[driver_of $net] getInst] getLocation] x y
+      for {set i 0} {$i < $partition_branch_buffers} {incr i} {
+        add_buffer $net clkdelay_${index}_routed_$i $x [expr {$y - [um [expr {($i + 1) * $row_height}]]}]
+      }
+    }
+    utl::info FLW 63 "$partition_branch_buffers delay buffers added to each partition branch"
   }
   unset_propagated_clock [all_clocks]
 }

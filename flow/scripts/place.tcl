@@ -50,7 +50,8 @@ set repair_limit [expr {100 * ($block_area + $max_utilization * ($core_area - $b
 # skips a constant net, so the scan enable of every flop would stay on one
 # unbuffered net. The case analysis is lifted for the repair only.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_utilization $repair_limit
+set wire_args [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+repair_design -max_utilization $repair_limit {*}$wire_args
 load_constraints
 estimate_parasitics -placement
 repair_timing -setup -max_utilization $repair_limit

@@ -61,7 +61,8 @@ if {!$resume} {
   if {![info exists slew_margin]} {
     set slew_margin 0
   }
-  repair_design -max_utilization [repair_limit] -slew_margin $slew_margin
+  set wire_args [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+  repair_design -max_utilization [repair_limit] -slew_margin $slew_margin {*}$wire_args
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_congestion.rpt
