@@ -161,7 +161,8 @@ set delay_buffer_ps       30.0
 # (flat timing of d31c321 at SS: top mean 551 ps, partitions 515 to 528 ps),
 # where the tree stage's estimate had them 3 to 14 ps apart, because it
 # reads the top's long leaf nets short. Each partition branch therefore
-# takes one delay buffer (about 22 ps at SS) beyond the balance.
+# takes at least one delay buffer (about 22 ps at SS), the balance's
+# included.
 set partition_branch_buffers 1
 
 # Clock buffers of the top are LVT, which takes about a fifth off each
