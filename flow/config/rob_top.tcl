@@ -157,14 +157,6 @@ set partition_clock_pin   clk
 set trunk_buffer_distance 120.0
 set delay_buffer_ps       30.0
 
-# Routed, the top's registers arrived 23 to 36 ps after each partition's
-# (flat timing of d31c321 at SS: top mean 551 ps, partitions 515 to 528 ps),
-# where the tree stage's estimate had them 3 to 14 ps apart, because it
-# reads the top's long leaf nets short. Each partition branch therefore
-# takes at least one delay buffer (about 22 ps at SS), the balance's
-# included.
-set partition_branch_buffers 1
-
 # Clock buffers of the top are LVT, which takes about a fifth off each
 # stage of a tree that spans the die
 set clock_vt              LVT

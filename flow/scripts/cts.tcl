@@ -504,7 +504,6 @@ if {$level eq "rob_top"} {
   # The fabric registers share shift_clk0 with the core registers in both
   # test modes, so their tree is brought to the same mean as well.
   set fabric_net [[[$block findInst u_test_clocking/u_fabric_mux] findITerm Y] getNet]
-  set branch_delays [dict create]
   set_propagated_clock [all_clocks]
   for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
@@ -549,23 +548,8 @@ if {$level eq "rob_top"} {
         add_buffer $net clkdelay_${key}_${pass}_$i $x [expr {$y + [um [expr {($i + 1) * $row_height}]]}]
       }
       incr added $buffers
-      dict incr branch_delays $key $buffers
     }
     if {$added == 0} break
-  }
-
-  # Every partition branch takes at least the delay buffers that the level
-  # asks for, counting those of the balance
-  if {[info exists partition_branch_buffers]} {
-    dict for {index entry} $branch_nets {
-      set net [lindex $entry 0]
-      set taken [expr {[dict exists $branch_delays $index] ? [dict get $branch_delays $index] : 0}]
-      lassign [[[driver_of $net] getInst] getLocation] x y
-      for {set i $taken} {$i < $partition_branch_buffers} {incr i} {
-        add_buffer $net clkdelay_${index}_routed_$i $x [expr {$y - [um [expr {($i + 1) * $row_height}]]}]
-      }
-      utl::info FLW 63 "partition $index branch: [expr {max($taken, $partition_branch_buffers)}] delay buffers"
-    }
   }
   unset_propagated_clock [all_clocks]
 }
