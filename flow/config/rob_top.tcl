@@ -124,6 +124,12 @@ set hold_margin           13
 # end holds a third fewer cells.
 set hold_cells            {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set slew_margin           25
+
+# The egress merge and ingress broadcast nets run 113 to 181 um along the
+# spine and arms. A BUFx2 on such a wire read 0.32 to 0.36 ns of slew at SS
+# once extracted, although repaired to the slew margin at global routing,
+# so no repair buffer drives more than 90 um.
+set max_wire_length       90
 set layer_adjustment      {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set diode_master          ""
 set route_setup_floor     -25

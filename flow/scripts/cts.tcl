@@ -244,7 +244,8 @@ if {$level eq "rob_top"} {
   # The nets that stitching made after placement get their first repair.
   unset_case_analysis [get_ports {scan_en test_mode}]
   estimate_parasitics -placement
-  repair_design -max_utilization [repair_limit]
+  set wire_args [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+  repair_design -max_utilization [repair_limit] {*}$wire_args
   load_constraints
 }
 
