@@ -46,6 +46,8 @@ backend-top-8            top       final   -11.4    -14.2    +1.3   0         0 
 signoff-partition-6      partition signoff +12.8    0.0      +2.1   0         0      4,311        d31c321
 signoff-top-full-2       top       signoff -12.4    -16.2    -3.2   0         0      6,393        d31c321
 own-checks-final         both      checks  -2.2     --       -19.0  --        --     --           d31c321
+clock-partition-1        partition final   -10.1    -13.7    +7.2   0         0      4,278        dad47e6 + margin 15 ps
+signoff-partition-7      partition signoff +22.4    0.0      +7.0   0         0      4,296        dad47e6
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -69,3 +71,5 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`clock_partition` (the balance of the partition's clock tree and
+  the sign-off run of the balanced partition)
