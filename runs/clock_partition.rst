@@ -140,9 +140,17 @@ which the tree builder made a BUFx24 and the trim sized down to BUFx12.
 The trim looks at arrival alone, and the clock tree stage times SS and FF
 only, so it cannot see the TT slew limit. Sized down to BUFx8, a leaf of
 30 registers read up to 59.7 ps at TT on extraction. The trim must stop
-short of the TT limit, by a slew bound on the leaf's pins at SS or by a
-shorter list for widely spread leaves. That change was not made, because
-a third candidate could not be routed and judged in the time left.
+short of the TT limit.
+
+The trim now leaves alone a leaf whose pins already read 55 ps at SS at
+the clock tree stage (``leaf_trim_slew``). At the stage of candidate 2
+the egress entry 2 leaf read 60.5 ps there after its trim, and the entry 3
+leaf read 70.0 ps as BUFx12 and 59.0 ps at TT on extraction. A third
+candidate with the bound was run to the clock tree stage only. Its worst
+register clock pin read 65.5 ps at SS (68.3 ps without the bound), and
+its sinks spread over 32.7 ps at SS and 22.5 ps at FF, as before. It was
+not routed and has no sign-off run, so the TT slew on extraction is not
+known.
 
 4. Not Checked
 ==============

@@ -101,8 +101,9 @@ set macro_gate_cell       ICGx8DC
 # The two gates of each bank have a buffer of their own beside the
 # register tree's second level. Every leaf driver, bank gates included,
 # gets a chain of BUFx4 at its input up to the latest leaf's mean, and a
-# leaf still early by more than 4 ps has its driver sized down
-# (clock_balance.tcl).
+# leaf still early by more than 4 ps has its driver sized down, unless its
+# pins already see 60 ps at SS (clock_balance.tcl). Trimmed without that
+# bound, a leaf read 62.8 ps at TT on extraction against the limit of 60.
 set macro_gate_buffer     BUFx12
 set leaf_balance          1
 set leaf_balance_buffer   BUFx4
@@ -110,6 +111,7 @@ set leaf_balance_passes   4
 set leaf_balance_step     37.0
 set leaf_trim_cells       {BUFx24 BUFx16f BUFx12 BUFx10 BUFx8}
 set leaf_trim_lead        4.0
+set leaf_trim_slew        55.0
 
 # Extraction read the rotator paths up to 25 ps worse and slews a few
 # percent higher than the global route's estimate. With the balanced tree

@@ -289,13 +289,18 @@ proc balance_leaves {root_net clock_name} {
 
   # A level that sets leaf_trim_cells then brings each leaf closer to the
   # latest than a whole buffer, by sizing its driver down the list one cell
-  # a pass while it leads by more than leaf_trim_lead.
+  # a pass while it leads by more than leaf_trim_lead. The stage times SS
+  # and FF only, so a leaf whose pins already see leaf_trim_slew at SS is
+  # left alone to keep the TT clock slew limit.
   if {[info exists ::leaf_trim_cells]} {
     set target [tcl::mathfunc::max {*}[dict values $means]]
+    set groups [leaf_groups $clock_name]
     for {set pass 0} {$pass < [llength $::leaf_trim_cells]} {incr pass} {
       set resized 0
       dict for {name mean} $means {
         if {$target - $mean <= $::leaf_trim_lead} continue
+        set slew [tcl::mathfunc::max {*}[lmap pin [dict get $groups $name] {get_property $pin slew_max}]]
+        if {$slew > $::leaf_trim_slew} continue
         set inst [$block findInst $name]
         regexp {^(.*)_ASAP7_75t_} [[$inst getMaster] getName] -> cell
         set index [lsearch -exact $::leaf_trim_cells $cell]
@@ -306,7 +311,8 @@ proc balance_leaves {root_net clock_name} {
       }
       detailed_placement
       estimate_parasitics -placement
-      set means [dict map {name pins} [leaf_groups $clock_name] {group_mean $pins}]
+      set groups [leaf_groups $clock_name]
+      set means [dict map {name pins} $groups {group_mean $pins}]
       set values [dict values $means]
       utl::info FLW 74 [format "leaf trim pass %d: %d drivers sized down, means %.1f to %.1f ps" \
         $pass $resized [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
