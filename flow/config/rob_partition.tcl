@@ -102,7 +102,7 @@ set macro_gate_cell       ICGx8DC
 # register tree's second level. Every leaf driver, bank gates included,
 # gets a chain of BUFx4 at its input up to the latest leaf's mean, and a
 # leaf still early by more than 4 ps has its driver sized down, unless its
-# pins already see 60 ps at SS (clock_balance.tcl). Trimmed without that
+# pins already see 55 ps at SS (clock_balance.tcl). Trimmed without that
 # bound, a leaf read 62.8 ps at TT on extraction against the limit of 60.
 set macro_gate_buffer     BUFx12
 set leaf_balance          1
