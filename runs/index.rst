@@ -55,6 +55,8 @@ repeat-route-1           partition route   +28.3    0.0      +10.1  0         0 
 repeat-cts-2             partition cts     +15.3    0.0      +10.0  --        --     4,272        2e8c46b
 repeat-groute-2          partition groute  +20.0    0.0      +9.2   0         --     4,282        2e8c46b
 added-cells              both      final   --       --       --     --        --     --           d31c321
+clock-partition-1        partition final   -10.1    -13.7    +7.2   0         0      4,278        dad47e6 + margin 15 ps
+signoff-partition-7      partition signoff +22.4    0.0      +7.0   0         0      4,296        dad47e6
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -84,3 +86,5 @@ The records are:
   the mirroring that made the clock tree stage differ)
 * :doc:`added_cells` (the placed cells of both levels by unit and class,
   and the paths that hold the top's hold buffers)
+* :doc:`clock_partition` (the balance of the partition's clock tree and
+  the sign-off run of the balanced partition)
