@@ -168,3 +168,13 @@ partition sink at SS stands about 10 ps later behind its clk pin than
 before (334.8 against 325.1 ps), and the flat insertion read 590.7 ps of
 the specification's 600 ps before, so the insertion limit will need
 watching once the top balances to 306 ps.
+
+5. Outcome
+==========
+
+The trial is kept out of the flow. Its routed candidate fails the
+partition's clock slew limit at TT, the bound that followed was not
+routed, and the partition's latency rose by 29 ps, which the top would
+add to a flat insertion already within 10 ps of the limit. The flow's
+clock tree stage is that of d31c321, and ``scripts/clock_sinks.tcl``
+stays as the measurement of a partition's sinks by driver.
