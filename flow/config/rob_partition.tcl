@@ -110,3 +110,18 @@ set layer_adjustment      {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set diode_master          ""
 set route_setup_floor     -25
 set droute_iterations     40
+
+# ==========================================================================
+# ECO on the routed database
+# ==========================================================================
+
+# Misses are read from extracted timing in every mode. Nets that the ECO
+# changes are estimated from placement until they are routed, so repair
+# aims at the flow's margins. The delay cell mends a test-mode hold miss,
+# about 12 ps a cell at FF.
+set eco_modes             {func shift capture}
+set eco_slew_margin       10
+set eco_setup_margin      10
+set eco_hold_margin       5
+set eco_delay_cell        HB1xp67_ASAP7_75t_R
+set eco_delay_cell_ps     12

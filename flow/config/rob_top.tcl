@@ -170,3 +170,19 @@ set leaf_gate_cell        ICGx4
 # reach aim 25 ps ahead of the rest, which with the balance's half step
 # keeps them within the 47 ps that port registers may stand from the mean.
 set leaf_port_offsets     {{in_valid in_data* in_tag*} -25.0}
+
+# ==========================================================================
+# ECO on the routed database
+# ==========================================================================
+
+# Misses are read from extracted timing in every mode. The egress merge
+# nets that the ECO buffers are estimated from placement until they are
+# routed, and extraction reads such slews up to 22% higher, so slew is
+# repaired to 20% below the limit. The delay cell mends a test-mode hold
+# miss, such as the core reset pin's, at about 12 ps a cell at FF.
+set eco_modes             {func shift capture}
+set eco_slew_margin       20
+set eco_setup_margin      10
+set eco_hold_margin       5
+set eco_delay_cell        HB1xp67_ASAP7_75t_R
+set eco_delay_cell_ps     12

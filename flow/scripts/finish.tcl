@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/corners.tcl
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/8_eco.odb
 set ::clock_tree_built 1
 load_constraints
 

@@ -1,0 +1,251 @@
+# ==========================================================================
+# eco.tcl
+# Timing and slew repair of the routed database
+# ==========================================================================
+
+source [file dirname [info script]]/corners.tcl
+
+set route_db $build_dir/7_route.odb
+set eco_db   $build_dir/8_eco.odb
+
+# ==========================================================================
+# Extracted timing
+# ==========================================================================
+
+# Extraction rewrites every wire of its session's database and drops the
+# router's patches, and constraints that count from clock arrivals can be
+# read once a session. Each mode and corner is therefore timed in a session
+# of its own, which writes no database.
+proc time_modes {database tag} {
+  global build_dir eco_modes corners threads script_dir
+  set spef $build_dir/$tag.spef
+  file delete -force $spef
+  foreach mode $eco_modes {
+    foreach corner $corners {
+      exec -ignorestderr env SIGNOFF_MODE=$mode ECO_CORNER=$corner ECO_TAG=$tag \
+        ECO_SPEF=$spef ECO_DATABASE=$database \
+        [info nameofexecutable] -no_init -no_splash -exit -threads $threads \
+        $script_dir/eco_timing.tcl >@ stdout 2>@ stderr
+    }
+  }
+}
+
+# Misses of a round by check: a list of {mode corner pin slack} for setup
+# and hold, and the most slew misses of any mode and corner
+proc read_misses {tag} {
+  global build_dir eco_modes corners
+  set misses [dict create setup {} hold {} slew 0]
+  foreach mode $eco_modes {
+    foreach corner $corners {
+      set file [open $build_dir/${tag}_${mode}_$corner.tsv]
+      foreach line [split [string trim [read $file]] "\n"] {
+        lassign [split $line "\t"] check pin value
+        if {$check eq "slew"} {
+          dict set misses slew [expr {max($value, [dict get $misses slew])}]
+        } else {
+          dict lappend misses $check [list $mode $corner $pin $value]
+        }
+      }
+      close $file
+    }
+  }
+  return $misses
+}
+
+time_modes $route_db 8_eco_start
+set misses [read_misses 8_eco_start]
+set setup_misses [dict get $misses setup]
+set hold_misses  [dict get $misses hold]
+set slew_misses  [dict get $misses slew]
+utl::info FLW 62 [format "8_eco_start: %d setup, %d hold and %d slew misses" \
+  [llength $setup_misses] [llength $hold_misses] $slew_misses]
+
+# A clean database goes on unchanged.
+if {[llength $setup_misses] == 0 && [llength $hold_misses] == 0 && $slew_misses == 0} {
+  utl::info FLW 63 "8_eco: nothing to repair, 7_route.odb passed on"
+  file copy -force $route_db $eco_db
+  file mtime $eco_db [clock seconds]
+  exit
+}
+
+# ==========================================================================
+# Database and parasitics
+# ==========================================================================
+read_db $route_db
+restrict_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+  -clock $min_clock_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Placement estimates first, so that the repairs estimate the nets that
+# they change, then the extracted wires of every other net. The
+# constraints come last, as in the timing sessions.
+load_parasitic_models
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/8_eco_start.spef
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+set ::clock_tree_built 1
+load_constraints
+report_stage 8_eco_start
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# ==========================================================================
+# Repairs
+# ==========================================================================
+global_route -start_incremental
+
+# Hold misses of the test modes cannot be timed in this session. Their
+# endpoints get delay cells ahead of the functional repairs, which then
+# see them.
+set delay_pins [dict create]
+foreach miss $hold_misses {
+  lassign $miss mode corner pin slack
+  if {$mode eq "func"} {
+    continue
+  }
+  if {![dict exists $delay_pins $pin] || $slack < [dict get $delay_pins $pin]} {
+    dict set delay_pins $pin $slack
+  }
+}
+set delay_count 0
+unset_dont_use $eco_delay_cell
+dict for {pin slack} $delay_pins {
+  set cells [expr {int(ceil(($eco_hold_margin - $slack) / $eco_delay_cell_ps))}]
+  utl::info FLW 64 [format "%s: hold %.1f ps in a test mode, %d %s" $pin $slack $cells $eco_delay_cell]
+  for {set index 0} {$index < $cells} {incr index} {
+    insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] \
+      -buffer_name eco_delay_$delay_count -net_name eco_delay_net_$delay_count
+    incr delay_count
+  }
+}
+set_dont_use $eco_delay_cell
+
+if {$slew_misses > 0} {
+  repair_design -slew_margin $eco_slew_margin -max_utilization [repair_limit]
+}
+if {[llength $setup_misses] > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization [repair_limit]
+}
+set func_hold 0
+foreach miss $hold_misses {
+  if {[lindex $miss 0] eq "func"} {
+    set func_hold 1
+  }
+}
+if {$func_hold} {
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [repair_limit]
+  if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+  }
+}
+
+# ==========================================================================
+# Placement of new and resized cells
+# ==========================================================================
+
+# Every other cell is locked, so that only the new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# Nets of new, resized, moved or removed cells lose their wires and are
+# routed again.
+set reroute [dict create]
+set added 0
+set modified 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+    incr modified
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+set removed 0
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    foreach net_name [lindex $record 2] {
+      dict set reroute $net_name 1
+    }
+  }
+}
+foreach net_name [dict keys $reroute] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 65 [format "8_eco: %d cells added, %d removed, %d resized or moved, %d nets routed again" \
+  $added $removed $modified [dict size $reroute]]
+
+global_route -end_incremental -allow_congestion
+detailed_route \
+  -output_drc $build_dir/8_eco_drc.rpt \
+  -output_maze $build_dir/8_eco_maze.log \
+  -droute_end_iter $droute_iterations \
+  -drc_report_iter_step 10 \
+  -verbose 1
+set markers [drt::detailed_route_num_drvs]
+utl::info FLW 66 "8_eco: $markers routing markers"
+
+write_db $eco_db
+
+# ==========================================================================
+# Extracted timing of the result
+# ==========================================================================
+time_modes $eco_db 8_eco
+set misses [read_misses 8_eco]
+utl::info FLW 67 [format "8_eco: %d setup, %d hold and %d slew misses left" \
+  [llength [dict get $misses setup]] [llength [dict get $misses hold]] [dict get $misses slew]]
+if {$markers > 0} {
+  utl::warn FLW 68 "8_eco: detailed routing left $markers markers"
+}
