@@ -186,8 +186,7 @@ check_placement -verbose
 # Routing
 # ==========================================================================
 
-# Nets of new, resized, moved or removed cells lose their wires and are
-# routed again.
+# Nets of new, resized, moved or removed cells
 set reroute [dict create]
 set added 0
 set modified 0
@@ -218,13 +217,17 @@ dict for {name record} $before {
     }
   }
 }
-foreach net_name [dict keys $reroute] {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+
+# With only those wires removed, detailed routing stopped in its third pass
+# on a pin of an untouched register without an access point (DRT-1231).
+# Every signal wire is removed, and the guides of the nets left as they
+# were keep their routes close to the old ones.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 65 [format "8_eco: %d cells added, %d removed, %d resized or moved, %d nets routed again" \
+utl::info FLW 65 [format "8_eco: %d cells added, %d removed, %d resized or moved, %d nets changed" \
   $added $removed $modified [dict size $reroute]]
 
 global_route -end_incremental -allow_congestion
