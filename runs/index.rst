@@ -46,6 +46,7 @@ backend-top-8            top       final   -11.4    -14.2    +1.3   0         0 
 signoff-partition-6      partition signoff +12.8    0.0      +2.1   0         0      4,311        d31c321
 signoff-top-full-2       top       signoff -12.4    -16.2    -3.2   0         0      6,393        d31c321
 own-checks-final         both      checks  -2.2     --       -19.0  --        --     --           d31c321
+eco-top-1                top       eco     +6.7     0.0      -2.7   --        0      6,441        083e7cb
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -69,3 +70,5 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`eco` (the cause of the probe ECO's markers, and the ECO stage on
+  the routed top)

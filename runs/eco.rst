@@ -1,0 +1,154 @@
+.. ==========================================================================
+.. eco.rst
+.. ECO stage on the routed top
+.. ==========================================================================
+
+=========================
+ECO on the Routed Top
+=========================
+
+1. Probe
+========
+
+The probe ECO on the routed top of d31c321 (Top Sign-off from a Clean
+Checkout, section 4) extracted the routed database in its own session,
+repaired slew, setup and hold on those parasitics, placed the new and
+resized cells with every other cell locked, removed the wires of the 168
+nets that they touched and routed again incrementally. Its log shows the
+extraction ahead of the first repair, with no database read in between::
+
+    [INFO RCX-0045] Extract 37886 nets, 388770 rsegs, 388770 caps, 547323 ccs
+    [INFO FLW-0040] 7_eco_start: 35894 cells, 6392.6 um2, slow setup -11.4 ps ...
+    [INFO RSZ-0038] Inserted 74 buffers in 82 nets.
+    [INFO FLW-0080] ECO: 82 cells new, resized or moved, 168 nets routed again
+        Completing 30% with 664608 violations.
+        Completing 60% with 1086698 violations.
+
+The first pass of the router's own run on the same database had 3,659
+markers at 30%. The cause was found on the unchanged routed database
+(``7_route.odb`` of d31c321), without any ECO edit. Each net's wire was
+decoded before and after ``extract_parasitics`` in one session. The
+extractor writes every wire back as a tree, and the router's patches are
+lost, as the following table shows.
+
+=========================== ============ ================
+Wire item (37,810 nets)     As routed    After extraction
+=========================== ============ ================
+Paths                       792,211      37,810
+Points                      1,107,906    417,098
+Vias                        401,000      401,000
+Patches (RECT)              58,258       0
+Junctions                   0            48,383
+Pin references              0            125,838
+=========================== ============ ================
+
+The router's rule check (``drt::check_drc``) was then run on both
+databases. As routed, it found 145 markers (corner spacing, end of line
+keep-out, spacing, end of line, and min width, all on M2 to M6). After
+extraction it found 79,377, the checker's limit of 10,000 in each class
+for short, spacing, corner spacing, end of line, end of line keep-out,
+min area and rect-only, and 9,376 enclosure markers, over M2 to M7. The
+probe therefore handed the router a database whose every net had lost its
+patches and was laid out again by the extractor. The new cells, the
+removed wires, the guides and the fill are not the cause. The routed
+database holds no fill (the finish stage adds it), and the stage below
+routed an ECO five times the probe's size from the same database with
+new guides and removed wires, without extraction in its session, and its
+first pass read 2,120 markers at 30%.
+
+2. Stage
+========
+
+The ECO stage (``make eco-LEVEL``, ``flow/scripts/eco.tcl``) reads
+``7_route.odb`` and writes ``8_eco.odb``, which the finish stage reads.
+Extraction runs only in sessions that write no database
+(``flow/scripts/eco_timing.tcl``), one for each mode and corner, with the
+kit's extraction rules read for the corner as in the finish stage. Those
+sessions read the sequential views without the clock gates' ``when``
+condition on CLK to GCLK. With the kit's views, a gate whose enable is
+held in the test modes stops the shift clock, so the slice registers go
+untimed, and a first trial read the core reset hold at +6.3 ps at FF
+where sign-off reads -3.2 ps.
+
+A database with no setup, hold or slew miss in any mode and corner is
+copied to ``8_eco.odb`` unchanged. Otherwise the ECO session reads the
+routed database and the extracted parasitics for each corner (placement
+estimates first, so that the nets that the repairs change are estimated),
+and makes the following edits in this order:
+
+1. a delay cell (``eco_delay_cell``) ahead of each endpoint that misses
+   hold in a test mode, one for each ``eco_delay_cell_ps`` short of
+   ``eco_hold_margin``, since this session times func only,
+2. ``repair_design`` to ``eco_slew_margin`` percent below the limit,
+3. ``repair_timing -setup`` to ``eco_setup_margin``, and
+   ``repair_timing -hold`` to ``eco_hold_margin`` where func misses hold.
+
+The new and resized cells are then placed with every other cell locked,
+every signal and clock wire is removed (the guides are kept), and global
+routing ends its incremental run ahead of detailed routing. Every mode
+and corner is timed again on the extracted result.
+
+A first run removed only the wires of the 774 nets on new or resized
+cells. Its first two passes went from 7,919 markers to 224, and the third
+stopped on a register of the egress FIFO that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_egress_fifo/g_entry\[7\].g_slice\[0\].data_slice\[9\]_reg/D does not have access point
+
+The stage therefore removes every wire and routes the whole top again
+from the guides.
+
+3. Result
+=========
+
+The stage ran as ``make eco-rob_top`` on the routed top of d31c321 at
+083e7cb (eco-top-1), with the partition's outputs and ``7_route.odb``
+held, since the new settings in the level's configuration change the
+stamps of every stage. The timing figures before and after are those of
+the stage's own sessions, each of one mode and corner on extracted
+parasitics. Before the ECO they equal the whole sign-off run of d31c321
+(signoff-top-full-2) to 0.1 ps. The figures are listed in the following
+table, with hold and slew counted in endpoints and pins.
+
+=============================== ======================= =======================
+Figure                          Before (d31c321)        After (eco-top-1)
+=============================== ======================= =======================
+func setup, SS                  -12.4 ps, 3 endpoints   +6.7 ps
+func hold, FF                   +1.3 ps                 -0.4 ps, 1 endpoint
+shift and capture setup, SS     0.0 ps (lockup latches) 0.0 ps (lockup latches)
+shift and capture hold, SS      +4.2 ps                 +15.8 ps
+shift and capture hold, FF      -3.2 ps, 2 endpoints    -2.7 ps, 1 endpoint
+Slew misses, SS, every mode     44 (worst 0.363 ns)     0
+Router markers                  over 1,086,698 (probe)  0 after 12 passes
+Cells added, resized            77, 4 (probe)           383, 36
+Cells and area                  35,894, 6,392.6 um2     36,277, 6,441.4 um2
+Run time of the stage           --                      53.6 minutes
+=============================== ======================= =======================
+
+The ECO inserted 381 slew buffers on 386 nets and resized 32 cells
+(``repair_design`` at a 20% margin), swapped 4 cells to LVT on the
+ingress data paths and put one HB1xp67 ahead of the core reset
+synchronizer's first stage and of ``u_egress_merge/merge_low_data[196]``,
+the two test-mode hold endpoints. The router went from 14,853 markers
+after its first pass to none after its twelfth.
+
+The slew misses and the setup miss are cleared, and so is the core reset
+hold. Routing every net again moved hold on paths that the ECO did not
+touch, so two new hold misses stand at FF::
+
+    func            u_egress_merge/merge_high_data[413]_reg/D                  -0.38 ps
+    shift, capture  u_ingress_port/g_skid_slice[7].skid_slice[5]_reg/D         -2.72 ps
+
+A second round of the stage on ``8_eco.odb`` would mend both with delay
+cells, but it was not run. The finish stage read ``8_eco.odb`` and wrote
+the GDS (setup +7.1 ps at SS and hold -5.2 ps at FF in its two-corner
+report).
+
+4. Not Checked
+==============
+
+The sign-off command was started on the finished layout
+(``--only layout,timing``), and its result was not in when this record
+was written, so the figures above are the stage's own. The partition was
+not run through the stage, so its pass-through of a clean database is
+untested. The stage times the test modes but repairs them only with delay
+cells at hold endpoints, and a setup miss in a test mode would be left.

@@ -26,9 +26,12 @@ crossings, placement, grid, macros, parasitics, routing, power, IR drop,
 corners, clocks, exceptions, constraints, DRC, LVS, levels and record. It
 misses on slack by 12.4 ps of setup on three ingress data paths and 3.2 ps
 of hold on the core reset pin in test modes, on 44 slew pins of the egress
-merge nets, and on mutants (25 of 30 against 26). No ECO stage has been
-written yet. Every miss stands in `signoff/pending` with its figure,
-together with those of the project's own checks.
+merge nets, and on mutants (25 of 30 against 26). Every miss stands in
+`signoff/pending` with its figure, together with those of the project's
+own checks. An ECO stage on the routed database (`make eco-LEVEL`,
+runs/eco.rst) cleared the setup, slew and core reset misses on that top
+in its own extracted timing (eco-top-1), and left two new hold misses at
+FF of up to 2.7 ps. No whole sign-off run has judged its layout yet.
 
 These results come from one clean checkout, built in steps rather than by
 a single `make signoff`: `make signoff-rob_partition` from an empty build
