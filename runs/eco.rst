@@ -51,10 +51,10 @@ min area and rect-only, and 9,376 enclosure markers, over M2 to M7. The
 probe therefore handed the router a database whose every net had lost its
 patches and was laid out again by the extractor. The new cells, the
 removed wires, the guides and the fill are not the cause. The routed
-database holds no fill (the finish stage adds it), and the stage below
-routed an ECO five times the probe's size from the same database with
-new guides and removed wires, without extraction in its session, and its
-first pass read 2,120 markers at 30%.
+database holds no fill (the finish stage adds it), and the first run of
+the stage below routed an ECO five times the probe's size from the same
+database with new guides and removed wires, without extraction in its
+session, and its first pass read 2,120 markers at 30%.
 
 2. Stage
 ========
@@ -67,8 +67,11 @@ kit's extraction rules read for the corner as in the finish stage. Those
 sessions read the sequential views without the clock gates' ``when``
 condition on CLK to GCLK. With the kit's views, a gate whose enable is
 held in the test modes stops the shift clock, so the slice registers go
-untimed, and a first trial read the core reset hold at +6.3 ps at FF
-where sign-off reads -3.2 ps.
+untimed. The constraints are read after the parasitics, because they
+choose their reference registers from the clock arrivals. A first trial
+with the kit's views and the constraints read first gave the core reset
+hold as +6.3 ps at FF, and +1.8 ps with the order mended, where sign-off
+reads -3.2 ps.
 
 A database with no setup, hold or slew miss in any mode and corner is
 copied to ``8_eco.odb`` unchanged. Otherwise the ECO session reads the
