@@ -57,6 +57,7 @@ repeat-groute-2          partition groute  +20.0    0.0      +9.2   0         --
 added-cells              both      final   --       --       --     --        --     --           d31c321
 clock-partition-1        partition final   -10.1    -13.7    +7.2   0         0      4,278        dad47e6 + margin 15 ps
 signoff-partition-7      partition signoff +22.4    0.0      +7.0   0         0      4,296        dad47e6
+eco-top-1                top       eco     +6.7     0.0      -2.7   --        0      6,441        083e7cb
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -88,3 +89,5 @@ The records are:
   and the paths that hold the top's hold buffers)
 * :doc:`clock_partition` (the balance of the partition's clock tree and
   the sign-off run of the balanced partition)
+* :doc:`eco` (the cause of the probe ECO's markers, and the ECO stage on
+  the routed top)
