@@ -15,7 +15,8 @@ SHELL        := /bin/bash
 
 FLOW_DIR     ?= flow
 BUILD_ROOT   ?= build
-THREADS      := 4
+# Results repeat exactly only at one thread count, pinned here
+THREADS      := 8
 ASAP7_USE_VT ?= RVT LVT
 LEVELS       := rob_partition rob_top
 MODES        := func shift capture
