@@ -46,6 +46,7 @@ backend-top-8            top       final   -11.4    -14.2    +1.3   0         0 
 signoff-partition-6      partition signoff +12.8    0.0      +2.1   0         0      4,311        d31c321
 signoff-top-full-2       top       signoff -12.4    -16.2    -3.2   0         0      6,393        d31c321
 own-checks-final         both      checks  -2.2     --       -19.0  --        --     --           d31c321
+backend-top-9            top       final   -26.2    --       -25.2  0         0      7,459        b323ea0
 handoff-1                both      views   --       --       --     --        --     --           d31c321
 repeat-place-1           partition place   +54.3    0.0      --     --        --     --           8164eb3
 repeat-cts-1             partition cts     +16.5    0.0      +5.9   --        --     4,272        8164eb3
@@ -81,6 +82,8 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`backend_top_9` (a trial of a fixed partition branch delay and a
+  wire limit on repair buffers at the top)
 * :doc:`handoff` (the hand-off views of both levels, their SDC read back,
   and the shift and BIST simulations on the hand-off netlists)
 * :doc:`repeatability` (the partition's stages run twice on one input, and
