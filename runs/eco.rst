@@ -141,17 +141,21 @@ touch, so two new hold misses stand at FF::
     func            u_egress_merge/merge_high_data[413]_reg/D                  -0.38 ps
     shift, capture  u_ingress_port/g_skid_slice[7].skid_slice[5]_reg/D         -2.72 ps
 
-A second round of the stage on ``8_eco.odb`` would mend both with delay
-cells, but it was not run. The finish stage read ``8_eco.odb`` and wrote
+A second round of the stage would mend both with delay cells, but it was
+not run. The finish stage read ``8_eco.odb`` and wrote
 the GDS (setup +7.1 ps at SS and hold -5.2 ps at FF in its two-corner
 report).
 
-4. Not Checked
-==============
+4. Sign-off
+===========
 
-The sign-off command was started on the finished layout
-(``--only layout,timing``), and its result was not in when this record
-was written, so the figures above are the stage's own. The partition was
-not run through the stage, so its pass-through of a clean database is
-untested. The stage times the test modes but repairs them only with delay
-cells at hold endpoints, and a setup miss in a test mode would be left.
+The sign-off command judged the finished layout with ``--only
+layout,timing`` (signoff-eco-top-1). Placement, grid, macros, routing,
+power, IR drop, corners, parasitics, clocks, sdc, constrained and
+exceptions passed, and electrical passed every item, so its pending row
+is removed. Slack read the same two hold misses as the stage, -0.38 ps in
+func and -2.72 ps in shift and capture at FF. The other checks were not
+run on this layout. The partition was not run through the stage, so its
+pass-through of a clean database is untested, and a setup miss in a test
+mode would be left by the stage, which mends the test modes only with
+delay cells at hold endpoints.

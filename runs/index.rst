@@ -47,6 +47,7 @@ signoff-partition-6      partition signoff +12.8    0.0      +2.1   0         0 
 signoff-top-full-2       top       signoff -12.4    -16.2    -3.2   0         0      6,393        d31c321
 own-checks-final         both      checks  -2.2     --       -19.0  --        --     --           d31c321
 eco-top-1                top       eco     +6.7     0.0      -2.7   --        0      6,441        083e7cb
+signoff-eco-top-1        top       signoff +6.7     0.0      -2.7   --        0      6,442        502ddd1
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,

@@ -30,8 +30,9 @@ merge nets, and on mutants (25 of 30 against 26). Every miss stands in
 `signoff/pending` with its figure, together with those of the project's
 own checks. An ECO stage on the routed database (`make eco-LEVEL`,
 runs/eco.rst) cleared the setup, slew and core reset misses on that top
-in its own extracted timing (eco-top-1), and left two new hold misses at
-FF of up to 2.7 ps. No whole sign-off run has judged its layout yet.
+(eco-top-1), which a sign-off run of layout and timing confirmed
+(signoff-eco-top-1), and left two new hold misses at FF of up to 2.7 ps.
+No whole sign-off run has judged that layout yet.
 
 These results come from one clean checkout, built in steps rather than by
 a single `make signoff`: `make signoff-rob_partition` from an empty build
