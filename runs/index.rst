@@ -59,6 +59,7 @@ added-cells              both      final   --       --       --     --        --
 clock-partition-1        partition final   -10.1    -13.7    +7.2   0         0      4,278        dad47e6 + margin 15 ps
 signoff-partition-7      partition signoff +22.4    0.0      +7.0   0         0      4,296        dad47e6
 eco-top-1                top       eco     +6.7     0.0      -2.7   --        0      6,441        083e7cb
+signoff-eco-top-1        top       signoff +6.7     0.0      -2.7   --        0      6,442        502ddd1
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
