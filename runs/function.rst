@@ -257,6 +257,73 @@ mutant probe                mutants                 Open, the same run fails wit
 Both failures stood in ``signoff/pending`` until the RTL refused the
 access (section 1.2). Gate simulation was not run.
 
+1.4 Partition bench at a release
+--------------------------------
+
+At a release the sign-off command counts only the bench of the design's own
+JSON in its coverage and mutant checks, and not the extra benches. For the
+partition that bench was ``rob_tb``, which reaches the partition only
+through ``rob_top``. The release run of the build of 3d8d01f
+(``rob_partition_release``) failed on mutants alone, with these lines:
+
+.. code-block:: text
+
+   all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+Four of the release survivors need a beat stored in the ingress buffer: its
+head select bit 160, the slot bit of entry 4, the read select bit 2 and the
+bypass with ``empty`` stuck at 0. The buffer stores only while the
+partition's BIST runs, and the top starts BIST only when idle (section 1.1).
+In the same release run ``rob_tb`` never took the buffer's push, pop and
+count branches, so no new check inside the top's runs can catch them. The BIST step restarting at 4 changes only the partition's BIST
+length, from 775 to 1,007 cycles, which the top hides behind the 2,560
+cycles of its table March C-.
+
+``tb/partition_tb.sv`` is therefore now the bench of the partition's design
+JSON, and ``rob_tb`` with its twelve runs is an extra bench of the
+partition's configuration. The ``bist_fault`` run uses
+``+macro_fault=gen_bank:0:1:1`` on the standard register file model, the
+same stuck bit at address 1 in every bank, and the separate stuck-bit model
+was removed. The bench also checks that ``bist_busy`` lasts exactly 775
+cycles: 128 steps in each of the six March C- elements, one more in each of
+the four with a read and a write for the trailing write, and three drain
+steps. The RTL and the top's configuration are unchanged.
+
+``signoff run signoff/rob_partition.toml --only
+lock,design,bench,coverage,mutants`` (run ``signoff_pmut``, e997223 with
+these changes) passed every check. The figures against those of the 3d8d01f
+build are listed in the following table, where the release figures are the
+ones that the sign-off command reports for the design's own bench alone.
+
+================================ ======================== ==========================
+Figure                           3d8d01f                  This change
+================================ ======================== ==========================
+Bench runs of the design JSON    12 of 12 (``rob_tb``)    4 of 4 (``partition_tb``)
+Lines covered                    100% (270/270)           100% (270/270)
+Lines covered at a release       95.2%                    100%
+Branches covered                 100% (112/112)           100% (112/112)
+Branches covered at a release    94.6%                    100%
+Mutants caught, all modules      27 of 30                 27 of 30
+Mutants caught at a release      25 of 30                 27 of 30
+Control logic                    18 of 20                 19 of 20
+Control logic at a release       16 of 20                 19 of 20
+================================ ======================== ==========================
+
+The four survivors are those of section 2 less the BIST step: the two
+inverted clocks into gated clock cells, the bank 7 macro write enable
+stuck at 1 behind its own clock gate, and the reset value of the BIST
+element, which every start overwrites.
+
+``--release`` cannot be combined with ``--only`` ("a release runs every
+check: drop --only"), so no release run was made. Gate simulation was run
+on its own (``signoff_pmut_gates``) on copies of the synthesized and final
+netlists of the 3d8d01f build and passed 8 of 8 items, each run from three
+random starts and from all ones. The synthesis stamp hashes the design
+JSON, so the next build reruns synthesis. A hand run of the synthesis
+script gave a netlist identical to that of 3d8d01f, so the later stages
+keep their stamps. No other check was run.
+
 2. Partition
 ============
 
@@ -281,6 +348,8 @@ cycle to an edge where nothing reads the word; a write enable whose clock is
 already gated by the same enable; the BIST pass counter restarting at 4,
 which shortens the test but still reads every word as 0 and 1; and the reset
 value of the BIST pass state, which every start overwrites.
+The BIST pass counter is caught since section 1.4 by a check of the BIST
+length.
 
 3. Weakness
 ===========

@@ -170,15 +170,19 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # ==========================================================================
-# Partition benches
+# Benches
 # ==========================================================================
 
-# The partition's own bench reaches its ingress buffer and credit stall,
-# which rob_top never uses outside BIST
+# The partition inside rob_top, with the top's twelve runs. It never fills
+# the ingress buffer, because the top starts BIST only when idle, so the
+# partition's own bench is the one in designs/rob_partition.json.
 [[extra_bench]]
-top      = "partition_tb"
+top      = "rob_tb"
 files    = ["rtl/common/rob_pkg.sv",
             "rtl/common/clock_gate.sv",
+            "rtl/common/clock_mux.sv",
+            "rtl/common/synchronizer.sv",
+            "rtl/common/reset_sync.sv",
             "rtl/partition/partition_ingress_buffer.sv",
             "rtl/partition/partition_write_rotator.sv",
             "rtl/partition/bank_ram.sv",
@@ -187,27 +191,37 @@ files    = ["rtl/common/rob_pkg.sv",
             "rtl/partition/partition_egress_buffer.sv",
             "rtl/partition/partition_bist.sv",
             "rtl/partition/rob_partition.sv",
+            "rtl/top/ingress_port.sv",
+            "rtl/top/table_ram.sv",
+            "rtl/top/ingress_lookup.sv",
+            "rtl/top/ingress_distribute.sv",
+            "rtl/top/scoreboard.sv",
+            "rtl/top/egress_merge.sv",
+            "rtl/top/egress_fifo.sv",
+            "rtl/top/egress_port.sv",
+            "rtl/top/ahb_slave.sv",
+            "rtl/top/ahb_bridge.sv",
+            "rtl/top/core_registers.sv",
+            "rtl/top/bist_control.sv",
+            "rtl/top/test_clocking.sv",
+            "rtl/top/rob_top.sv",
             "rtl/macros/fakeregfile_128x64.v",
-            "tb/partition_tb.sv"]
-plusargs = ["+test=traffic", "+test=bist", "+test=reset"]
-
-# The same bench on a register file model with a stuck read bit, for the
-# BIST fail bits
-[[extra_bench]]
-top      = "partition_tb"
-files    = ["rtl/common/rob_pkg.sv",
-            "rtl/common/clock_gate.sv",
-            "rtl/partition/partition_ingress_buffer.sv",
-            "rtl/partition/partition_write_rotator.sv",
-            "rtl/partition/bank_ram.sv",
-            "rtl/partition/partition_read_sequencer.sv",
-            "rtl/partition/partition_read_rotator.sv",
-            "rtl/partition/partition_egress_buffer.sv",
-            "rtl/partition/partition_bist.sv",
-            "rtl/partition/rob_partition.sv",
-            "tb/faulty/fakeregfile_128x64.v",
-            "tb/partition_tb.sv"]
-plusargs = ["+test=bist_fault"]
+            "rtl/macros/fakeram7_256x32.v",
+            "rtl/macros/fakeram_256x64.v",
+            "tb/rob_tb.sv"]
+inc      = ["rtl/macros"]
+plusargs = ["+test=workload",
+            "+test=backpressure",
+            "+test=mixed",
+            "+test=slots",
+            "+test=tables",
+            "+test=reset_core",
+            "+test=reset_fabric",
+            "+test=reset_random",
+            "+test=bist",
+            "+test=bist_fault +macro_fault=partition0.*gen_bank5:33:1:40,partition1.*gen_bank2:0:0:0,partition2.*gen_bank7:63:1,partition3.*gen_bank0:62:0:127,descriptor:31:1:255,descriptor:4:0:17",
+            "+test=registers +macro_fault=gen_bank:9:1:112,descriptor:5:0:100,schedule:50:1:200",
+            "+test=test_mode +macro_fault=gen_bank:62:0:127,schedule:40:0:250,schedule:3:1:251"]
 
 # ==========================================================================
 # Macros

@@ -17,6 +17,7 @@ module partition_tb;
   localparam int LATE_CREDIT_CYCLES = 150;
   localparam int BIST_START_CYCLES  = 8;
   localparam int BIST_CYCLES        = 20000;
+  localparam int BIST_BUSY_CYCLES   = 6 * BANK_WORDS + 4 + 3;
   localparam int QUIET_CYCLES       = 4;
   localparam int IN_CREDIT_LATENCY  = 2;
   localparam int LANDED_LATENCY     = 8;
@@ -224,6 +225,30 @@ module partition_tb;
     forever begin
       #(low_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // BIST length
+  // ------------------------------------------------------------------------
+
+  // Each of the six March C- elements takes one step per word, and the four
+  // with a read and a write one more for the trailing write, then three
+  // drain steps. A run cut by reset is not judged.
+  int bist_length = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bist_length = 0;
+    end
+    else if (bist_busy) begin
+      bist_length++;
+    end
+    else if (bist_length != 0) begin
+      if (bist_done && bist_length != BIST_BUSY_CYCLES)
+        fail($sformatf("bist_busy for %0d cycles, a March C- of %0d words takes %0d", bist_length, BANK_WORDS,
+                       BIST_BUSY_CYCLES));
+      bist_length = 0;
     end
   end
 
@@ -570,7 +595,7 @@ module partition_tb;
     check_idle("second BIST");
   endtask
 
-  // Needs the register file model with a stuck bit, which every bank's March C- must find
+  // Needs a stuck read bit in every bank (+macro_fault), which every bank's March C- must find
   task automatic test_bist_fault();
     run_bist();
     while (!bist_done && bist_busy) @(negedge clk);
