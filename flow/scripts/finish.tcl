@@ -5,7 +5,56 @@
 
 source [file dirname [info script]]/corners.tcl
 
-read_db $build_dir/8_eco.odb
+# ==========================================================================
+# ECO acceptance
+# ==========================================================================
+
+# The ECO's database is taken only if it leaves no miss worse than it
+# found, and no more slew misses. Repair buffers that legalization moved
+# far from their nets once left the top 1.75 ns short of setup. The ECO
+# timed its result after writing its database, so older tables are not
+# its own.
+proc eco_misses {tag} {
+  global build_dir eco_modes corners
+  set worst 0.0
+  set slews 0
+  foreach mode $eco_modes {
+    foreach corner $corners {
+      set file [open $build_dir/${tag}_${mode}_$corner.tsv]
+      foreach line [split [string trim [read $file]] "\n"] {
+        lassign [split $line "\t"] check pin value
+        if {$check eq "slew"} {
+          set slews [expr {max($slews, $value)}]
+        } elseif {$check in {setup hold}} {
+          set worst [expr {min($worst, $value)}]
+        } else {
+          utl::error FLW 90 "${tag}_${mode}_$corner.tsv: unread line '$line'"
+        }
+      }
+      close $file
+    }
+  }
+  return [list $worst $slews]
+}
+
+set database 8_eco
+set eco_mtime [file mtime $build_dir/8_eco.odb]
+set own_tables 0
+foreach table [glob -nocomplain $build_dir/8_eco_{func,shift,capture}_{slow,fast}.tsv] {
+  if {[file mtime $table] >= $eco_mtime} {
+    incr own_tables
+  }
+}
+if {$own_tables > 0} {
+  lassign [eco_misses 8_eco_start] start_worst start_slews
+  lassign [eco_misses 8_eco] end_worst end_slews
+  if {$end_worst < $start_worst || $end_slews > $start_slews} {
+    set database 7_route
+  }
+  utl::info FLW 91 [format "ECO: worst miss %.1f to %.1f ps, slew misses %d to %d, %s.odb taken" \
+    $start_worst $end_worst $start_slews $end_slews $database]
+}
+read_db $build_dir/$database.odb
 set ::clock_tree_built 1
 load_constraints
 
