@@ -1,11 +1,4 @@
 name,figure,value
-rob_partition,bench_backpressure_egress_beats,1536
-rob_partition,bench_cycles,5768
-rob_partition,bench_egress_residues_per_cycle,16
-rob_partition,bench_ingress_residues_per_cycle,16
-rob_partition,bench_mixed_egress_residues_per_cycle,9.167
-rob_partition,bench_release_latency_cycles,18
-rob_partition,bench_slot_reuse_stall_cycles,61
 rob_partition,cell_area_um2,4305.15
 rob_partition,core_area_um2,11957.4
 rob_partition,die_area_um2,12434.5
@@ -13,7 +6,7 @@ rob_partition,excepted_endpoints,0
 rob_partition,exceptions,2
 rob_partition,hold_slack_ns,0.00468
 rob_partition,period_ns,0.941
-rob_partition,power_mw,20.272
+rob_partition,power_mw,23.8186
 rob_partition,setup_slack_ns,0.017733
 rob_partition,synth_cells,20373
 rob_partition,timed_endpoints,45817
