@@ -12,22 +12,22 @@ rob_partition,synth_cells,20373
 rob_partition,timed_endpoints,45817
 rob_partition,wire_length_um,253609
 rob_top,bench_backpressure_egress_beats,1536
-rob_top,bench_cycles,5760
+rob_top,bench_cycles,5768
 rob_top,bench_egress_residues_per_cycle,16
 rob_top,bench_ingress_residues_per_cycle,16
 rob_top,bench_mixed_egress_residues_per_cycle,9.167
-rob_top,bench_release_latency_cycles,16
+rob_top,bench_release_latency_cycles,18
 rob_top,bench_slot_reuse_stall_cycles,61
-rob_top,cell_area_um2,6393.26
+rob_top,cell_area_um2,7464.58
 rob_top,core_area_um2,74796.1
 rob_top,die_area_um2,75987.2
 rob_top,excepted_endpoints,198
 rob_top,exceptions,13
-rob_top,hold_slack_ns,-0.003154
+rob_top,hold_slack_ns,0.000911
 rob_top,max_delays_ns,3.441
 rob_top,period_ns,0.941
-rob_top,power_mw,108.455
-rob_top,setup_slack_ns,-0.012421
-rob_top,synth_cells,23867
-rob_top,timed_endpoints,68753
-rob_top,wire_length_um,673402
+rob_top,power_mw,128.569
+rob_top,setup_slack_ns,-0.015284
+rob_top,synth_cells,25829
+rob_top,timed_endpoints,75116
+rob_top,wire_length_um,693864
