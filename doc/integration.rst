@@ -14,8 +14,9 @@ the ingress stream on the west edge, basis extension takes the egress stream
 on the east edge, the AHB-Lite fabric connects on the north edge and the test
 pins lie on the south edge. Ports, registers and behaviour are given in the
 Beaminster-ROB Interface document. A figure below is measured where the run
-that gave it is named, and planned otherwise. Figures measured on the build
-of d31c321 will be replaced by those of the release build.
+that gave it is named, and planned otherwise. Figures of section 1.1 come
+from the release build (run release-1), and the others from the build of
+d31c321 where that is named.
 
 1. Clocks
 =========
@@ -46,8 +47,8 @@ within 100 ps of the others.
 1.1 Core clock insertion
 ------------------------
 
-The insertion of ``core_clk`` was measured on the build of d31c321 in the
-hand-off view sessions, one for each corner. The pin is driven by a BUFx4,
+The insertion of ``core_clk`` was measured on the release build (run
+release-1) in the hand-off view sessions, one for each corner. The pin is driven by a BUFx4,
 as in the constraints, and every figure counts from the input of the port
 buffer behind the pin and lies midway between the early and late arrival
 with the 5% derates, as the sign-off takes the mean. The figures are listed
@@ -57,26 +58,26 @@ in the following table, in ps.
 Corner  Mean of the top  Ingress port     Egress port      Partition
         registers        registers        registers        ``clk`` pins
 ======= ================ ================ ================ ================
-SS      516.0            483.5 to 536.5   500.7 to 548.1   221.1 to 234.3
-TT      386.9            364.9 to 402.9   377.0 to 418.0   170.0 to 180.5
-FF      312.6            295.4 to 325.6   305.5 to 341.9   140.1 to 148.9
+SS      505.6            470.2 to 499.6   503.7 to 526.3   219.4 to 228.4
+TT      378.3            352.5 to 373.3   382.1 to 399.6   167.4 to 176.0
+FF      305.2            284.9 to 300.5   311.7 to 326.3   137.0 to 145.2
 ======= ================ ================ ================ ================
 
 The port budgets of section 3 count from the mean of the top's registers.
 The NTT and basis-extension units therefore balance their own interface
-registers to 516 ps at SS and 313 ps at FF after the ``core_clk`` pin of
+registers to 506 ps at SS and 305 ps at FF after the ``core_clk`` pin of
 each block. The tree aims the 1,062 registers that the ingress inputs reach
 (port and skid registers) 25 ps ahead of the rest, and at SS they stand
-21.5 ps ahead of the mean on average. The 529 egress registers stand up to
-32.1 ps after it.
+27.4 ps ahead of the mean on average. The 529 egress registers stand up to
+20.7 ps after it.
 
-Inside a partition the clock takes a further 277.0 ps at SS from its ``clk``
+Inside a partition the clock takes a further 276.4 ps at SS from its ``clk``
 pin to the mean of its sinks. The flat clock tree check of the same build
-reads the latest arrival at every flop and macro clock pin as 459.0 to
-590.7 ps at SS and 285.1 to 365.9 ps at FF.
+reads the latest arrival at every flop and macro clock pin as 448.3 to
+564.2 ps at SS, a skew of 115.8 ps against the specification's 100 ps.
 
 The Liberty views of the top give the insertion as clock tree paths without
-derate. At SS the maximum is 556.6 ps on the rising edge, against 584.4 ps
+derate. In the views of d31c321, at SS the maximum is 556.6 ps on the rising edge, against 584.4 ps
 with the late derate. The minimum, 213.7 ps at SS, 165.1 ps at TT and
 136.6 ps at FF, stops at the partitions' ``clk`` pins and leaves out the
 partitions' own trees, so it is not the earliest sink of the block.

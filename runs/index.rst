@@ -47,6 +47,9 @@ signoff-partition-6      partition signoff +12.8    0.0      +2.1   0         0 
 signoff-top-full-2       top       signoff -12.4    -16.2    -3.2   0         0      6,393        d31c321
 own-checks-final         both      checks  -2.2     --       -19.0  --        --     --           d31c321
 backend-top-9            top       final   -26.2    --       -25.2  0         0      7,459        b323ea0
+release-1-partition      partition signoff +17.7    0.0      +4.7   0         0      4,305        d5a1b60
+release-1-top            top       signoff -15.3    -24.2    +0.9   0         0      7,465        d5a1b60
+release-1-checks         both      checks  -33.7    --       -2.6   --        --     --           d5a1b60
 handoff-1                both      views   --       --       --     --        --     --           d31c321
 repeat-place-1           partition place   +54.3    0.0      --     --        --     --           8164eb3
 repeat-cts-1             partition cts     +16.5    0.0      +5.9   --        --     4,272        8164eb3
@@ -83,6 +86,8 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release` (the release build of both levels from an empty folder,
+  and the ECO that the finish stage rejected)
 * :doc:`backend_top_9` (a trial of a fixed partition branch delay and a
   wire limit on repair buffers at the top)
 * :doc:`handoff` (the hand-off views of both levels, their SDC read back,

@@ -11,35 +11,36 @@ descriptor table in `fakeram7_256x32` and the digit schedule in
 
 ![Routed top](runs/rob_top_final.png)
 
-The routed top of commit d31c321 is shown above: the four partitions in a
-2 x 2 array, the spine with the tables, hub and egress FIFO between them,
+The routed top of the release build is shown above: the four partitions in
+a 2 x 2 array, the spine with the tables, hub and egress FIFO between them,
 and the west and east arms to the ingress and egress pins, under the M8
-straps (every 6.25 um, alternating rails) and the M9 straps under the
-bumps.
+straps and the M9 straps under the bumps.
 
-The design is **not signed off**. The partition passes a whole sign-off
-run (SIGNOFF PASS, signoff-partition-6 at d31c321). The top was built from
-a clean checkout at d31c321 and judged by a whole sign-off run in all three
-modes (signoff-top-full-2, runs/signoff_top_3.rst). It passes size,
-structure, equivalence, RTL match, bench, coverage, gate simulation,
-crossings, placement, grid, macros, parasitics, routing, power, IR drop,
-corners, clocks, exceptions, constraints, DRC, LVS, levels and record. It
-misses on slack by 12.4 ps of setup on three ingress data paths and 3.2 ps
-of hold on the core reset pin in test modes, on 44 slew pins of the egress
-merge nets, and on mutants (25 of 30 against 26). Every miss stands in
-`signoff/pending` with its figure, together with those of the project's
-own checks. An ECO stage on the routed database (`make eco-LEVEL`,
-runs/eco.rst) cleared the setup, slew and core reset misses on that top
-(eco-top-1), which a sign-off run of layout and timing confirmed
-(signoff-eco-top-1), and left two new hold misses at FF of up to 2.7 ps.
-No whole sign-off run has judged that layout yet.
+## Release 1.0
 
-These results come from one clean checkout, built in steps rather than by
-a single `make signoff`: `make signoff-rob_partition` from an empty build
-folder, then `make finish-rob_top` with the partition's outputs held, the
-sign-off command on each level, and `make own-checks check-clock-tree
-check-scan scan-sim reset-x`. A single `make signoff` from an empty
-folder has not been run.
+Release 1.0 is commit ecaeeda. Its build folder started empty: `make
+signoff` ran at 3d8d01f, then once more at d5a1b60 to take up the ECO
+acceptance in the finish stage, which reran only the top's finish, the
+views and the checks (runs/release.rst, run release-1). The design is
+**not signed off**.
+
+* `rob_partition` is signed off: `signoff run --release` gives SIGNOFF PASS
+  (29 checks passed, 5 not applicable).
+* `rob_top` is not. Its whole sign-off run (release-1-top) passes
+  every check but two. Slack misses by 15.3 ps of setup on three func-mode
+  scan inputs into partition 1, and electrical by 33 pins over the 0.32 ns
+  slew limit, 31 of them on partition output nets into the egress merge,
+  worst 0.383 ns. Hold passes in every mode at every corner.
+* The project's own checks pass except flat timing (func setup -33.7 ps at
+  SS, hold -2.6 ps at FF) and the flat clock skew (115.8 ps at SS against
+  100 ps).
+
+Every miss stands in `signoff/pending` with its figure. The ECO stage on
+the routed database set out to repair the slew and setup misses, but its
+repair buffers were legalized far from their nets, and its result missed
+setup by 1.75 ns with 147 slew misses. The finish stage therefore rejected
+its database, and the release top is the one routed before the ECO
+(runs/release.rst, section 2).
 
 ## RTL freeze
 
@@ -53,60 +54,51 @@ the changes listed in the following table, each with its reason.
 | `descriptor_table` and `schedule_table` folded into one wrapper, `table_ram` | The two wrappers differed only in width |
 | Fault injection of the three macro models moved into `rtl/macros/macro_fault.vh` | The three models repeated the same code |
 
-The layouts, figures and outlines of this README are those of d31c321,
-built before these changes. On the changed RTL (cb239d1) the function run
-of the top passes every bench run with 16.0 residues per cycle each way
-and a release latency of 18 cycles, covers 98.1% of lines and 97.7% of
-branches, and catches 26 of 30 mutants and 18 of 20 in control logic. The
-partition's function figures are unchanged (Bench, Coverage and Mutants
-run record, section 1.2). The top synthesizes to 25,835 cells against
-23,867 at d31c321. Neither level has been placed, routed or signed off on
-this RTL.
-
 The outlines are listed in the following table, with the utilization of
-the layouts of d31c321.
+the release layouts (own checks of release-1).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
-| `rob_top` | 301.968 | 251.64 | 75,987 | 27.0% of the free area |
-| `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.2% of the core |
+| `rob_top` | 301.968 | 251.64 | 75,987 | 31.5% of the free area |
+| `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.1% of the core |
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it ran on. Runs are
-described in [runs/](runs/index.rst).
+Every figure below comes from run release-1 at ecaeeda: the sign-off
+runs release-1-partition (with `--release`) and
+release-1-top, and the project's own checks of the same build.
+Runs are described in [runs/](runs/index.rst).
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Ingress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 | signoff-top-full-2, d31c321 |
-| Egress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 | signoff-top-full-2, d31c321 |
-| Release latency without contention | 20 cycles or fewer | 16 | signoff-top-full-2, d31c321 |
-| Mutants, top (all, control) | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (open) | signoff-top-full-2, d31c321 |
-| Mutants, partition (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-partition-6, d31c321 |
-| Coverage, top (lines, branches) | 90%, 90% | 98.1%, 98.0% | signoff-top-full-2, d31c321 |
-| Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% | signoff-partition-6, d31c321 |
-| Partition size | about 22,000 instances | 20,373 at synthesis, 22,139 placed | signoff-partition-6, d31c321 |
-| Top size of its own | about 14,000 planned, 28,000 limit | 23,867 at synthesis, 35,908 routed | signoff-top-full-2, d31c321 |
-| Partition utilization | 54% starting | 55.2% routed | own checks, d31c321 |
-| Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +12.8 ps (SS), hold +2.1 ps (FF) | signoff-partition-6, d31c321 |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | func: setup -12.4 ps (SS, 3 endpoints); shift and capture: hold -3.2 ps (FF, 2 endpoints) (open) | signoff-top-full-2, d31c321 |
-| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top: 44 pins over 0.32 ns at SS, worst 0.363 ns (open) | signoff-partition-6, signoff-top-full-2, d31c321 |
-| Port register skew | 5% of the period (47 ps) | top 41.4 ps at SS | signoff-top-full-2, d31c321 |
-| Routing | no overflow, no DRC marker | partition 0 and 0; top 0 and 0 | signoff-partition-6, signoff-top-full-2, d31c321 |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 459.0 to 590.7 ps, skew 131.8 ps (open); FF: 285.1 to 365.9 ps, skew 80.7 ps | own checks, d31c321 |
-| SLVT share | 25% of cells at most | 0% SLVT, 5.8% LVT of 124,464 cells | own checks, d31c321 |
-| Scan chains | 48, balanced within 5% | 48 chains of 827 to 829 flops (0.24% spread), 48 lockup latches, shift simulation of 957 shifts with no failure | own checks, d31c321 |
-| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.350% at 20.3 mW; top 1.79% at 108.5 mW | signoff-partition-6, signoff-top-full-2, d31c321 |
-| Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.435% (VSS) at 99.7 mW | own checks, d31c321 |
-| DRC and LVS | clean | partition and top pass (stock marker classes only) | signoff-partition-6, signoff-top-full-2, d31c321 |
-| Equivalence, RTL match, gate simulation | proved, passes | partition and top pass | signoff-partition-6, signoff-top-full-2, d31c321 |
-| BIST of all 34 macros on the final netlist | passes | passes, and a stuck bit in one bank is reported | own checks, d31c321 |
-| Flat timing across the hierarchy | 0 ps or better | func: setup -2.2 ps (SS), hold -4.3 ps (FF); shift and capture: hold -19.0 ps (SS), -12.9 ps (FF) (open) | own checks, d31c321 |
+| Target | Specification | Measured |
+|---|---|---|
+| Ingress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 |
+| Egress rate, four-limb digits | 15.9 residues/cycle or more | 16.0 |
+| Release latency without contention | 20 cycles or fewer | 18 |
+| Mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 |
+| Mutants, partition (all, control) | 26 of 30 and 14 of 20, 85% of all at a release | 27 of 30, 19 of 20, by its own bench |
+| Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.7% |
+| Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% |
+| Partition size | about 22,000 instances | 20,373 at synthesis, 22,061 placed |
+| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 41,706 placed |
+| Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +17.7 ps (SS), hold +4.7 ps (FF) |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | func setup -15.3 ps at SS on 3 scan inputs into partition 1 (open); hold +0.9 ps (FF) |
+| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top: 33 pins over 0.32 ns at SS, worst 0.383 ns (open) |
+| Port register skew | 5% of the period (47 ps) | top 35.4 ps at SS, partition 36.2 ps |
+| Routing | no overflow, no DRC marker | partition 0 and 0; top 0 and 0 |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 448.3 to 564.2 ps, skew 115.8 ps (open); FF: 273.7 to 353.9 ps, skew 80.2 ps |
+| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 129,950 cells |
+| Scan chains | 48, balanced within 5% | 48 chains, each of 618 or 619 partition flops and 231 or 232 top flops, 48 lockup latches, shift simulation of 979 shifts with no failure |
+| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.358% at 23.8 mW; top 1.905% at 128.6 mW |
+| Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.438% (VSS) |
+| DRC and LVS | clean | partition and top pass (stock marker classes only) |
+| Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
+| BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
+| Flat timing across the hierarchy | 0 ps or better | func: setup -33.7 ps (SS) on the same scan inputs, hold -2.6 ps (FF) on ingress ports; shift and capture pass (open) |
 
-The own checks of d31c321 ran on the layouts of signoff-top-full-2 and
-signoff-partition-6. The partition under the top was built on a2a80a0,
-whose scripts differ from d31c321 only in lines that the partition's
-settings leave unused, and its whole run passed again on d31c321.
+The partition's power and its share of the top's come from the traffic of
+its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
+release. Figures that rest on the typical-only SRAM views (power and IR
+drop of the levels with macros) are estimates.
 
 ## Tools
 
