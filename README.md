@@ -126,6 +126,7 @@ sign-off of both levels. Other targets:
 | `make model` | The slot lifecycle models (outside CI, needs Rumur) |
 | `make function` | The bench under `signoff` at both levels |
 | `make final-views-rob_partition` | The routed partition, its GDS and hand-off views |
+| `make eco-rob_partition`, `make eco-rob_top` | The ECO stage on the routed database, `8_eco.odb`, which the finish stage takes only if it leaves no worse miss |
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
 | `make views` | Hand-off views of both levels under `build/views/`, from the final databases, with each SDC read back |
 | `make views-sim` | Scan shift and BIST simulations on the hand-off netlists |
