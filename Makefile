@@ -54,4 +54,4 @@ signoff-rob_partition: final-views-rob_partition
 signoff-rob_top: finish-rob_top signoff-rob_partition
 	$(SIGNOFF) run signoff/rob_top.toml --out $(BUILD_ROOT)/signoff/rob_top
 
-signoff: signoff-rob_partition signoff-rob_top views check-scan scan-sim reset-x check-clock-tree own-checks
+signoff: signoff-rob_partition signoff-rob_top views views-sim check-scan scan-sim reset-x check-clock-tree own-checks

@@ -66,7 +66,11 @@ foreach port [all_inputs -no_clocks] {
 }
 set outputs [all_outputs]
 
-set_load 5 [all_outputs]
+# Each output drives a wire across the spine at the top. The egress data
+# nets into the merge registers read 22.8 fF extracted, and with the 5 fF
+# that this load was before, their INVx1 drivers reached 0.38 ns of slew
+# at the merge inputs.
+set_load 20 [all_outputs]
 if {!$views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }

@@ -1,6 +1,6 @@
 .. ==========================================================================
 .. handoff.rst
-.. Hand-off views and simulations on the build of d31c321
+.. Hand-off views and simulations on the builds of d31c321 and release 1.0
 .. ==========================================================================
 
 =================================
@@ -123,7 +123,32 @@ Shift simulation netlists      Stitched only                 Stitched or hand-of
 BIST simulation netlists       Final netlists in the build   The same, or the views folder
 ============================== ============================= =============================
 
-5. Not Checked
+5. Simulations on the Release 1.0 Views
+=======================================
+
+The two simulations ran again on the hand-off netlists and chain records
+of the release build of ecaeeda (rel-views-sim-1), with the scripts of
+that checkout. The summary lines were these::
+
+  build 186 s, run 4 s
+  979 shifts of 48 chains, 0 failed
+  SCAN SHIFT PASS
+
+  run all_pass: 1 s,
+    BIST done within 2574 core cycles
+    STATUS 0000000d, expected 0000000d
+    BIST_BANKS 00000000, expected 00000000
+    BIST_TABLES 00000000, expected 00000000
+  run one_fault: 0 s, +macro_fault=u_partition2*gen_bank5*u_macro:17:1 ...
+    STATUS 00000005, expected 00000005
+    BIST_BANKS 00200000, expected 00200000
+  BIST GATES PASS
+
+The release chains hold 979 shifts in place of 957, because the release
+top has more flops after the registered table reads. ``make signoff`` now
+runs both simulations after the views are written.
+
+6. Not Checked
 ==============
 
 The Liberty views were not compared with flat timing of the same build, and

@@ -192,3 +192,4 @@ set eco_setup_margin      10
 set eco_hold_margin       5
 set eco_delay_cell        HB1xp67_ASAP7_75t_R
 set eco_delay_cell_ps     12
+set eco_unlock_radius     10.0

@@ -164,22 +164,77 @@ if {$func_hold} {
 # Placement of new and resized cells
 # ==========================================================================
 
-# Every other cell is locked, so that only the new and resized cells move.
-set locked {}
+# Cells farther than eco_unlock_radius from every new or resized cell are
+# locked. With every other cell locked, the release top's repair buffers
+# for the egress merge nets found no free site near the spine and were
+# legalized far from their nets (1.77 ns of slew), so the neighbours of
+# each new cell may move aside.
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc bucket_of {x y size} {
+  return [list [expr {$x / $size}] [expr {$y / $size}]]
+}
+set radius [um $eco_unlock_radius]
+set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     continue
   }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  lassign [$inst getLocation] x y
+  dict set changed $name [list $x $y]
+  dict lappend buckets [bucket_of $x $y $radius] [list $x $y]
+}
+set locked {}
+set unlocked 0
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [bucket_of $x $y $radius] column row
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+      if {![info exists buckets] || ![dict exists $buckets $key]} continue
+      foreach point [dict get $buckets $key] {
+        if {abs([lindex $point 0] - $x) <= $radius && abs([lindex $point 1] - $y) <= $radius} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {$near} break
+  }
+  if {$near} {
+    incr unlocked
+  } else {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+utl::info FLW 69 "8_eco: [dict size $changed] new or resized cells, $unlocked neighbours free to move"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Displacement of the new and resized cells by legalization
+set worst 0
+set far 0
+dict for {name point} $changed {
+  lassign [[$block findInst $name] getLocation] x y
+  set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+  set worst [expr {max($worst, $distance)}]
+  if {$distance > $radius} {
+    incr far
+  }
+}
+utl::info FLW 70 [format "8_eco: legalization moved new cells up to %.1f um, %d beyond %.1f um" \
+  [expr {double($worst) / [$block getDbUnitsPerMicron]}] $far $eco_unlock_radius]
 check_placement -verbose
 
 # ==========================================================================
