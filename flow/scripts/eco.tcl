@@ -110,8 +110,6 @@ foreach inst [$block getInsts] {
 # ==========================================================================
 # Repairs
 # ==========================================================================
-global_route -start_incremental
-
 # Hold misses of the test modes cannot be timed in this session. Their
 # endpoints get delay cells ahead of the functional repairs, which then
 # see them.
@@ -274,9 +272,8 @@ dict for {name record} $before {
 }
 
 # With only those wires removed, detailed routing stopped in its third pass
-# on a pin of an untouched register without an access point (DRT-1231).
-# Every signal wire is removed, and the guides of the nets left as they
-# were keep their routes close to the old ones.
+# on a pin of an untouched register without an access point (DRT-1231), so
+# every signal and clock wire is removed.
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -285,7 +282,30 @@ foreach net [$block getNets] {
 utl::info FLW 65 [format "8_eco: %d cells added, %d removed, %d resized or moved, %d nets changed" \
   $added $removed $modified [dict size $reroute]]
 
-global_route -end_incremental -allow_congestion
+# Every net is routed globally again, as in the route stage. The
+# incremental global route, which kept every other net's guides in place,
+# detoured the changed nets around them: on the release top a register's
+# three-pin net of 9.9 fF came back at 91.9 fF, with 67 guides for 23, and
+# the repair buffers' nets read up to 4.3 ns of slew.
+set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
+global_route -congestion_iterations $iterations -allow_congestion \
+  -congestion_report_file $build_dir/8_eco_congestion.rpt -verbose
+set overflow 0
+if {[file exists $build_dir/8_eco_congestion.rpt]} {
+  set report [open $build_dir/8_eco_congestion.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {overflow:(\d+)} $line -> count]} {
+      incr overflow $count
+    }
+  }
+  close $report
+}
+set limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+utl::info FLW 71 "8_eco: global routing overflow $overflow (limit $limit)"
+if {$overflow > $limit} {
+  utl::error FLW 72 "8_eco: global routing overflow $overflow is above $limit"
+}
+
 detailed_route \
   -output_drc $build_dir/8_eco_drc.rpt \
   -output_maze $build_dir/8_eco_maze.log \
