@@ -167,15 +167,13 @@ Interface         Edge   Reference      Inputs (min,   Outputs (min, Inside
 NTT ingress       West   ``core_clk``   0, 420 ps      0, 420 ps     491 ps
 Basis extension   East   ``core_clk``   0, 470 ps      0, 470 ps     441 ps
 AHB-Lite          North  ``fabric_clk`` 0, 1.1 ns      0, 1.1 ns     1.325 ns
-Scan, functional  South  ``core_clk``   0, 235 ps      0, 235 ps     676 ps
+Scan, functional  South  ``core_clk``   0, 470 ps      0, 470 ps     441 ps
 ================= ====== ============== ============== ============= ==========
 
 ``core_rst_n`` is bounded to 941 ps and ``fabric_rst_n`` to 2.5 ns from the
 pin to the first stage of its synchronizer, without clock latency and
 without a hold check. ``test_mode`` and ``scan_en`` are static in every
-mode and carry no timing. In func no scan input is captured, because
-``scan_en`` is low, so the scan pins keep a quarter period each way, as in
-the test modes. The test mode budgets are given in section 6.3.
+mode and carry no timing. The test mode budgets are given in section 6.3.
 
 The input ``out_ready`` drives the enable of the egress register and the pop
 of the egress FIFO directly, so it has the tightest input path of the block.

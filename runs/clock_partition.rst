@@ -172,9 +172,42 @@ watching once the top balances to 306 ps.
 5. Outcome
 ==========
 
-The trial is kept out of the flow. Its routed candidate fails the
-partition's clock slew limit at TT, the bound that followed was not
-routed, and the partition's latency rose by 29 ps, which the top would
+The trial is kept out of the flow. Its routed candidates fail the
+partition's clock slew limit at TT, with and without the bound (section
+6), and the partition's latency rose by 29 ps, which the top would
 add to a flat insertion already within 10 ps of the limit. The flow's
 clock tree stage is that of d31c321, and ``scripts/clock_sinks.tcl``
 stays as the measurement of a partition's sinks by driver.
+
+6. Flat Check and the Bounded Trim
+==================================
+
+The flat clock tree check (``scripts/check_clock_tree.tcl``) was run at SS
+on the routed top of release 1.0 with the routed partition of candidate 2
+in place of the release partition (flatclk-1). The partition RTL is the
+same in both builds, and the top's branches stayed as they were balanced
+to the release partition's latency of 276.4 ps::
+
+    insertion 503.4 to 573.2 ps (limit 600.0), skew 69.8 ps (limit 100.0)
+    top            503.4 to 564.2 ps
+    u_partition0   520.7 to 573.2 ps
+    u_partition2   509.3 to 561.8 ps
+    PASS check_clock_tree slow
+
+The release build read 448.3 to 564.2 ps and 115.8 ps. With the balanced
+partition the earliest sink is a top register, and the partitions end
+9 ps after the top. The top's balance would have added one delay buffer
+to its own register tree for the new latency of 306 ps, so a top built
+against candidate 2 would not keep these figures unchanged.
+
+Candidate 3, with the trim bound of 55 ps (``leaf_trim_slew``), was then
+routed at 96cf45f with four threads and judged by a whole sign-off run
+(signoff-partition-pclk-3). It passes 28 checks, setup +15.4 ps and hold
++6.7 ps among them, with a clock skew of 31.2 ps and a latency of 290 ps
+at SS, and fails clocks at TT again::
+
+    slew/func/TT 62.377 ps (at most 60), u_egress_buffer/gen_entry[2].data[221]_reg/CLK; 9 of 7419 pins over
+
+The bound at SS does not hold the TT slew on the egress entry leaves. A
+bound on the slew at TT, which the clock tree stage does not time, or no
+trim on gated leaves, is the next change. Neither was run.

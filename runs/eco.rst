@@ -159,3 +159,46 @@ run on this layout. The partition was not run through the stage, so its
 pass-through of a clean database is untested, and a setup miss in a test
 mode would be left by the stage, which mends the test modes only with
 delay cells at hold endpoints.
+
+5. Global Routing of the Changed Nets
+=====================================
+
+The release record read the release top's failed ECO as displacement of
+its repair buffers. The stage was run again on that routed database with
+the cells within 10 um of each new cell free to move (eco-test-2, three
+threads). Legalization then moved no new cell more than 37.5 um, yet the
+result was worse, 179 setup, 4 hold and 223 slew misses with 51 markers
+left, and slews of up to 4.3 ns on the repair buffers' inputs. The cause
+is the incremental global route. It kept the guides of every other net
+and detoured the changed nets around them. A three-pin register net of
+``u_ingress_port`` (``_0583_``), whose inverter the legalizer had moved
+0.8 um, came back with 67 guides in place of 23 and 91.9 fF in place of
+9.9 fF. In the release result, the net from ``u_partition0/out_data[6]`` to
+its new buffer had 114 guides.
+
+The stage now routes every net globally again, as the route stage does,
+and checks the overflow against the level's limit before detailed routing.
+It ran on the routed top of the second release build (release-2, eight
+threads) as shown in the following table.
+
+=============================== ======================= =======================
+Figure                          Routed (7_route.odb)    After the ECO
+=============================== ======================= =======================
+Setup misses, func SS           9, worst -24.5 ps       3, worst -13.3 ps
+Hold misses                     4 in the test modes,    32 in func and 31 in
+                                worst -10.5 ps          each test mode at FF,
+                                                        worst -10.7 ps
+Slew misses, SS                 2                       0
+Cells added, resized or moved   --                      39, 28
+Largest move of a new cell      --                      8.5 um
+Overflow, router markers        0, 0                    0, 0
+=============================== ======================= =======================
+
+The new hold misses lie on the egress merge queue's tag registers, which
+the ECO did not touch, with no hold buffer on their paths. On the
+registers that both timing reports list, the clock arrived 1.5 to 3.6 ps
+apart before and after, so the routing of the data nets, not the clock
+tree, moved them. Their paths were not traced further, and a second round
+of the stage, which would mend them with hold repair, was not run. The
+finish stage took the ECO's database by its rule (worst miss -25.5 to
+-13.3 ps, slew misses 2 to 0).
