@@ -15,8 +15,8 @@ on the east edge, the AHB-Lite fabric connects on the north edge and the test
 pins lie on the south edge. Ports, registers and behaviour are given in the
 Beaminster-ROB Interface document. A figure below is measured where the run
 that gave it is named, and planned otherwise. Figures of section 1.1 come
-from the release build (run release-1), and the others from the build of
-d31c321 where that is named.
+from the second release build (run release-2, commit 6927381), and the
+others from the build of d31c321 where that is named.
 
 1. Clocks
 =========
@@ -47,8 +47,8 @@ within 100 ps of the others.
 1.1 Core clock insertion
 ------------------------
 
-The insertion of ``core_clk`` was measured on the release build (run
-release-1) in the hand-off view sessions, one for each corner. The pin is driven by a BUFx4,
+The insertion of ``core_clk`` was measured on the second release build
+(run release-2) in the hand-off view sessions, one for each corner. The pin is driven by a BUFx4,
 as in the constraints, and every figure counts from the input of the port
 buffer behind the pin and lies midway between the early and late arrival
 with the 5% derates, as the sign-off takes the mean. The figures are listed
@@ -58,23 +58,23 @@ in the following table, in ps.
 Corner  Mean of the top  Ingress port     Egress port      Partition
         registers        registers        registers        ``clk`` pins
 ======= ================ ================ ================ ================
-SS      505.6            470.2 to 499.6   503.7 to 526.3   219.4 to 228.4
-TT      378.3            352.5 to 373.3   382.1 to 399.6   167.4 to 176.0
-FF      305.2            284.9 to 300.5   311.7 to 326.3   137.0 to 145.2
+SS      483.3            451.2 to 485.9   488.7 to 513.0   210.3 to 230.1
+TT      362.0            336.5 to 363.9   370.5 to 392.2   160.1 to 177.7
+FF      292.1            270.9 to 293.6   302.0 to 321.9   130.7 to 147.0
 ======= ================ ================ ================ ================
 
 The port budgets of section 3 count from the mean of the top's registers.
 The NTT and basis-extension units therefore balance their own interface
-registers to 506 ps at SS and 305 ps at FF after the ``core_clk`` pin of
+registers to 483 ps at SS and 292 ps at FF after the ``core_clk`` pin of
 each block. The tree aims the 1,062 registers that the ingress inputs reach
 (port and skid registers) 25 ps ahead of the rest, and at SS they stand
-27.4 ps ahead of the mean on average. The 529 egress registers stand up to
-20.7 ps after it.
+20.1 ps ahead of the mean on average. The 529 egress registers stand up to
+29.7 ps after it.
 
-Inside a partition the clock takes a further 276.4 ps at SS from its ``clk``
+Inside a partition the clock takes a further 272.9 ps at SS from its ``clk``
 pin to the mean of its sinks. The flat clock tree check of the same build
-reads the latest arrival at every flop and macro clock pin as 448.3 to
-564.2 ps at SS, a skew of 115.8 ps against the specification's 100 ps.
+reads the latest arrival at every flop and macro clock pin as 443.0 to
+556.1 ps at SS, a skew of 113.1 ps against the specification's 100 ps.
 
 The Liberty views of the top give the insertion as clock tree paths without
 derate. In the views of d31c321, at SS the maximum is 556.6 ps on the rising edge, against 584.4 ps

@@ -63,6 +63,15 @@ clock-partition-1        partition final   -10.1    -13.7    +7.2   0         0 
 signoff-partition-7      partition signoff +22.4    0.0      +7.0   0         0      4,296        dad47e6
 eco-top-1                top       eco     +6.7     0.0      -2.7   --        0      6,441        083e7cb
 signoff-eco-top-1        top       signoff +6.7     0.0      -2.7   --        0      6,442        502ddd1
+rel-views-sim-1          both      views   --       --       --     --        --     --           ecaeeda
+signoff-partition-p5     partition signoff +14.0    0.0      +0.7   0         0      4,342        d66c106 + load 20 fF
+eco-test-2               top       eco     -2,498.9 --       --     --        51     --           ecaeeda + 96cf45f ECO
+flatclk-1                both      checks  --       --       --     --        --     --           ecaeeda + dad47e6
+release-2-partition      partition signoff +14.0    0.0      +0.7   0         0      4,341        96cf45f
+signoff-partition-pclk-3 partition signoff +15.4    0.0      +6.7   0         0      4,323        96cf45f + trial
+release-2-top            top       signoff -13.3    -17.5    -10.7  0         0      7,464        6927381
+release-2-checks         both      checks  -6.9     --       -10.7  --        --     --           6927381
+flatclk-2                both      checks  --       --       --     --        --     --           6927381 + trial
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -86,6 +95,8 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_2` (the second release build, the partition's output load,
+  the ECO's global route and the scan budget that the sdc check rejected)
 * :doc:`release` (the release build of both levels from an empty folder,
   and the ECO that the finish stage rejected)
 * :doc:`backend_top_9` (a trial of a fixed partition branch delay and a

@@ -11,36 +11,41 @@ descriptor table in `fakeram7_256x32` and the digit schedule in
 
 ![Routed top](runs/rob_top_final.png)
 
-The routed top of the release build is shown above: the four partitions in
-a 2 x 2 array, the spine with the tables, hub and egress FIFO between them,
-and the west and east arms to the ingress and egress pins, under the M8
-straps and the M9 straps under the bumps.
+The routed top of the second release build (release-2) is shown above:
+the four partitions in a 2 x 2 array, the spine with the tables, hub and
+egress FIFO between them, and the west and east arms to the ingress and
+egress pins, under the M8 straps and the M9 straps under the bumps.
+
+## Status
+
+The design is **not signed off**. The latest build, release-2, started
+from an empty folder at 96cf45f, and its second pass on the same folder
+ran the top's ECO, finish, views, sign-off and every own check at 6927381
+(runs/release_2.rst).
+
+* `rob_partition` is signed off: `signoff run --release` gives SIGNOFF
+  PASS (29 checks passed, 5 not applicable).
+* `rob_top` is not. Its whole sign-off run (release-2-top) passes 28
+  checks, electrical among them, and fails two. Slack misses by 13.3 ps of
+  setup on three ingress inputs and by 10.7 ps of hold at FF on 32 egress
+  merge queue registers, which the ECO's second route of every net left.
+  The sdc check failed on the scan pins' func budget of that build, a
+  quarter period where the sign-off holds them to half a period. The
+  constraints are back at half a period at c60b33b, and no top layout has
+  been built with them since.
+* The project's own checks pass except flat timing (func setup -6.9 ps at
+  SS, hold -10.7 ps at FF in every mode) and the flat clock skew (113.1 ps
+  at SS against 100 ps).
+
+Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Release 1.0
 
-Release 1.0 is commit ecaeeda. Its build folder started empty: `make
-signoff` ran at 3d8d01f, then once more at d5a1b60 to take up the ECO
-acceptance in the finish stage, which reran only the top's finish, the
-views and the checks (runs/release.rst, run release-1). The design is
-**not signed off**.
-
-* `rob_partition` is signed off: `signoff run --release` gives SIGNOFF PASS
-  (29 checks passed, 5 not applicable).
-* `rob_top` is not. Its whole sign-off run (release-1-top) passes
-  every check but two. Slack misses by 15.3 ps of setup on three func-mode
-  scan inputs into partition 1, and electrical by 33 pins over the 0.32 ns
-  slew limit, 31 of them on partition output nets into the egress merge,
-  worst 0.383 ns. Hold passes in every mode at every corner.
-* The project's own checks pass except flat timing (func setup -33.7 ps at
-  SS, hold -2.6 ps at FF) and the flat clock skew (115.8 ps at SS against
-  100 ps).
-
-Every miss stands in `signoff/pending` with its figure. The ECO stage on
-the routed database set out to repair the slew and setup misses, but its
-repair buffers were legalized far from their nets, and its result missed
-setup by 1.75 ns with 147 slew misses. The finish stage therefore rejected
-its database, and the release top is the one routed before the ECO
-(runs/release.rst, section 2).
+Release 1.0 is commit ecaeeda, built from an empty folder at 3d8d01f and
+finished at d5a1b60 (runs/release.rst, run release-1). Its partition is
+signed off. Its top missed setup by 15.3 ps on three func-mode scan inputs
+into partition 1 and the slew limit on 33 pins, worst 0.383 ns. Release 2
+The status above is that of the build after it.
 
 ## RTL freeze
 
@@ -55,18 +60,18 @@ the changes listed in the following table, each with its reason.
 | Fault injection of the three macro models moved into `rtl/macros/macro_fault.vh` | The three models repeated the same code |
 
 The outlines are listed in the following table, with the utilization of
-the release layouts (own checks of release-1).
+the release-2 layouts (own checks of release-2).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
 | `rob_top` | 301.968 | 251.64 | 75,987 | 31.5% of the free area |
-| `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.1% of the core |
+| `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.4% of the core |
 
 ## Targets and results
 
-Every figure below comes from run release-1 at ecaeeda: the sign-off
-runs release-1-partition (with `--release`) and
-release-1-top, and the project's own checks of the same build.
+Every figure below comes from run release-2: the sign-off runs
+release-2-partition (at 96cf45f, with `--release`) and release-2-top (at
+6927381), and the project's own checks of the same build at 6927381.
 Runs are described in [runs/](runs/index.rst).
 
 | Target | Specification | Measured |
@@ -78,22 +83,23 @@ Runs are described in [runs/](runs/index.rst).
 | Mutants, partition (all, control) | 26 of 30 and 14 of 20, 85% of all at a release | 27 of 30, 19 of 20, by its own bench |
 | Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.7% |
 | Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% |
-| Partition size | about 22,000 instances | 20,373 at synthesis, 22,061 placed |
-| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 41,706 placed |
-| Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +17.7 ps (SS), hold +4.7 ps (FF) |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | func setup -15.3 ps at SS on 3 scan inputs into partition 1 (open); hold +0.9 ps (FF) |
-| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top: 33 pins over 0.32 ns at SS, worst 0.383 ns (open) |
-| Port register skew | 5% of the period (47 ps) | top 35.4 ps at SS, partition 36.2 ps |
+| Partition size | about 22,000 instances | 20,373 at synthesis, 22,457 placed |
+| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 41,343 placed |
+| Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +14.0 ps (SS), hold +0.7 ps (FF) |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | func setup -13.3 ps at SS on 3 ingress inputs; hold -10.7 ps at FF on 32 egress merge registers in every mode (open) |
+| Port budgets in the constraints | the specification's, half the period where none is given | partition passes; top fails on the scan pins in func, timed at a quarter period in this build and back at half a period since (open) |
+| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition and top pass (top worst slew 0.317 ns) |
+| Port register skew | 5% of the period (47 ps) | top 32.1 ps at SS, partition 33.6 ps |
 | Routing | no overflow, no DRC marker | partition 0 and 0; top 0 and 0 |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 448.3 to 564.2 ps, skew 115.8 ps (open); FF: 273.7 to 353.9 ps, skew 80.2 ps |
-| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 129,950 cells |
-| Scan chains | 48, balanced within 5% | 48 chains, each of 618 or 619 partition flops and 231 or 232 top flops, 48 lockup latches, shift simulation of 979 shifts with no failure |
-| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.358% at 23.8 mW; top 1.905% at 128.6 mW |
-| Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.438% (VSS) |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 443.0 to 556.1 ps, skew 113.1 ps (open); FF passes |
+| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 131,171 cells |
+| Scan chains | 48, balanced within 5% | 48 chains with 48 lockup latches, shift simulation of 979 shifts with no failure |
+| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.371% at 24.1 mW; top 1.926% at 129.8 mW |
+| Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.448% (VSS) |
 | DRC and LVS | clean | partition and top pass (stock marker classes only) |
 | Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
 | BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
-| Flat timing across the hierarchy | 0 ps or better | func: setup -33.7 ps (SS) on the same scan inputs, hold -2.6 ps (FF) on ingress ports; shift and capture pass (open) |
+| Flat timing across the hierarchy | 0 ps or better | func: setup -6.9 ps (SS) on one ingress input, hold -10.7 ps (FF) on the egress merge registers; shift and capture pass at SS and miss hold by 10.7 ps at FF (open) |
 
 The partition's power and its share of the top's come from the traffic of
 its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
@@ -127,7 +133,7 @@ sign-off of both levels. Other targets:
 | `make function` | The bench under `signoff` at both levels |
 | `make final-views-rob_partition` | The routed partition, its GDS and hand-off views |
 | `make eco-rob_partition`, `make eco-rob_top` | The ECO stage on the routed database, `8_eco.odb`, which the finish stage takes only if it leaves no worse miss |
-| `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
+| `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, the hand-off views with their simulations, and the project's own checks |
 | `make views` | Hand-off views of both levels under `build/views/`, from the final databases, with each SDC read back |
 | `make views-sim` | Scan shift and BIST simulations on the hand-off netlists |
 | `make own-checks` | Flat timing in every mode at both corners, SLVT share, utilization, BIST on the gate netlists and shift IR drop of the final layouts |
