@@ -100,6 +100,8 @@ Partition setup, hold            +17.7 ps, +4.7 ps       +14.0 ps, +0.7 ps
 Partition power, IR              23.8 mW, 0.358%         24.1 mW, 0.371%
 Flat insertion, SS               448.3 to 564.2 ps       443.0 to 556.1 ps
 Flat skew, SS                    115.8 ps                113.1 ps
+Flat insertion and skew, FF      273.7 to 353.9 ps,      270.1 to 356.0 ps,
+                                 80.2 ps                 85.9 ps
 Flat func setup, hold            -33.7 ps, -2.6 ps       -6.9 ps, -10.7 ps
 Flat shift and capture hold      passes                  -10.7 ps at FF
 Shift IR at 1.25 times           1.438%, 0.238%          1.448%, 0.238%
@@ -116,7 +118,9 @@ Balance, section 6) in place of the release-2 partition reads 482.2 to
 ==============
 
 ``signoff run --release`` ran on the partition only, where every check
-passes. ``runs/signoff.csv`` holds the figures of release-1, and the
+passes, and gave SIGNOFF PASS. ``make -k -j3 signoff`` of the second pass
+ended with exit status 2 on the top's sign-off, flat timing and the flat
+clock check at SS. CI passed at c60b33b and 7b8cb9a. ``runs/signoff.csv`` holds the figures of release-1, and the
 record check of both release-2 runs passed against them within its
 tolerance. No second round of the ECO was run on the top's hold misses,
 and the constraints of the final commit have not been through a top

@@ -91,7 +91,7 @@ Runs are described in [runs/](runs/index.rst).
 | Slew, capacitance, fanout | Liberty's and the constraints' limits | partition and top pass (top worst slew 0.317 ns) |
 | Port register skew | 5% of the period (47 ps) | top 32.1 ps at SS, partition 33.6 ps |
 | Routing | no overflow, no DRC marker | partition 0 and 0; top 0 and 0 |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 443.0 to 556.1 ps, skew 113.1 ps (open); FF passes |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 443.0 to 556.1 ps, skew 113.1 ps (open); FF: 270.1 to 356.0 ps, skew 85.9 ps |
 | SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 131,171 cells |
 | Scan chains | 48, balanced within 5% | 48 chains with 48 lockup latches, shift simulation of 979 shifts with no failure |
 | Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.371% at 24.1 mW; top 1.926% at 129.8 mW |
