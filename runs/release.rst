@@ -61,7 +61,10 @@ The worst path, from ``u_partition0/out_data[6]`` into
 new repair buffer ``u_egress_merge/wire18801`` drove 94.7 fF and the
 partition pin 109.3 fF with a slew of 1.77 ns, so the buffer stood far
 from the net it was to split. With every other cell locked, legalization
-found no room for it near the spine. The finish stage now takes the ECO's
+found no room for it near the spine. A later run of the stage found the cause in
+the incremental global route, which detoured the changed nets (ECO on the
+Routed Top, section 5): the net from the partition pin to that buffer had
+114 guides. The finish stage now takes the ECO's
 database only if it leaves no miss worse than it found and no more slew
 misses, and otherwise the routed database::
 
