@@ -11,9 +11,9 @@ backend_scripts := $(addprefix $(FLOW_DIR)/scripts/,cts.tcl clock_trunk.tcl cloc
 stage_scripts   += $(backend_scripts)
 backend_common   = $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/config/$(1).tcl constraints/$(1).sdc
 
-# The top's trunk, leaf balance and test-mode hold repair are read by the
-# top's clock tree stage alone.
-cts_scripts_rob_partition := $(FLOW_DIR)/scripts/cts.tcl
+# The top's trunk and test-mode hold repair are read by the top's clock
+# tree stage alone.
+cts_scripts_rob_partition := $(addprefix $(FLOW_DIR)/scripts/,cts.tcl clock_balance.tcl)
 cts_scripts_rob_top       := $(addprefix $(FLOW_DIR)/scripts/,cts.tcl clock_trunk.tcl clock_balance.tcl test_hold.tcl)
 
 # The clock tree starts from the placed database until the scan chains

@@ -98,12 +98,31 @@ set constant_ports        {test_mode scan_en}
 # largest gate keeps the macro pins' slew at TT below 60 ps.
 set macro_gate_cell       ICGx8DC
 
+# The two gates of each bank have a buffer of their own beside the
+# register tree's second level. Every leaf driver, bank gates included,
+# gets a chain of BUFx4 at its input up to the latest leaf's mean, and a
+# leaf still early by more than 4 ps has its driver sized down, to BUFx10
+# at the least, unless its pins already see 45 ps at SS (clock_balance.tcl).
+# Trimmed without that bound, a leaf read 62.8 ps at TT on extraction
+# against the limit of 60; with a bound of 55 ps and BUFx8 allowed, a leaf
+# of 30 registers on a BUFx8 read 62.4 ps.
+set macro_gate_buffer     BUFx12
+set leaf_balance          1
+set leaf_balance_buffer   BUFx4
+set leaf_balance_passes   4
+set leaf_balance_step     37.0
+set leaf_trim_cells       {BUFx24 BUFx16f BUFx12 BUFx10}
+set leaf_trim_lead        4.0
+set leaf_trim_slew        45.0
+
 # Extraction read the rotator paths up to 25 ps worse and slews a few
-# percent higher than the global route's estimate, so repair aims 15 ps
+# percent higher than the global route's estimate. With the balanced tree
+# the write rotator's inputs from the ingress select registers lost the
+# skew that had favoured them and read 27 ps worse, so repair aims 35 ps
 # above the clock and 10% below the slew limit. Hold inside the partition
 # reads 4 to 6 ps worse in flat timing than alone, so the partition is
 # repaired to a 10 ps hold margin.
-set setup_margin          15
+set setup_margin          35
 set slew_margin           10
 set hold_margin           10
 set layer_adjustment      {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

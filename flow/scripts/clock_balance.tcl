@@ -198,7 +198,7 @@ proc place_delays {node taken pass} {
   upvar 1 children children lead_below lead_below step step added added leads leads
   set count 0
   if {$node ne "ROOT" && [dict get $lead_below $node] < 1e8} {
-    set count [expr {int(floor(([dict get $lead_below $node] - $taken) / $step + 0.5))}]
+    set count [expr {int(floor(([dict get $lead_below $node] - $taken) / $step + $::leaf_round))}]
     if {$count > 0} {
       delay_cell [[ord::get_db_block] findInst $node] $count clkbal_${pass}_$added
       incr added $count
@@ -208,7 +208,7 @@ proc place_delays {node taken pass} {
 
     # Registers on a cell whose later branches hold it back
     if {[dict exists $leads $node]} {
-      set own [expr {int(floor(([dict get $leads $node] - $taken - $count * $step) / $step + 0.5))}]
+      set own [expr {int(floor(([dict get $leads $node] - $taken - $count * $step) / $step + $::leaf_round))}]
       if {$own > 0} {
         delay_sinks [[ord::get_db_block] findInst $node] $own clkbal_${pass}_$added
         incr added $own
@@ -250,6 +250,16 @@ proc balance_leaves {root_net clock_name} {
 
   set balance_master [[ord::get_db] findMaster ${leaf_balance_buffer}_ASAP7_75t_$clock_suffix]
   set step $::leaf_balance_step
+
+  # A level that trims its leaves gives a whole buffer to a lead of more
+  # than 0.3 steps, which leaves every leaf at most 0.3 steps early and
+  # its driver's sizes to cover the rest. It also legalizes after each
+  # pass, to time the cells where they stay.
+  set ::leaf_round 0.5
+  set legalize [info exists ::leaf_trim_cells]
+  if {$legalize} {
+    set ::leaf_round 0.7
+  }
   set_propagated_clock [all_clocks]
   for {set pass 0} {$pass <= $leaf_balance_passes} {incr pass} {
     estimate_parasitics -placement
@@ -270,8 +280,44 @@ proc balance_leaves {root_net clock_name} {
     subtree_lead ROOT
     set added 0
     place_delays ROOT 0.0 $pass
+    if {$legalize} {
+      detailed_placement
+    }
     utl::info FLW 72 "leaf balance pass $pass: $added buffers added"
     if {$added == 0} break
+  }
+
+  # A level that sets leaf_trim_cells then brings each leaf closer to the
+  # latest than a whole buffer, by sizing its driver down the list one cell
+  # a pass while it leads by more than leaf_trim_lead. The stage times SS
+  # and FF only, so a leaf whose pins already see leaf_trim_slew at SS is
+  # left alone to keep the TT clock slew limit.
+  if {[info exists ::leaf_trim_cells]} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set groups [leaf_groups $clock_name]
+    for {set pass 0} {$pass < [llength $::leaf_trim_cells]} {incr pass} {
+      set resized 0
+      dict for {name mean} $means {
+        if {$target - $mean <= $::leaf_trim_lead} continue
+        set slew [tcl::mathfunc::max {*}[lmap pin [dict get $groups $name] {get_property $pin slew_max}]]
+        if {$slew > $::leaf_trim_slew} continue
+        set inst [$block findInst $name]
+        regexp {^(.*)_ASAP7_75t_} [[$inst getMaster] getName] -> cell
+        set index [lsearch -exact $::leaf_trim_cells $cell]
+        if {$index < 0 || $index == [llength $::leaf_trim_cells] - 1} continue
+        set next [lindex $::leaf_trim_cells [expr {$index + 1}]]
+        $inst swapMaster [[ord::get_db] findMaster ${next}_ASAP7_75t_$clock_suffix]
+        incr resized
+      }
+      detailed_placement
+      estimate_parasitics -placement
+      set groups [leaf_groups $clock_name]
+      set means [dict map {name pins} $groups {group_mean $pins}]
+      set values [dict values $means]
+      utl::info FLW 74 [format "leaf trim pass %d: %d drivers sized down, means %.1f to %.1f ps" \
+        $pass $resized [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      if {$resized == 0} break
+    }
   }
   unset_propagated_clock [all_clocks]
 }

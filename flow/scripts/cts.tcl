@@ -57,6 +57,7 @@ if {![info exists macro_gate_cell]} {
   set macro_gate_cell ICGx4
 }
 set macro_gates {}
+set gate_macro [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $kit_macros} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
@@ -81,6 +82,7 @@ foreach inst [$block getInsts] {
     $gate setLocation $gate_x [$pin_box yMin]
     set clock_pin [$gate findITerm CLK]
     lappend macro_gates $gate [$clock_pin getNet]
+    dict set gate_macro $gate $inst
     $clock_pin disconnect
   }
 }
@@ -405,6 +407,7 @@ proc ungated_leaf {buffer root_net} {
 }
 
 set leaves {}
+set macro_gate_groups [dict create]
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
     lappend leaves $inst
@@ -426,7 +429,69 @@ foreach {gate root_net} $macro_gates {
     utl::error FLW 44 "no leaf buffer of [$root_net getName] for [$gate getName]"
   }
   set upper [[driver_of [[$best findITerm A] getNet]] getInst]
-  [$gate findITerm CLK] connect [[$upper findITerm A] getNet]
+  set key [[$upper findITerm A] getNet]
+  if {[info exists macro_gate_buffer]} {
+    lappend key [dict get $gate_macro $gate]
+  }
+  dict lappend macro_gate_groups $key $gate
+}
+
+# A level that sets macro_gate_buffer drives the gates of each macro
+# through a buffer of their own, fed one level higher, from the net that
+# drives the register branch. Hung straight on the branch, eight gates and
+# their wire to the banks slowed the partition's two bank-side branches by
+# 55 ps. The buffer stands a row above the gate nearest the gates' centre,
+# and the leaf balance then delays each macro on its own.
+set group 0
+dict for {key gates} $macro_gate_groups {
+  set net [lindex $key 0]
+  if {![info exists macro_gate_buffer]} {
+    foreach gate $gates {
+      [$gate findITerm CLK] connect $net
+    }
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $gates]}]
+  set centre_y [expr {$sum_y / [llength $gates]}]
+  set nearest ""
+  set nearest_distance 1e12
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $gate
+      set nearest_distance $distance
+    }
+  }
+
+  set name clkbuf_macro_$group
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster ${macro_gate_buffer}_ASAP7_75t_$clock_suffix] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  set feed [[[[driver_of $net] getInst] findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $output
+  }
+  lassign [$nearest getLocation] x y
+  $buffer setLocation $x [expr {$y + [um $row_height]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 48 "[llength $gates] macro clock gates on $name, fed from [$feed getName]"
+  incr group
+}
+
+# The gates stand beside pins that face rowless channels, and the balance
+# must see them where legalization puts them, up to 35 um away.
+if {[info exists macro_gate_buffer]} {
+  detailed_placement
 }
 
 # ==========================================================================
