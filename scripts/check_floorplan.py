@@ -395,6 +395,8 @@ def check_level(level, build, lef_dir):
         return "inside"
 
     def matches(name, pattern):
+        if "[" in pattern:
+            return name == pattern
         base = name.split("[")[0]
         return re.fullmatch(pattern.replace("*", ".*"), base) is not None
 

@@ -54,12 +54,27 @@ set row_min_width     14.0
 set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      25
 
-# Pins by edge, in order from west to east or south to north
+# Pins by edge, in order from west to east or south to north. Chain c
+# enters partition c div 12 at the south end of its spine edge, so the
+# scan inputs of the west partitions take the west end of the south edge
+# and those of the east partitions the east end, the north partition's
+# outermost. In index order the inputs of partition 1 stood 60 um west of
+# its pins, and those paths missed setup by 15.3 ps at SS in release-1.
 set pin_groups {
   west  {in_valid in_tag* in_data* in_ready}
   east  {out_valid out_tag* out_data* out_ready}
   north {fabric_clk fabric_rst_n h*}
-  south {test_clk test_mode scan_en scan_in* core_clk core_rst_n scan_out*}
+  south {
+         scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+         scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+         scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]
+         scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35]
+         test_clk test_mode scan_en core_rst_n core_clk scan_out*
+         scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41]
+         scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46] scan_in[47]
+         scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]
+         scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]
+  }
 }
 set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers   {M5 M7}
@@ -118,6 +133,13 @@ set max_channel       12.0
 # the estimate once extracted, so slew is repaired to 25% below the limit.
 set setup_margin          5
 set hold_margin           13
+
+# Hold repair leaves 30 ps of estimated setup slack. In the release-2 top
+# it spent the whole slack of the ingress port paths at the tree's
+# estimate (two HB4xp67 on in_data[426], setup +1.9 ps at the stage), and
+# extraction then read them 13.3 ps short at sign-off, while their hold had
+# 78 ps to spare at FF.
+set hold_setup_margin     30
 
 # Hold repair alone may use the kit's delay cells, which the platform bars.
 # One HB4xp67 mends a path that takes two or three buffers, so the arm's

@@ -88,6 +88,17 @@ proc restrict_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DLL*}
 }
 
+# Setup margin that hold repair must leave, on a level that sets one.
+# Without it the repair may spend a path's whole setup slack as estimated,
+# and extraction reads some paths worse than the estimate.
+proc hold_repair_args {} {
+  global hold_setup_margin
+  if {[info exists hold_setup_margin]} {
+    return [list -setup_margin $hold_setup_margin]
+  }
+  return {}
+}
+
 # Utilization limit of the repairs, over the area that hardened blocks leave
 proc repair_limit {} {
   global hard_blocks max_utilization

@@ -80,7 +80,8 @@ if {!$resume} {
   if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
   }
-  repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit]
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_args] \
+    -max_utilization [repair_limit]
   if {[info exists hold_cells]} {
     set_dont_use $hold_cells
   }

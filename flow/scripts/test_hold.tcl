@@ -16,8 +16,8 @@ estimate_parasitics -placement
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization [repair_limit] \
-  -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_args] \
+  -max_utilization [repair_limit] -max_buffer_percent 40
 if {[info exists hold_cells]} {
   set_dont_use $hold_cells
 }
