@@ -172,12 +172,13 @@ watching once the top balances to 306 ps.
 5. Outcome
 ==========
 
-The trial is kept out of the flow. Its routed candidates fail the
-partition's clock slew limit at TT, with and without the bound (section
-6), and the partition's latency rose by 29 ps, which the top would
-add to a flat insertion already within 10 ps of the limit. The flow's
-clock tree stage is that of d31c321, and ``scripts/clock_sinks.tcl``
-stays as the measurement of a partition's sinks by driver.
+The trial was kept out of the flow until candidate 4 (section 7). Its
+first routed candidates failed the partition's clock slew limit at TT,
+with and without the bound (section 6), and the partition's latency rose
+by 29 ps, which the top would add to a flat insertion already within
+10 ps of the limit. Until 8580031 the flow's clock tree stage was that of
+d31c321; ``scripts/clock_sinks.tcl`` stays as the measurement of a
+partition's sinks by driver.
 
 6. Flat Check and the Bounded Trim
 ==================================
@@ -211,3 +212,58 @@ at SS, and fails clocks at TT again::
 The bound at SS does not hold the TT slew on the egress entry leaves. A
 bound on the slew at TT, which the clock tree stage does not time, or no
 trim on gated leaves, is the next change. Neither was run.
+
+7. Candidate 4: the Trim Bounded to BUFx10 and 45 ps
+====================================================
+
+The failing leaf of candidate 3, ``clkbuf_leaf_0_u_egress_buffer/
+gen_entry[2].entry_clock``, had been sized down to a BUFx8 and drove 30
+register clock pins. Candidate 4 ends the trim list at BUFx10 and bounds
+the trim to leaves whose pins see at most 45 ps at SS at the clock tree
+stage (``leaf_trim_cells``, ``leaf_trim_slew``). It was built from the
+flow of 4102b93 with the trial's clock tree code restored (the reverse of
+the flow part of 53a4403), eight threads, through the partition's flow
+and a whole sign-off run (signoff-partition-pclk-4). The ECO stage found
+nothing to repair. The leaf balance and trim reported::
+
+    [INFO FLW-0071] leaf balance pass 2: 273 leaves, means 286.6 to 313.8 ps
+    [INFO FLW-0074] leaf trim pass 3: 13 drivers sized down, means 286.6 to 313.8 ps
+
+The sign-off run gives SIGNOFF PASS, 29 checks passed::
+
+    slew/func/TT 52.49 ps (at most 60), u_egress_buffer/out_data[225]_reg/CLK; 0 of 7419 pins over
+    port_skew/func/SS/clk 0.011567 ns (at most 0.04705), u_egress_buffer/out_data[343]_reg/CLK at 0.2729, mean 0.2844; 0 of 1081 port registers over
+    SIGNOFF PASS rob_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============================== ============= =============
+Figure                          release-2     candidate 4
+=============================== ============= =============
+Setup, func SS                  +14.0 ps      +12.5 ps
+Hold, func FF                   +0.7 ps       +5.0 ps
+Clock skew (sign-off)           62.1 ps       27.9 ps
+Clock latency (sign-off)        258 ps        284.4 ps
+Latency file for the top, SS    272.9 ps      299.1 ps
+Worst clock slew, TT            below 60 ps   52.5 ps
+Power                           24.12 mW      23.87 mW
+IR drop                         0.371%        0.258%
+Mutants, all and control        27/30, 19/20  27/30, 19/20
+=============================== ============= =============
+
+The flat clock tree check at SS (flatclk-4), with the routed top of
+release-2, whose branches were balanced to the release-2 partition's
+latency, and candidate 4's netlist and parasitics::
+
+    insertion 482.2 to 563.6 ps (limit 600.0), skew 81.3 ps (limit 100.0)
+    top            482.2 to 553.8 ps
+    u_partition0   527.9 to 563.6 ps
+    u_partition1   512.5 to 548.2 ps
+    u_partition2   504.5 to 540.2 ps
+    u_partition3   508.3 to 544.0 ps
+    PASS check_clock_tree slow
+
+Each partition's sinks now span 35.7 ps in flat timing, against 113 ps in
+release-2, and the top's own registers, 482.2 to 553.8 ps, set the skew.
+A top built against candidate 4 balances its branches to the latency of
+299.1 ps, so these flat figures are not those of a build. Candidate 4 is
+the flow's clock tree stage from 8580031 on; the FF corner was not run
+in flat timing with it.

@@ -72,6 +72,8 @@ signoff-partition-pclk-3 partition signoff +15.4    0.0      +6.7   0         0 
 release-2-top            top       signoff -13.3    -17.5    -10.7  0         0      7,464        6927381
 release-2-checks         both      checks  -6.9     --       -10.7  --        --     --           6927381
 flatclk-2                both      checks  --       --       --     --        --     --           6927381 + trial
+signoff-partition-pclk-4 partition signoff +12.5    0.0      +5.0   0         0      4,330        4102b93 + trial
+flatclk-4                both      checks  --       --       --     --        --     --           6927381 + trial
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,

@@ -273,12 +273,21 @@ dict for {name record} $before {
 
 # With only those wires removed, detailed routing stopped in its third pass
 # on a pin of an untouched register without an access point (DRT-1231), so
-# every signal and clock wire is removed.
+# every signal wire is removed. The clock nets keep their wires unless their
+# pins changed: routed again, the release top's leaf nets moved register
+# arrivals by up to 11.7 ps, which left 32 hold misses at FF on paths that
+# had passed by 5 ps.
+set clock_kept 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+  if {[$net getWire] eq "NULL"} continue
+  set type [$net getSigType]
+  if {$type eq "SIGNAL" || ($type eq "CLOCK" && [dict exists $reroute [$net getName]])} {
     odb::dbWire_destroy [$net getWire]
+  } elseif {$type eq "CLOCK"} {
+    incr clock_kept
   }
 }
+utl::info FLW 74 "8_eco: $clock_kept clock nets keep their wires"
 utl::info FLW 65 [format "8_eco: %d cells added, %d removed, %d resized or moved, %d nets changed" \
   $added $removed $modified [dict size $reroute]]
 
@@ -314,6 +323,58 @@ detailed_route \
   -verbose 1
 set markers [drt::detailed_route_num_drvs]
 utl::info FLW 66 "8_eco: $markers routing markers"
+
+# Markers that the router's iterations leave get up to two more rounds:
+# the wires of every net that a marker names are removed and detailed
+# routing runs again on the guides. A trial of this stage on the release-2
+# top ended its 40 iterations at 4 shorts on one partition pin's net.
+proc marker_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {source kind name} [regexp -all -inline {(net|inst):(\S+)} $sources] {
+        if {$kind eq "net"} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+  if {[catch {marker_nets $build_dir/8_eco_drc.rpt} names]} {
+    utl::warn FLW 76 "8_eco: marker report unread: $names"
+    break
+  }
+  set removed_wires 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed_wires
+    }
+  }
+  utl::info FLW 75 "8_eco: round $round after $markers markers, wires of $removed_wires of [llength $names] nets removed"
+  if {$removed_wires == 0} break
+  if {[catch {
+    detailed_route \
+      -output_drc $build_dir/8_eco_drc.rpt \
+      -output_maze $build_dir/8_eco_maze.log \
+      -droute_end_iter $droute_iterations \
+      -drc_report_iter_step 10 \
+      -verbose 1
+  } message]} {
+    utl::warn FLW 76 "8_eco: detailed routing round $round stopped: $message"
+    break
+  }
+  set markers [drt::detailed_route_num_drvs]
+  utl::info FLW 66 "8_eco: $markers routing markers"
+}
+set marker_file [open $build_dir/8_eco_markers.txt w]
+puts $marker_file $markers
+close $marker_file
 
 write_db $eco_db
 
