@@ -74,6 +74,8 @@ release-2-checks         both      checks  -6.9     --       -10.7  --        --
 flatclk-2                both      checks  --       --       --     --        --     --           6927381 + trial
 signoff-partition-pclk-4 partition signoff +12.5    0.0      +5.0   0         0      4,330        4102b93 + trial
 flatclk-4                both      checks  --       --       --     --        --     --           6927381 + trial
+groute-top-t6            top       groute  +4.6     0.0      +13.0  0         --     7,444        a12df1c + rel-2 views
+eco-test-3               top       eco     --       --       --     --        4      --           6927381 + 0316815 ECO
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -101,6 +103,8 @@ The records are:
   the ECO's global route and the scan budget that the sdc check rejected)
 * :doc:`release` (the release build of both levels from an empty folder,
   and the ECO that the finish stage rejected)
+* :doc:`backend_top_10` (the causes of the release-2 top's slack misses:
+  the ingress hold cells, the scan pin order and the ECO's clock wires)
 * :doc:`backend_top_9` (a trial of a fixed partition branch delay and a
   wire limit on repair buffers at the top)
 * :doc:`handoff` (the hand-off views of both levels, their SDC read back,

@@ -1,0 +1,113 @@
+.. ==========================================================================
+.. backend_top_10.rst
+.. The top's ingress hold cells, scan pin order and the ECO's clock wires
+.. ==========================================================================
+
+=====================================================================
+Top: the Ingress Hold Cells, the Scan Pin Order and the ECO's Clocks
+=====================================================================
+
+This record traces the three slack misses of the release-2 top, and the
+release-1 scan input miss that the half-period scan budget brings back,
+to their causes on the release-2 build folder, and gives the trials that
+led to a12df1c and 0316815. The figures were read with OpenSTA sessions
+on the stage databases of release-2 (slow and fast views, the flow's wire
+models or the ECO's extracted parasitics), and from the sign-off run
+release-2-top.
+
+1. Ingress Setup: Two Hold Cells Where One Served
+=================================================
+
+The worst setup path of release-2-top, ``in_data[426]`` into
+``u_ingress_port/port_data[426]_reg``, misses by 13.3 ps at SS. The input
+is launched 420 ps after the late arrival of its reference register
+(516.7 ps) and passes two HB4xp67 hold cells (127.3 and 160.5 ps) and the
+port mux (82.2 ps). The capture register's early arrival is 431.3 ps. The
+analysis removes no reconvergence pessimism between the reference
+register's clock path and the capture path (0.0 ps in the report), so the
+5% derates on the 250 ps that both paths share count in full.
+
+The same input's hold at FF in the sign-off run is +78.3 ps (+75.9 ps in
+shift and capture), so the hold cells give about 50 ps more than hold
+needs. Both cells were inserted by the clock tree stage's hold repair, on
+the wire models of placement. At that stage the clock arrivals read
+about 43 ps later than routed, and the skid register's late arrival
+(554.2 ps) stood 65.8 ps after the reference register's early arrival
+(488.4 ps); routed, the gap is 52.9 ps. The repair then spent the
+path's whole estimated setup slack: the stage ended at +1.9 ps of setup.
+
+============================================ =============== ===============
+Clock arrival at SS (ps), late / early        tree stage      routed
+============================================ =============== ===============
+reference register (egress FIFO)              559.5 / 488.4   516.7 / 452.3
+``port_data[426]_reg``                        543.2 / 472.8   493.6 / 431.3
+``g_skid_slice[6].skid_slice[42]_reg``        554.2 / 481.7   505.2 / 441.0
+============================================ =============== ===============
+
+Fix (a12df1c): hold repair leaves 30 ps of estimated setup slack
+(``hold_setup_margin``), passed to ``repair_timing -hold -setup_margin``
+in the clock tree stage, its test-mode sessions and the route stage. A
+trial top (run groute-top-t6: the flow of a12df1c with the partition views of
+release-2, four threads) was run to global routing. At the tree stage the
+port path has one HB4xp67, with an estimated setup slack of +167.3 ps and
+a hold slack of +15.3 ps at FF on the skid register; the stage inserted
+6,858 hold buffers, against 6,856 in release-2, and global routing ended
+at setup +4.6 ps and hold +13.0 ps with no overflow. The trial was stopped
+in detailed routing to free the cores for the release build.
+
+2. Scan Inputs into Partition 1
+===============================
+
+Chain c enters partition c div 12 through pins at the south end of the
+partition's spine edge: partition-local x 111.27 um, y 5.3 to 6.3 um. In
+pin-name order the top's ``scan_in[12]`` to ``[23]`` stood at x 124.7 to
+133.8 um on the south edge, about 60 um west of partition 1's pins at x
+189.6 um and 144 um below them. Release-1 timed them at half a period and
+missed setup by 15.3 ps at SS. Release-2 timed them at a quarter period
+and met it by 256.5 ps (``scan_in[15]``), which is +21.5 ps at half a
+period with that layout.
+
+Fix (a12df1c): the south pins are ordered by partition. The inputs of the
+west partitions take the west end, then the test and clock pins and the
+scan outputs, then the inputs of partition 3 and, outermost, those of
+partition 1. The floorplan check reads bit names in the pin groups
+literally.
+
+3. ECO Hold: the Second Route of the Clock Nets
+===============================================
+
+Release-2's ECO left 94 hold misses in its three modes at FF where it
+started with 4; the 32 in func are all on ``u_egress_merge/g_queue[*].tag``
+registers fed from ``u_scoreboard/release_egress_tag``. The routed database before the ECO
+and the ECO's result were timed at FF in func with their own extracted
+parasitics:
+
+==================================== ============== ==============
+``g_queue[0].tag[1]_reg`` hold, FF    before ECO     after ECO
+==================================== ============== ==============
+launch clock arrival                  271.3 ps       267.2 ps
+capture clock arrival                 327.0 ps       338.7 ps
+slack                                 +5.0 ps        -10.7 ps
+==================================== ============== ==============
+
+The capture leaf ``clkbuf_leaf_12_clktrunk_top_1_out`` drives 21.9 fF
+over a long wire, and the ECO, which had removed every signal and clock
+wire and routed every net again, gave that wire a new route: the capture
+arrival moved 11.7 ps. The data path (QN and one inverter) did not move.
+
+Fix (0316815): the ECO removes every signal wire as before, but a clock
+net keeps its wires unless its pins changed. A trial of that ECO on the
+release-2 routed top (run eco-test-3, four threads) kept 2,268 clock nets'
+wires, added 39 cells and resized or moved 28, and routed globally with
+no overflow. Its detailed routing stopped at 4 shorts on
+``partition_out_data[1164]`` at partition 2's M6 pins, two of them against
+the partition itself, from its 7th iteration on. The stage therefore
+now gives markers two more rounds with the named nets' wires removed, and
+the finish stage takes the routed database when any marker remains.
+
+4. Not Checked
+==============
+
+The trial top was not routed in detail, so the scan input slack with the
+new pin order and the ingress slack after extraction come only from the
+release build. The marker rounds were not run before the release build.
