@@ -99,15 +99,33 @@ Fix (0316815): the ECO removes every signal wire as before, but a clock
 net keeps its wires unless its pins changed. A trial of that ECO on the
 release-2 routed top (run eco-test-3, four threads) kept 2,268 clock nets'
 wires, added 39 cells and resized or moved 28, and routed globally with
-no overflow. Its detailed routing stopped at 4 shorts on
-``partition_out_data[1164]`` at partition 2's M6 pins, two of them against
-the partition itself, from its 7th iteration on. The stage therefore
-now gives markers two more rounds with the named nets' wires removed, and
-the finish stage takes the routed database when any marker remains.
+no overflow. Detailed routing held 4 shorts on ``partition_out_data[1164]``
+at partition 2's M6 pins, two of them against the partition itself, from
+its 7th to its 29th iteration, and cleared them in the 30th::
+
+    [INFO FLW-0066] 8_eco: 0 routing markers
+    [INFO FLW-0067] 8_eco: 0 setup, 11 hold and 2 slew misses left
+
+Release-2's ECO, on the same routed database, had left 3 setup, 94 hold
+and 0 slew misses. The 11 hold misses of the trial are in the test modes
+at FF but one, the worst -5.5 ps on ``u_ahb_slave/request_wdata[31]_reg/SI``,
+which had -6.5 ps before and took one HB1xp67: the cell added 20.6 ps, the
+sharper slew at the pin raised the hold time by 5.4 ps, and the launch
+clock arrived 7.7 ps earlier. The others, -1.05 to -0.35 ps, are on AHB
+slave registers and a schedule table register; before the ECO those had
+more than 2.5 ps of hold slack. The fabric registers' shift clock passes
+the test clock's net to the fabric clock mux, a signal net to the
+database, which the ECO routed again. The two slew misses, the worst
+0.327 ns at ``u_test_clocking/u_fabric_mux.select1/A``, are on that net
+and on a placement buffer's input.
+
+The stage now also gives markers two more rounds with the named nets'
+wires removed, and the finish stage takes the routed database when any
+marker remains. Neither was needed by the trial.
 
 4. Not Checked
 ==============
 
 The trial top was not routed in detail, so the scan input slack with the
 new pin order and the ingress slack after extraction come only from the
-release build. The marker rounds were not run before the release build.
+release build. The marker rounds have not run on any database.

@@ -75,7 +75,7 @@ flatclk-2                both      checks  --       --       --     --        --
 signoff-partition-pclk-4 partition signoff +12.5    0.0      +5.0   0         0      4,330        4102b93 + trial
 flatclk-4                both      checks  --       --       --     --        --     --           6927381 + trial
 groute-top-t6            top       groute  +4.6     0.0      +13.0  0         --     7,444        a12df1c + rel-2 views
-eco-test-3               top       eco     --       --       --     --        4      --           6927381 + 0316815 ECO
+eco-test-3               top       eco     +1.5     0.0      -5.5   0         0      --           6927381 + 0316815 ECO
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
