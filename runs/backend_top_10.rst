@@ -123,6 +123,32 @@ The stage now also gives markers two more rounds with the named nets'
 wires removed, and the finish stage takes the routed database when any
 marker remains. Neither was needed by the trial.
 
+Fix (the commit after 3f3b73e): the wires kept are those of the whole
+clock network, traced from every register, latch, clock gate, macro and
+partition clock pin back through buffers, inverters and the clock muxes'
+gates to a port or a register output, and not only the nets that the
+database types as clock nets. A trial on the same routed database (run
+eco-test-4, four threads) kept 2,306 nets' wires, 38 more than eco-test-3,
+and made the same 39 additions and 28 changes::
+
+    [INFO FLW-0066] 8_eco: 0 routing markers
+    [INFO FLW-0067] 8_eco: 0 setup, 0 hold and 0 slew misses left
+    [INFO FLW-0061] 8_eco func slow: setup 0.7 ps TNS 0.0 ps hold 35.5 ps, 0 slew misses
+    [INFO FLW-0061] 8_eco shift fast: setup 0.0 ps TNS 0.0 ps hold 1.7 ps, 0 slew misses
+
+================================= ============ ============ ============
+Misses left by the ECO            release-2    eco-test-3   eco-test-4
+================================= ============ ============ ============
+Setup                             3            0            0
+Hold, three modes, both corners   94           11           0
+Slew                              0            2            0
+Worst miss                        -13.3 ps     -5.5 ps      none
+================================= ============ ============ ============
+
+The ECO's own timing is that of one mode and corner a session on its own
+extraction, as sign-off's is, but eco-test-4's database was not judged by
+a sign-off run: it holds the partition of release-2.
+
 4. Not Checked
 ==============
 

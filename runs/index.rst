@@ -76,6 +76,7 @@ signoff-partition-pclk-4 partition signoff +12.5    0.0      +5.0   0         0 
 flatclk-4                both      checks  --       --       --     --        --     --           6927381 + trial
 groute-top-t6            top       groute  +4.6     0.0      +13.0  0         --     7,444        a12df1c + rel-2 views
 eco-test-3               top       eco     +1.5     0.0      -5.5   0         0      --           6927381 + 0316815 ECO
+eco-test-4               top       eco     +0.7     0.0      +1.7   0         0      --           6927381 + ECO of the next commit
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,

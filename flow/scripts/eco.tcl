@@ -271,23 +271,71 @@ dict for {name record} $before {
   }
 }
 
+# Nets of the clock network in every mode: those on register, latch,
+# clock gate, macro and partition clock pins, and upstream of them through
+# buffers, inverters and the clock muxes' gates, up to a port or a register
+# output. The test clocks' nets between the divider and the muxes are
+# signal nets to the database, and only this trace finds them.
+proc clock_network_nets {block} {
+  set found [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    foreach name {CLK clk} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] 1
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} continue
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set inputs {A}
+    } elseif {[regexp {^(AND|OR)2} $master] && [string match u_test_clocking/* [$driver getName]]} {
+      set inputs {A B}
+    } else {
+      continue
+    }
+    foreach name $inputs {
+      set iterm [$driver findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return $found
+}
+
 # With only those wires removed, detailed routing stopped in its third pass
 # on a pin of an untouched register without an access point (DRT-1231), so
-# every signal wire is removed. The clock nets keep their wires unless their
-# pins changed: routed again, the release top's leaf nets moved register
-# arrivals by up to 11.7 ps, which left 32 hold misses at FF on paths that
-# had passed by 5 ps.
+# every other signal wire is removed too. The nets of the clock network keep
+# their wires unless their pins changed: routed again, the release top's
+# leaf nets moved register arrivals by up to 11.7 ps, which left 32 hold
+# misses at FF on paths that had passed by 5 ps, and the test clock's net
+# to the fabric clock mux, a signal net to the database, moved the fabric
+# registers' shift clock in a later trial.
+set clock_nets [clock_network_nets $block]
 set clock_kept 0
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL"} continue
-  set type [$net getSigType]
-  if {$type eq "SIGNAL" || ($type eq "CLOCK" && [dict exists $reroute [$net getName]])} {
-    odb::dbWire_destroy [$net getWire]
-  } elseif {$type eq "CLOCK"} {
+  if {[$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {[dict exists $clock_nets $name] && ![dict exists $reroute $name]} {
     incr clock_kept
+  } else {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 74 "8_eco: $clock_kept clock nets keep their wires"
+utl::info FLW 74 "8_eco: $clock_kept of [dict size $clock_nets] clock network nets keep their wires"
 utl::info FLW 65 [format "8_eco: %d cells added, %d removed, %d resized or moved, %d nets changed" \
   $added $removed $modified [dict size $reroute]]
 
