@@ -136,6 +136,50 @@ dict for {pin slack} $delay_pins {
 }
 set_dont_use $eco_delay_cell
 
+# Hold cells on a path that misses setup give back delay where their hold
+# allows, since the repairs never size the kit's delay cells. Each delay
+# cell in the fan-in of a func setup miss, whose output misses setup, is
+# sized down a step at a time while the hold slack at its output stays
+# 5 ps above the ECO's hold margin (the test modes read the ingress paths'
+# hold up to 2.4 ps below func); a step that breaks that is undone. The
+# release-3 top came to the ECO with two HB4xp67 on ingress ports that
+# missed setup by up to 8.5 ps and had 52.7 ps of hold to spare at FF.
+proc trim_hold_cells {setup_misses} {
+  global eco_hold_margin
+  set steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+  set floor [expr {$eco_hold_margin + 5.0}]
+  set trimmed 0
+  set seen [dict create]
+  foreach miss $setup_misses {
+    lassign $miss mode corner pin slack
+    if {$mode ne "func"} continue
+    foreach cell [get_fanin -to [get_pins $pin] -flat -only_cells] {
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      if {![regexp {^(HB\dxp67)_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> size flavour]} continue
+      set output [get_pins $name/Y]
+      if {[get_property $output slack_max] >= 0.0} continue
+      set index [lsearch -exact $steps $size]
+      while {$index >= 0 && $index < [llength $steps] - 1} {
+        set from [get_property $cell ref_name]
+        replace_cell $name [lindex $steps [expr {$index + 1}]]_ASAP7_75t_$flavour
+        if {[get_property $output slack_min] < $floor} {
+          replace_cell $name $from
+          break
+        }
+        incr index
+        incr trimmed
+        if {[get_property $output slack_max] >= 0.0} break
+      }
+    }
+  }
+  return $trimmed
+}
+if {[llength $setup_misses] > 0} {
+  utl::info FLW 77 "8_eco: [trim_hold_cells $setup_misses] hold cell steps given back on setup misses"
+}
+
 if {$slew_misses > 0} {
   repair_design -slew_margin $eco_slew_margin -max_utilization [repair_limit]
 }
