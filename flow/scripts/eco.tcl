@@ -177,7 +177,18 @@ proc trim_hold_cells {setup_misses} {
   return $trimmed
 }
 if {[llength $setup_misses] > 0} {
-  utl::info FLW 77 "8_eco: [trim_hold_cells $setup_misses] hold cell steps given back on setup misses"
+  set trimmed [trim_hold_cells $setup_misses]
+  utl::info FLW 77 "8_eco: $trimmed hold cell steps given back on setup misses"
+
+  # A cell swapped by hand leaves the session's parasitics inconsistent for
+  # the repairs (EST-0104), so the estimates and the extracted wires are
+  # read again as at the start.
+  if {$trimmed > 0} {
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $build_dir/8_eco_start.spef
+    }
+  }
 }
 
 if {$slew_misses > 0} {
