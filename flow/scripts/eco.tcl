@@ -298,6 +298,8 @@ check_placement -verbose
 set reroute [dict create]
 set added 0
 set modified 0
+set changed_boxes [dict create]
+set box_bucket [um 10.0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -311,10 +313,58 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set reroute [$net getName] 1
     }
   }
+  set box [$inst getBBox]
+  set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set bx [expr {[$box xMin] / $box_bucket}]} {$bx <= [$box xMax] / $box_bucket} {incr bx} {
+    for {set by [expr {[$box yMin] / $box_bucket}]} {$by <= [$box yMax] / $box_bucket} {incr by} {
+      dict lappend changed_boxes [list $bx $by] $entry
+    }
+  }
+}
+
+# A kept clock wire may run where a new or moved cell now stands: in the
+# release-3 top a new repair buffer shorted a leaf's M1 wire, and leaves of
+# moved registers were left open. A clock net whose pins' box, 2 um wider
+# on each side, meets a changed cell is routed again.
+proc near_changed {net} {
+  upvar 1 changed_boxes changed_boxes box_bucket box_bucket
+  set margin [um 2.0]
+  set first 1
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$first} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set first 0
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  if {$first} {
+    return 0
+  }
+  set x0 [expr {$x0 - $margin}]
+  set y0 [expr {$y0 - $margin}]
+  set x1 [expr {$x1 + $margin}]
+  set y1 [expr {$y1 + $margin}]
+  for {set bx [expr {$x0 / $box_bucket}]} {$bx <= $x1 / $box_bucket} {incr bx} {
+    for {set by [expr {$y0 / $box_bucket}]} {$by <= $y1 / $box_bucket} {incr by} {
+      if {![dict exists $changed_boxes [list $bx $by]]} continue
+      foreach entry [dict get $changed_boxes [list $bx $by]] {
+        lassign $entry cx0 cy0 cx1 cy1
+        if {$cx0 <= $x1 && $cx1 >= $x0 && $cy0 <= $y1 && $cy1 >= $y0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 set removed 0
 dict for {name record} $before {
@@ -381,16 +431,22 @@ proc clock_network_nets {block} {
 # registers' shift clock in a later trial.
 set clock_nets [clock_network_nets $block]
 set clock_kept 0
+set clock_near 0
 foreach net [$block getNets] {
   if {[$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
   if {[dict exists $clock_nets $name] && ![dict exists $reroute $name]} {
-    incr clock_kept
+    if {[near_changed $net]} {
+      incr clock_near
+      odb::dbWire_destroy [$net getWire]
+    } else {
+      incr clock_kept
+    }
   } else {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 74 "8_eco: $clock_kept of [dict size $clock_nets] clock network nets keep their wires"
+utl::info FLW 74 "8_eco: $clock_kept of [dict size $clock_nets] clock network nets keep their wires, $clock_near beside changed cells routed again"
 utl::info FLW 65 [format "8_eco: %d cells added, %d removed, %d resized or moved, %d nets changed" \
   $added $removed $modified [dict size $reroute]]
 
