@@ -14,9 +14,9 @@ the ingress stream on the west edge, basis extension takes the egress stream
 on the east edge, the AHB-Lite fabric connects on the north edge and the test
 pins lie on the south edge. Ports, registers and behaviour are given in the
 Beaminster-ROB Interface document. A figure below is measured where the run
-that gave it is named, and planned otherwise. Figures of section 1.1 come
-from the second release build (run release-2, commit 6927381), and the
-others from the build of d31c321 where that is named.
+that gave it is named, and planned otherwise. Figures come from the third
+release build (run release-3, commit 0316815) unless another build is
+named.
 
 1. Clocks
 =========
@@ -47,8 +47,8 @@ within 100 ps of the others.
 1.1 Core clock insertion
 ------------------------
 
-The insertion of ``core_clk`` was measured on the second release build
-(run release-2) in the hand-off view sessions, one for each corner. The pin is driven by a BUFx4,
+The insertion of ``core_clk`` was measured on the third release build
+(run release-3) in the hand-off view sessions, one for each corner. The pin is driven by a BUFx4,
 as in the constraints, and every figure counts from the input of the port
 buffer behind the pin and lies midway between the early and late arrival
 with the 5% derates, as the sign-off takes the mean. The figures are listed
@@ -58,23 +58,25 @@ in the following table, in ps.
 Corner  Mean of the top  Ingress port     Egress port      Partition
         registers        registers        registers        ``clk`` pins
 ======= ================ ================ ================ ================
-SS      483.3            451.2 to 485.9   488.7 to 513.0   210.3 to 230.1
-TT      362.0            336.5 to 363.9   370.5 to 392.2   160.1 to 177.7
-FF      292.1            270.9 to 293.6   302.0 to 321.9   130.7 to 147.0
+SS      513.1            477.0 to 518.1   512.6 to 528.2   203.5 to 235.0
+TT      384.2            357.9 to 387.4   388.9 to 401.1   154.2 to 182.0
+FF      310.4            289.3 to 312.2   317.4 to 327.9   125.5 to 150.9
 ======= ================ ================ ================ ================
 
 The port budgets of section 3 count from the mean of the top's registers.
 The NTT and basis-extension units therefore balance their own interface
-registers to 483 ps at SS and 292 ps at FF after the ``core_clk`` pin of
+registers to 513 ps at SS and 310 ps at FF after the ``core_clk`` pin of
 each block. The tree aims the 1,062 registers that the ingress inputs reach
 (port and skid registers) 25 ps ahead of the rest, and at SS they stand
-20.1 ps ahead of the mean on average. The 529 egress registers stand up to
-29.7 ps after it.
+18.4 ps ahead of the mean on average. The 529 egress registers stand up to
+15.1 ps after it.
 
-Inside a partition the clock takes a further 272.9 ps at SS from its ``clk``
+Inside a partition the clock takes a further 299.1 ps at SS from its ``clk``
 pin to the mean of its sinks. The flat clock tree check of the same build
-reads the latest arrival at every flop and macro clock pin as 443.0 to
-556.1 ps at SS, a skew of 113.1 ps against the specification's 100 ps.
+reads the latest arrival at every flop and macro clock pin as 497.3 to
+578.5 ps at SS, a skew of 81.2 ps against the specification's 100 ps; the
+earliest sinks are bank clock pins of ``u_partition3`` and the latest are
+the top's ingress lookup registers.
 
 The Liberty views of the top give the insertion as clock tree paths without
 derate. In the views of d31c321, at SS the maximum is 556.6 ps on the rising edge, against 584.4 ps
@@ -125,7 +127,7 @@ programs the descriptor and schedule tables and sets ``CONTROL.ENABLE``, and
 Every input is captured by a register beside its pin, and every output is
 driven by one, with no combinational path through the block. The pins lie on
 the edges and layers listed in the following table, as read from the top's
-final layout of d31c321. Positions are measured along the edge from the die's
+final layout of release-3. Positions are measured along the edge from the die's
 lower left corner, and every signal pin is 0.24 um deep.
 
 ====== ===== ============= =================== ===============================
@@ -143,15 +145,19 @@ North  99    M5 64,        x 113.424 to        ``fabric_clk``,
                                                ``hsel``, ``hsize``,
                                                ``htrans``, ``hwdata``,
                                                ``hwrite``
-South  101   M5 60,        x 113.424 to        ``test_clk``, ``test_mode``,
-             M7 41         188.508             ``scan_en``, ``scan_in``,
-                                               ``core_clk``, ``core_rst_n``,
-                                               ``scan_out``
+South  101   M5 60,        x 113.424 to        ``scan_in`` bits 0 to 11 and
+             M7 41         188.508             24 to 35, ``test_clk``,
+                                               ``test_mode``, ``scan_en``,
+                                               ``core_rst_n``, ``core_clk``,
+                                               ``scan_out``, ``scan_in`` bits
+                                               36 to 47 and 12 to 23
 ====== ===== ============= =================== ===============================
 
 ``core_clk`` is on M7 at x 150.992 um of the south edge and ``fabric_clk`` on
 M7 at x 113.424 um of the north edge. The west and east pins face the arms
-between the partitions, and the north and south pins the spine.
+between the partitions, and the north and south pins the spine. The scan
+inputs of each partition stand at the end of the south edge nearer that
+partition's scan pins, which lie at the south end of its spine edge.
 
 The functional budgets are listed in the following table. Each counts from
 the mean clock arrival of its reference clock at the top's registers
@@ -304,8 +310,8 @@ reaches the top's first flop at the next rising edge of ``shift_clk0``.
 The constraints of shift and capture differ only in ``scan_en``, so the
 timing of every pin in the following table holds in both modes. Each delay
 counts from the mean arrival of the reference clock at the registers. For
-``shift_clk0`` that arrival, counted from ``test_clk``, was 809.5 ps at SS,
-586.9 ps at TT and 460.9 ps at FF in signoff-top-full-2 (d31c321).
+``shift_clk0`` that arrival, counted from ``test_clk``, was 796.3 ps at SS,
+576.9 ps at TT and 453.1 ps at FF in release-3-top.
 
 ================================ ============================= =================================
 Pin                              Reference                     Timing in shift and capture
@@ -344,7 +350,8 @@ around it.
 ---------------
 
 Chain ``c`` runs through the elements listed in the following table, in
-shift order. The lengths are those of the chain records of d31c321.
+shift order. The lengths are those of the chain records of the release-3
+build (``5_scan_chains.tsv`` of both levels).
 
 ===== ========================================= ======================= ===============
 Order Element                                   Flops                   Clock
@@ -354,12 +361,12 @@ Order Element                                   Flops                   Clock
       ``c div 12``                                                      div 12>``
 3     Lockup latch ``scan_lockup_<c>``          --                      ``shift_clk0``
       (``DLLx1_ASAP7_75t_R``)
-4     Share ``c`` of the top's flops            209 or 210              ``shift_clk0``
+4     Share ``c`` of the top's flops            231 or 232              ``shift_clk0``
 5     ``scan_out[c]``                           --                      --
 ===== ========================================= ======================= ===============
 
-The 48 chains hold 827 to 829 flops, so one pattern takes 829 shifts
-(8.29 us). Each chain holds exactly as many bits as it has flops. Every scan
+The 48 chains hold 849 to 851 flops, so one pattern takes 851 shifts
+(8.51 us). Each chain holds exactly as many bits as it has flops. Every scan
 flop inverts, so a chain of odd length returns the complement of the bits
 shifted in. The four flops on ``test_clk``, the divider and its
 ``test_mode`` synchronizer, are not in any chain. The files
@@ -398,8 +405,8 @@ The test is run as follows.
    ENABLE.
 
 A core reset during the test ends it, and ``BIST_DONE`` then reads 0. The
-results of the BIST simulation on the hand-off netlists of d31c321 (run
-handoff-1) are listed in the following table.
+results of the BIST simulation on the hand-off netlists of release-3
+(``make views-bist-sim``) are listed in the following table.
 
 ============================== ============ ============ =============
 Run                            ``STATUS``   BIST_BANKS   BIST_TABLES

@@ -123,7 +123,7 @@ The stage now also gives markers two more rounds with the named nets'
 wires removed, and the finish stage takes the routed database when any
 marker remains. Neither was needed by the trial.
 
-Fix (the commit after 3f3b73e): the wires kept are those of the whole
+Fix (7657656): the wires kept are those of the whole
 clock network, traced from every register, latch, clock gate, macro and
 partition clock pin back through buffers, inverters and the clock muxes'
 gates to a port or a register output, and not only the nets that the
@@ -148,6 +148,16 @@ Worst miss                        -13.3 ps     -5.5 ps      none
 The ECO's own timing is that of one mode and corner a session on its own
 extraction, as sign-off's is, but eco-test-4's database was not judged by
 a sign-off run: it holds the partition of release-2.
+
+Release-3, whose ECO kept every clock-typed net's wires (0316815), showed
+what neither trial had been judged on: its sign-off found ten clock nets
+open and one short (Release Build 3, section 2). The ECO collected the
+nets to route again from signal nets only, so the clock nets of moved
+registers kept wires that no longer reached their pins, and a new repair
+buffer stood on a kept leaf wire. The ECO's router markers and extracted
+timing do not show an open net. From c9abb9b the clock nets of new,
+resized and moved cells, and those whose pins lie within 2 um of such a
+cell, are routed again.
 
 4. Not Checked
 ==============

@@ -76,7 +76,10 @@ signoff-partition-pclk-4 partition signoff +12.5    0.0      +5.0   0         0 
 flatclk-4                both      checks  --       --       --     --        --     --           6927381 + trial
 groute-top-t6            top       groute  +4.6     0.0      +13.0  0         --     7,444        a12df1c + rel-2 views
 eco-test-3               top       eco     +1.5     0.0      -5.5   0         0      --           6927381 + 0316815 ECO
-eco-test-4               top       eco     +0.7     0.0      +1.7   0         0      --           6927381 + ECO of the next commit
+eco-test-4               top       eco     +0.7     0.0      +1.7   0         0      --           6927381 + 7657656 ECO
+release-3-partition      partition signoff +12.5    0.0      +5.0   0         0      4,330        0316815
+release-3-top            top       signoff 0.0      0.0      -6.1   0         3      7,440        0316815
+release-3-checks         both      checks  +8.2     --       -1.5   --        --     --           0316815
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -100,6 +103,8 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_3` (the third release build, in one pass from an empty
+  folder, and the open clock nets that its ECO left)
 * :doc:`release_2` (the second release build, the partition's output load,
   the ECO's global route and the scan budget that the sdc check rejected)
 * :doc:`release` (the release build of both levels from an empty folder,

@@ -11,41 +11,42 @@ descriptor table in `fakeram7_256x32` and the digit schedule in
 
 ![Routed top](runs/rob_top_final.png)
 
-The routed top of the second release build (release-2) is shown above:
+The routed top of the third release build (release-3) is shown above:
 the four partitions in a 2 x 2 array, the spine with the tables, hub and
 egress FIFO between them, and the west and east arms to the ingress and
 egress pins, under the M8 straps and the M9 straps under the bumps.
 
 ## Status
 
-The design is **not signed off**. The latest build, release-2, started
-from an empty folder at 96cf45f, and its second pass on the same folder
-ran the top's ECO, finish, views, sign-off and every own check at 6927381
-(runs/release_2.rst).
+The design is **not signed off**. The latest build, release-3, ran as one
+`make signoff` from an empty folder on a clean clone of 0316815
+(runs/release_3.rst).
 
-* `rob_partition` is signed off: `signoff run --release` gives SIGNOFF
-  PASS (29 checks passed, 5 not applicable).
-* `rob_top` is not. Its whole sign-off run (release-2-top) passes 28
-  checks, electrical among them, and fails two. Slack misses by 13.3 ps of
-  setup on three ingress inputs and by 10.7 ps of hold at FF on 32 egress
-  merge queue registers, which the ECO's second route of every net left.
-  The sdc check failed on the scan pins' func budget of that build, a
-  quarter period where the sign-off holds them to half a period. The
-  constraints are back at half a period at c60b33b, and no top layout has
-  been built with them since.
-* The project's own checks pass except flat timing (func setup -6.9 ps at
-  SS, hold -10.7 ps at FF in every mode) and the flat clock skew (113.1 ps
-  at SS against 100 ps).
+* `rob_partition` is signed off: `signoff run` and `signoff run --release`
+  give SIGNOFF PASS (29 checks passed, 5 not applicable), with the
+  balanced clock tree (skew 27.9 ps).
+* `rob_top` is not. Its sign-off run (release-3-top) passes 26 checks and
+  fails routing, lvs and parasitics on ten clock nets that the ECO left
+  open and one short, where it kept the wires of clock nets whose cells
+  moved. Slack is open on one hold miss of 6.1 ps at FF into an egress
+  merge register; setup is met in every mode, the scan inputs by 54.5 ps
+  and the ingress ports by 0.04 ps. The ECO of c9abb9b routes those
+  clock nets again; no sign-off run has judged it yet.
+* The project's own checks pass except flat timing, which reads the same
+  hold miss as -1.5 ps at FF through the partition's own register. The
+  flat clock skew passes at SS (81.2 ps, insertion 497.3 to 578.5 ps)
+  with the partition's balanced tree, where release-2 read 113.1 ps; the
+  FF run of that check had not finished when this was written.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Release 1.0
 
 Release 1.0 is commit ecaeeda, built from an empty folder at 3d8d01f and
-finished at d5a1b60 (runs/release.rst, run release-1). Its partition is
-signed off. Its top missed setup by 15.3 ps on three func-mode scan inputs
-into partition 1 and the slew limit on 33 pins, worst 0.383 ns. Release 2
-The status above is that of the build after it.
+finished at d5a1b60 (runs/release.rst, run release-1). Release-2
+(runs/release_2.rst) took two passes on one folder. Release-3 at 0316815
+is the first build of both levels in one pass from an empty folder, and
+the figures below are its own.
 
 ## RTL freeze
 
@@ -60,19 +61,19 @@ the changes listed in the following table, each with its reason.
 | Fault injection of the three macro models moved into `rtl/macros/macro_fault.vh` | The three models repeated the same code |
 
 The outlines are listed in the following table, with the utilization of
-the release-2 layouts (own checks of release-2).
+the release-3 layouts (own checks of release-3).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
-| `rob_top` | 301.968 | 251.64 | 75,987 | 31.5% of the free area |
-| `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.4% of the core |
+| `rob_top` | 301.968 | 251.64 | 75,987 | 31.4% of the free area |
+| `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.3% of the core |
 
 ## Targets and results
 
-Every figure below comes from run release-2: the sign-off runs
-release-2-partition (at 96cf45f, with `--release`) and release-2-top (at
-6927381), and the project's own checks of the same build at 6927381.
-Runs are described in [runs/](runs/index.rst).
+Every figure below comes from run release-3 at 0316815: the sign-off runs
+release-3-partition (also with `--release`) and release-3-top, and the
+project's own checks of the same build. Runs are described in
+[runs/](runs/index.rst).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -83,23 +84,23 @@ Runs are described in [runs/](runs/index.rst).
 | Mutants, partition (all, control) | 26 of 30 and 14 of 20, 85% of all at a release | 27 of 30, 19 of 20, by its own bench |
 | Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.7% |
 | Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% |
-| Partition size | about 22,000 instances | 20,373 at synthesis, 22,457 placed |
-| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 41,343 placed |
-| Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +14.0 ps (SS), hold +0.7 ps (FF) |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | func setup -13.3 ps at SS on 3 ingress inputs; hold -10.7 ps at FF on 32 egress merge registers in every mode (open) |
-| Port budgets in the constraints | the specification's, half the period where none is given | partition passes; top fails on the scan pins in func, timed at a quarter period in this build and back at half a period since (open) |
-| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition and top pass (top worst slew 0.317 ns) |
-| Port register skew | 5% of the period (47 ps) | top 32.1 ps at SS, partition 33.6 ps |
-| Routing | no overflow, no DRC marker | partition 0 and 0; top 0 and 0 |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 443.0 to 556.1 ps, skew 113.1 ps (open); FF: 270.1 to 356.0 ps, skew 85.9 ps |
-| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 131,171 cells |
-| Scan chains | 48, balanced within 5% | 48 chains with 48 lockup latches, shift simulation of 979 shifts with no failure |
-| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.371% at 24.1 mW; top 1.926% at 129.8 mW |
-| Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.448% (VSS) |
-| DRC and LVS | clean | partition and top pass (stock marker classes only) |
+| Partition size | about 22,000 instances | 20,373 at synthesis, 23,011 placed |
+| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 41,070 placed |
+| Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +12.5 ps (SS), hold +5.0 ps (FF) |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | setup 0.0 ps (SS); hold -6.1 ps at FF in func on one egress merge register (open) |
+| Port budgets in the constraints | the specification's, half the period where none is given | partition and top pass |
+| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition and top pass (top worst slew 0.308 ns) |
+| Port register skew | 5% of the period (47 ps) | top 36.1 ps at SS, partition 11.6 ps |
+| Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition passes; top fails on ten open clock nets and one short left by the ECO (open) |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 497.3 to 578.5 ps, skew 81.2 ps; FF: the check had not finished when this table was written |
+| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 133,114 cells |
+| Scan chains | 48, balanced within 5% | 48 chains of 849 to 851 flops with 48 lockup latches, shift simulation of 979 shifts with no failure |
+| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.906% at 128.7 mW |
+| Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.446% (VSS) |
+| DRC and LVS | clean | DRC passes at both levels; LVS passes at the partition and fails at the top on the same open nets (open) |
 | Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
 | BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
-| Flat timing across the hierarchy | 0 ps or better | func: setup -6.9 ps (SS) on one ingress input, hold -10.7 ps (FF) on the egress merge registers; shift and capture pass at SS and miss hold by 10.7 ps at FF (open) |
+| Flat timing across the hierarchy | 0 ps or better | func: setup +8.2 ps (SS), hold -1.5 ps (FF) on the egress merge register of the top's hold miss (open); shift and capture pass (hold +2.9 ps at FF) |
 
 The partition's power and its share of the top's come from the traffic of
 its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
@@ -132,7 +133,7 @@ sign-off of both levels. Other targets:
 | `make model` | The slot lifecycle models (outside CI, needs Rumur) |
 | `make function` | The bench under `signoff` at both levels |
 | `make final-views-rob_partition` | The routed partition, its GDS and hand-off views |
-| `make eco-rob_partition`, `make eco-rob_top` | The ECO stage on the routed database, `8_eco.odb`, which the finish stage takes only if it leaves no worse miss |
+| `make eco-rob_partition`, `make eco-rob_top` | The ECO stage on the routed database, `8_eco.odb`, which the finish stage takes only if it leaves no worse miss, no more slew misses and no routing marker |
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, the hand-off views with their simulations, and the project's own checks |
 | `make views` | Hand-off views of both levels under `build/views/`, from the final databases, with each SDC read back |
 | `make views-sim` | Scan shift and BIST simulations on the hand-off netlists |
