@@ -79,10 +79,11 @@ earliest sinks are bank clock pins of ``u_partition3`` and the latest are
 the top's ingress lookup registers.
 
 The Liberty views of the top give the insertion as clock tree paths without
-derate. In the views of d31c321, at SS the maximum is 556.6 ps on the rising edge, against 584.4 ps
-with the late derate. The minimum, 213.7 ps at SS, 165.1 ps at TT and
-136.6 ps at FF, stops at the partitions' ``clk`` pins and leaves out the
-partitions' own trees, so it is not the earliest sink of the block.
+derate. In the views of release-3, at SS the maximum is 545.0 ps on the
+rising edge and 603.5 ps on the falling edge. The minimum on the rising
+edge, 196.4 ps at SS, 149.5 ps at TT and 122.1 ps at FF, stops at the
+partitions' ``clk`` pins and leaves out the partitions' own trees, so it is
+not the earliest sink of the block.
 
 2. Resets
 =========
