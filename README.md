@@ -40,13 +40,18 @@ The design is **not signed off**. The latest build, release-3, ran as one
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
-## Release 1.0
+## Releases
+
+Release 1.1 is commit 0316815, built by run release-3: one `make signoff`
+from an empty folder on a clean clone, with the hand-off views, the hand-off
+SDC and both simulations on the hand-off netlists, and `signoff run
+--release` on the partition (runs/release_3.rst). The figures below, the
+integration notes and the layout picture are its own. The top is not signed
+off in it.
 
 Release 1.0 is commit ecaeeda, built from an empty folder at 3d8d01f and
 finished at d5a1b60 (runs/release.rst, run release-1). Release-2
-(runs/release_2.rst) took two passes on one folder. Release-3 at 0316815
-is the first build of both levels in one pass from an empty folder, and
-the figures below are its own.
+(runs/release_2.rst) took two passes on one folder.
 
 ## RTL freeze
 
