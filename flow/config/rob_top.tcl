@@ -208,10 +208,17 @@ set leaf_port_offsets     {{in_valid in_data* in_tag*} -25.0}
 # routed, and extraction reads such slews up to 22% higher, so slew is
 # repaired to 20% below the limit. The delay cell mends a test-mode hold
 # miss, such as the core reset pin's, at about 12 ps a cell at FF.
+# Hold is repaired to 12 ps: the stage routes every signal net again, and
+# in the release-3 top the net from u_partition3/out_data[249] into the
+# egress merge came back at 12.7 fF for 19.0, which made the partition's
+# output faster at FF and turned a hold slack above the old 5 ps margin
+# into -6.1 ps. A second round repairs what the first round's routing
+# leaves.
 set eco_modes             {func shift capture}
+set eco_rounds            2
 set eco_slew_margin       20
 set eco_setup_margin      10
-set eco_hold_margin       5
+set eco_hold_margin       12
 set eco_delay_cell        HB1xp67_ASAP7_75t_R
 set eco_delay_cell_ps     12
 set eco_unlock_radius     10.0

@@ -5,8 +5,23 @@
 
 source [file dirname [info script]]/corners.tcl
 
-set route_db $build_dir/7_route.odb
+# A stage runs up to eco_rounds rounds, each in a session of its own. Round
+# 1 starts from the routed database; a later round starts from the one
+# before it, whose extracted timing it reads, and runs only while misses
+# are left and the round before routed clean. The last round's database,
+# extracted timing and marker count become 8_eco.
+set round    [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set rounds   [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
 set eco_db   $build_dir/8_eco.odb
+if {$round == 1} {
+  set route_db  $build_dir/7_route.odb
+  set start_tag 8_eco_start
+} else {
+  set route_db  $build_dir/8_eco_r[expr {$round - 1}].odb
+  set start_tag 8_eco_r[expr {$round - 1}]
+}
+set round_db $build_dir/8_eco_r$round.odb
+set end_tag  8_eco_r$round
 
 # ==========================================================================
 # Extracted timing
@@ -52,12 +67,14 @@ proc read_misses {tag} {
   return $misses
 }
 
-time_modes $route_db 8_eco_start
-set misses [read_misses 8_eco_start]
+if {$round == 1} {
+  time_modes $route_db $start_tag
+}
+set misses [read_misses $start_tag]
 set setup_misses [dict get $misses setup]
 set hold_misses  [dict get $misses hold]
 set slew_misses  [dict get $misses slew]
-utl::info FLW 62 [format "8_eco_start: %d setup, %d hold and %d slew misses" \
+utl::info FLW 62 [format "$start_tag: %d setup, %d hold and %d slew misses" \
   [llength $setup_misses] [llength $hold_misses] $slew_misses]
 
 # A clean database goes on unchanged.
@@ -85,14 +102,14 @@ foreach {layer adjustment} $layer_adjustment {
 load_parasitic_models
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/8_eco_start.spef
+  read_spef -corner $corner $build_dir/$start_tag.spef
 }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 set ::clock_tree_built 1
 load_constraints
-report_stage 8_eco_start
+report_stage $start_tag
 
 set block [ord::get_db_block]
 set before [dict create]
@@ -186,7 +203,7 @@ if {[llength $setup_misses] > 0} {
   if {$trimmed > 0} {
     estimate_parasitics -placement
     foreach corner $corners {
-      read_spef -corner $corner $build_dir/8_eco_start.spef
+      read_spef -corner $corner $build_dir/$start_tag.spef
     }
   }
 }
@@ -239,10 +256,77 @@ foreach inst [$block getInsts] {
   dict set changed $name [list $x $y]
   dict lappend buckets [bucket_of $x $y $radius] [list $x $y]
 }
+# Nets of the clock network in every mode: those on register, latch,
+# clock gate, macro and partition clock pins, and upstream of them through
+# buffers, inverters and the clock muxes' gates, up to a port or a register
+# output. The test clocks' nets between the divider and the muxes are
+# signal nets to the database, and only this trace finds them.
+proc clock_network_nets {block} {
+  set found [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    foreach name {CLK clk} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] 1
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} continue
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set inputs {A}
+    } elseif {[regexp {^(AND|OR)2} $master] && [string match u_test_clocking/* [$driver getName]]} {
+      set inputs {A B}
+    } else {
+      continue
+    }
+    foreach name $inputs {
+      set iterm [$driver findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Cells on the clock network (registers, latches, clock gates, tree
+# buffers) stay where they are: a moved register's leaf net is routed again,
+# and in the release-3 top's second trial 19,242 neighbours were free to
+# move and 537 clock nets beside changed cells lost their wires.
+set clock_nets [clock_network_nets $block]
+proc on_clock_network {inst} {
+  upvar 1 clock_nets clock_nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set locked {}
 set unlocked 0
+set clock_locked 0
 foreach inst [$block getInsts] {
   if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[on_clock_network $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    incr clock_locked
     continue
   }
   lassign [$inst getLocation] x y
@@ -269,7 +353,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-utl::info FLW 69 "8_eco: [dict size $changed] new or resized cells, $unlocked neighbours free to move"
+utl::info FLW 69 "8_eco: [dict size $changed] new or resized cells, $unlocked neighbours free to move, $clock_locked clock network cells locked"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -376,50 +460,6 @@ dict for {name record} $before {
   }
 }
 
-# Nets of the clock network in every mode: those on register, latch,
-# clock gate, macro and partition clock pins, and upstream of them through
-# buffers, inverters and the clock muxes' gates, up to a port or a register
-# output. The test clocks' nets between the divider and the muxes are
-# signal nets to the database, and only this trace finds them.
-proc clock_network_nets {block} {
-  set found [dict create]
-  set queue {}
-  foreach inst [$block getInsts] {
-    foreach name {CLK clk} {
-      set iterm [$inst findITerm $name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend queue [$iterm getNet]
-      }
-    }
-  }
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {[dict exists $found [$net getName]]} continue
-    dict set found [$net getName] 1
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} continue
-    set master [[$driver getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      set inputs {A}
-    } elseif {[regexp {^(AND|OR)2} $master] && [string match u_test_clocking/* [$driver getName]]} {
-      set inputs {A B}
-    } else {
-      continue
-    }
-    foreach name $inputs {
-      set iterm [$driver findITerm $name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend queue [$iterm getNet]
-      }
-    }
-  }
-  return $found
-}
 
 # With only those wires removed, detailed routing stopped in its third pass
 # on a pin of an untouched register without an access point (DRT-1231), so
@@ -429,7 +469,6 @@ proc clock_network_nets {block} {
 # misses at FF on paths that had passed by 5 ps, and the test clock's net
 # to the fabric clock mux, a signal net to the database, moved the fabric
 # registers' shift clock in a later trial.
-set clock_nets [clock_network_nets $block]
 set clock_kept 0
 set clock_near 0
 foreach net [$block getNets] {
@@ -483,7 +522,7 @@ detailed_route \
 set markers [drt::detailed_route_num_drvs]
 utl::info FLW 66 "8_eco: $markers routing markers"
 
-# Markers that the router's iterations leave get up to two more rounds:
+# Markers that the router's iterations leave get up to two more passes:
 # the wires of every net that a marker names are removed and detailed
 # routing runs again on the guides. A trial of this stage on the release-2
 # top ended its 40 iterations at 4 shorts on one partition pin's net.
@@ -502,7 +541,7 @@ proc marker_nets {report} {
   close $file
   return [lsort -unique $names]
 }
-for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
   if {[catch {marker_nets $build_dir/8_eco_drc.rpt} names]} {
     utl::warn FLW 76 "8_eco: marker report unread: $names"
     break
@@ -515,7 +554,7 @@ for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
       incr removed_wires
     }
   }
-  utl::info FLW 75 "8_eco: round $round after $markers markers, wires of $removed_wires of [llength $names] nets removed"
+  utl::info FLW 75 "8_eco: marker pass $pass after $markers markers, wires of $removed_wires of [llength $names] nets removed"
   if {$removed_wires == 0} break
   if {[catch {
     detailed_route \
@@ -525,25 +564,58 @@ for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
       -drc_report_iter_step 10 \
       -verbose 1
   } message]} {
-    utl::warn FLW 76 "8_eco: detailed routing round $round stopped: $message"
+    utl::warn FLW 76 "8_eco: detailed routing marker pass $pass stopped: $message"
     break
   }
   set markers [drt::detailed_route_num_drvs]
   utl::info FLW 66 "8_eco: $markers routing markers"
 }
-set marker_file [open $build_dir/8_eco_markers.txt w]
-puts $marker_file $markers
-close $marker_file
-
-write_db $eco_db
+write_db $round_db
 
 # ==========================================================================
 # Extracted timing of the result
 # ==========================================================================
-time_modes $eco_db 8_eco
-set misses [read_misses 8_eco]
-utl::info FLW 67 [format "8_eco: %d setup, %d hold and %d slew misses left" \
+time_modes $round_db $end_tag
+set misses [read_misses $end_tag]
+set left [expr {[llength [dict get $misses setup]] + [llength [dict get $misses hold]] + [dict get $misses slew]}]
+utl::info FLW 67 [format "%s: %d setup, %d hold and %d slew misses left" $end_tag \
   [llength [dict get $misses setup]] [llength [dict get $misses hold]] [dict get $misses slew]]
 if {$markers > 0} {
-  utl::warn FLW 68 "8_eco: detailed routing left $markers markers"
+  utl::warn FLW 68 "$end_tag: detailed routing left $markers markers"
 }
+
+if {$left > 0 && $markers == 0 && $round < $rounds} {
+  utl::info FLW 78 "8_eco: round [expr {$round + 1}] of $rounds on $end_tag"
+  exec -ignorestderr env ECO_ROUND=[expr {$round + 1}] \
+    [info nameofexecutable] -no_init -no_splash -exit -threads $threads \
+    [info script] >@ stdout 2>@ stderr
+  exit
+}
+
+# The last round's results become the stage's own. A later round that
+# left routing markers gives way to the clean round before it.
+set taken_tag $end_tag
+set taken_db  $round_db
+if {$markers > 0 && $round > 1} {
+  utl::warn FLW 80 "$end_tag: $markers markers, $start_tag taken instead"
+  set taken_tag $start_tag
+  set taken_db  $route_db
+  set markers   0
+}
+file copy -force $taken_db $eco_db
+set now [clock seconds]
+file mtime $eco_db $now
+foreach mode $eco_modes {
+  foreach corner $corners {
+    foreach suffix {tsv rpt} {
+      set copy $build_dir/8_eco_${mode}_$corner.$suffix
+      file copy -force $build_dir/${taken_tag}_${mode}_$corner.$suffix $copy
+      file mtime $copy $now
+    }
+  }
+}
+file copy -force $build_dir/$taken_tag.spef $build_dir/8_eco.spef
+set marker_file [open $build_dir/8_eco_markers.txt w]
+puts $marker_file $markers
+close $marker_file
+utl::info FLW 79 "8_eco: $taken_tag taken, round $round of $rounds"
