@@ -76,7 +76,8 @@ pin to the mean of its sinks. The flat clock tree check of the same build
 reads the latest arrival at every flop and macro clock pin as 497.3 to
 578.5 ps at SS, a skew of 81.2 ps against the specification's 100 ps; the
 earliest sinks are bank clock pins of ``u_partition3`` and the latest are
-the top's ingress lookup registers.
+the top's ingress lookup registers. At FF the same check reads 289.8 to
+350.3 ps, a skew of 60.5 ps.
 
 The Liberty views of the top give the insertion as clock tree paths without
 derate. In the views of release-3, at SS the maximum is 545.0 ps on the

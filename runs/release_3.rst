@@ -111,8 +111,10 @@ Flat timing, func                setup +8.2 ps at SS; hold -1.5 ps at FF on
                                  from ``u_partition3``: FAIL
 Flat timing, shift and capture   pass; hold +27.7 ps at SS and +2.9 ps at FF
 Flat clock tree, SS and FF       SS: 497.3 to 578.5 ps, skew 81.2 ps: pass;
-                                 FF had not finished when this record was
-                                 written
+                                 FF: 289.8 to 350.3 ps, skew 60.5 ps: pass
+                                 (the FF session ran again on the same
+                                 build after the build's own run was cut
+                                 off with its session)
 SLVT share                       0% SLVT, 6.0% LVT of 133,114 cells: pass
 Utilization                      top 31.4% of the free area, partition 55.3%
                                  of the core with its banks

@@ -35,8 +35,9 @@ The design is **not signed off**. The latest build, release-3, ran as one
 * The project's own checks pass except flat timing, which reads the same
   hold miss as -1.5 ps at FF through the partition's own register. The
   flat clock skew passes at SS (81.2 ps, insertion 497.3 to 578.5 ps)
-  with the partition's balanced tree, where release-2 read 113.1 ps; the
-  FF run of that check had not finished when this was written.
+  with the partition's balanced tree, where release-2 read 113.1 ps, and
+  at FF (60.5 ps, insertion 289.8 to 350.3 ps; that corner's run of the
+  check on the release-3 build ended after the build had landed).
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -97,7 +98,7 @@ project's own checks of the same build. Runs are described in
 | Slew, capacitance, fanout | Liberty's and the constraints' limits | partition and top pass (top worst slew 0.308 ns) |
 | Port register skew | 5% of the period (47 ps) | top 36.1 ps at SS, partition 11.6 ps |
 | Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition passes; top fails on ten open clock nets and one short left by the ECO (open) |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 497.3 to 578.5 ps, skew 81.2 ps; FF: the check had not finished when this table was written |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 497.3 to 578.5 ps, skew 81.2 ps; FF: 289.8 to 350.3 ps, skew 60.5 ps (release-3) |
 | SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 133,114 cells |
 | Scan chains | 48, balanced within 5% | 48 chains of 849 to 851 flops with 48 lockup latches, shift simulation of 979 shifts with no failure |
 | Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.906% at 128.7 mW |
