@@ -245,12 +245,26 @@ proc um {value} {
 proc bucket_of {x y size} {
   return [list [expr {$x / $size}] [expr {$y / $size}]]
 }
+# A cell resized to a master no wider than before stands on legal sites
+# where it is, and stays there: in a trial on the release-3 top,
+# legalization moved three hold cells of the ingress ports that had been
+# sized down, by up to 11.7 um, and a port's setup went from -3.6 to
+# -23.5 ps.
 set radius [um $eco_unlock_radius]
 set changed [dict create]
+set in_place [dict create]
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    continue
+  if {[dict exists $before $name]} {
+    set old_master [lindex [dict get $before $name] 0]
+    if {$old_master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[[$inst getMaster] getWidth] <= [[$db findMaster $old_master] getWidth]} {
+      dict set in_place $name 1
+      continue
+    }
   }
   lassign [$inst getLocation] x y
   dict set changed $name [list $x $y]
@@ -316,14 +330,35 @@ proc on_clock_network {inst} {
   }
   return 0
 }
+# Neighbours on paths with less than eco_lock_setup_slack (30 ps unless the
+# level sets it) of setup slack stay too: the same trial moved ingress
+# port logic and port buffers by 10 to 16 um.
+if {![info exists eco_lock_setup_slack]} {
+  set eco_lock_setup_slack 30.0
+}
+proc setup_critical {inst} {
+  global eco_lock_setup_slack
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[catch {get_pins "[$inst getName]/[[$iterm getMTerm] getName]"} pin] || [llength $pin] != 1} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $eco_lock_setup_slack} {
+      return 1
+    }
+  }
+  return 0
+}
 set locked {}
 set unlocked 0
 set clock_locked 0
+set critical_locked 0
 foreach inst [$block getInsts] {
   if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[on_clock_network $inst]} {
+  if {[dict exists $in_place [$inst getName]] || [on_clock_network $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
     incr clock_locked
@@ -346,14 +381,18 @@ foreach inst [$block getInsts] {
     }
     if {$near} break
   }
-  if {$near} {
+  if {$near && [setup_critical $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    incr critical_locked
+  } elseif {$near} {
     incr unlocked
   } else {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-utl::info FLW 69 "8_eco: [dict size $changed] new or resized cells, $unlocked neighbours free to move, $clock_locked clock network cells locked"
+utl::info FLW 69 "8_eco: [dict size $changed] new or widened cells, [dict size $in_place] resized in place, $unlocked neighbours free to move; $clock_locked clock network or resized cells and $critical_locked setup-critical neighbours locked"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -412,43 +451,56 @@ foreach inst [$block getInsts] {
 
 # A kept clock wire may run where a new or moved cell now stands: in the
 # release-3 top a new repair buffer shorted a leaf's M1 wire, and leaves of
-# moved registers were left open. A clock net whose pins' box, 2 um wider
-# on each side, meets a changed cell is routed again.
+# moved registers were left open. The moved and resized cells' own nets
+# are routed again with their pins; of the other clock nets, one whose
+# wire has a shape on M1 or M2, or a via from them, within 0.1 um of a
+# changed cell is routed again. The first form of this test, on the box of
+# each net's pins widened by 2 um, sent 1,296 of 2,220 clock nets of the
+# release-3 top to the router, where 162 had such a shape.
 proc near_changed {net} {
   upvar 1 changed_boxes changed_boxes box_bucket box_bucket
-  set margin [um 2.0]
-  set first 1
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    if {$first} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      set first 0
-    } else {
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
-    }
-  }
-  if {$first} {
-    return 0
-  }
-  set x0 [expr {$x0 - $margin}]
-  set y0 [expr {$y0 - $margin}]
-  set x1 [expr {$x1 + $margin}]
-  set y1 [expr {$y1 + $margin}]
-  for {set bx [expr {$x0 / $box_bucket}]} {$bx <= $x1 / $box_bucket} {incr bx} {
-    for {set by [expr {$y0 / $box_bucket}]} {$by <= $y1 / $box_bucket} {incr by} {
-      if {![dict exists $changed_boxes [list $bx $by]]} continue
-      foreach entry [dict get $changed_boxes [list $bx $by]] {
-        lassign $entry cx0 cy0 cx1 cy1
-        if {$cx0 <= $x1 && $cx1 >= $x0 && $cy0 <= $y1 && $cy1 >= $y0} {
-          return 1
+  set margin [um 0.1]
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set pshape [odb::new_dbWirePathShape]
+  $itr begin [$net getWire]
+  set hit 0
+  while {!$hit && [$itr getNextPath $path]} {
+    while {[$itr getNextShape $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2}} continue
+      set x0 [expr {[$shape xMin] - $margin}]
+      set y0 [expr {[$shape yMin] - $margin}]
+      set x1 [expr {[$shape xMax] + $margin}]
+      set y1 [expr {[$shape yMax] + $margin}]
+      for {set bx [expr {$x0 / $box_bucket}]} {!$hit && $bx <= $x1 / $box_bucket} {incr bx} {
+        for {set by [expr {$y0 / $box_bucket}]} {!$hit && $by <= $y1 / $box_bucket} {incr by} {
+          if {![dict exists $changed_boxes [list $bx $by]]} continue
+          foreach entry [dict get $changed_boxes [list $bx $by]] {
+            lassign $entry cx0 cy0 cx1 cy1
+            if {$cx0 <= $x1 && $cx1 >= $x0 && $cy0 <= $y1 && $cy1 >= $y0} {
+              set hit 1
+              break
+            }
+          }
         }
       }
+      if {$hit} break
     }
   }
-  return 0
+  odb::delete_dbWirePathItr $itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $pshape
+  return $hit
 }
 set removed 0
 dict for {name record} $before {
