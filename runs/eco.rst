@@ -202,3 +202,65 @@ tree, moved them. Their paths were not traced further, and a second round
 of the stage, which would mend them with hold repair, was not run. The
 finish stage took the ECO's database by its rule (worst miss -25.5 to
 -13.3 ps, slew misses 2 to 0).
+
+6. Rounds, Margins and What Legalization May Move
+=================================================
+
+The release-3 top (0316815) left one hold miss after its ECO,
+``u_partition3/out_data[249]`` into ``u_egress_merge/merge_high_data[249]_reg``
+at -6.1 ps at FF, on a path that had no miss before the stage and got no
+hold cell from it. The stage had routed every signal net again, and the
+net from the partition pin to the merge logic came back at 12.7 fF in
+place of 19.0 fF (8_eco_start.spef against 8_eco.spef), which made the
+partition's output faster at FF. Neither the register nor the merge gate
+moved. Routing every signal net again thus moves hold on untouched paths
+by several picoseconds; the help text of the sign-off command reports the
+same (slack within 7 ps).
+
+From d052081 the stage repairs hold at the top to 12 ps in place of 5 ps,
+and runs a second round, from the first round's database and extracted
+timing, while misses are left and the first round routed clean. It also
+locks the cells of the clock network (registers, latches, clock gates and
+tree buffers) during legalization, so that no leaf net loses its pins.
+
+Two trials ran the stage by hand on a copy of the release-3 build folder,
+from its ``7_route.odb``, on four threads:
+
+=============================== ======================= =======================
+Figure                          eco-test-5 (d052081)    eco-test-6 (1f168ff)
+=============================== ======================= =======================
+Start: setup, hold, slew misses 8, 25, 2                8, 25, 2
+Hold endpoints repaired (12 ps) 330, 319 hold cells     as eco-test-5
+Cells locked in legalization    14,483 clock network    14,499 clock network
+                                                        or resized, 350
+                                                        setup-critical
+Largest move of a new cell      11.7 um                 9.4 um
+Clock nets routed again         1,296 of 2,220          167 of 2,220
+Round 1: router markers         0                       0
+Round 1: setup, hold, slew left 5 (worst -23.5 ps), 0,  6 (worst -10.1 ps),
+                                0                       0, 0
+=============================== ======================= =======================
+
+In eco-test-5 the worst setup miss, ``in_data[175]`` into
+``u_ingress_port/port_data[175]_reg``, went from -3.6 ps at the start to
+-23.5 ps. Of its two hold cells the ECO had sized one down (HB4xp67 to
+HB3xp67), and legalization then moved that cell 11.7 um away; two more
+sized-down hold cells moved 8.5 and 7.8 um, and unchanged ingress port
+gates and port buffers near new cells moved 10 to 16 um. The same trial
+routed 1,296 clock nets again, because its test for a clock net beside a
+changed cell took the box of the net's pins widened by 2 um. A script on
+the same two databases found that only 162 of those nets had a wire shape
+on M1 or M2, or a via from them, within 0.1 um of a changed cell, and
+none had such a shape without the box test also finding it.
+
+From 1f168ff a cell sized to a master no wider than before stays where it
+stands, neighbours with less than 30 ps of setup slack stay locked, and a
+kept clock net is routed again only where such a shape lies near a
+changed cell. eco-test-6 shows the effect: the worst setup miss after
+round 1 is -10.1 ps in place of -23.5 ps, and 167 clock nets are routed
+again. Its six setup misses all lie on ingress ports whose last gate, an
+AO21x1 beside the west pins, drives 9 to 15 fF to a register about 30 um
+away (``port_data[324]``: 14.7 fF, 170.7 ps of slew at SS); routing those
+nets again moves their setup by up to about 10 ps. Round 2 of eco-test-5
+was stopped for eco-test-6; the result of eco-test-6's round 2 is given
+in the release-4 record.

@@ -629,14 +629,24 @@ write_db $round_db
 # ==========================================================================
 time_modes $round_db $end_tag
 set misses [read_misses $end_tag]
-set left [expr {[llength [dict get $misses setup]] + [llength [dict get $misses hold]] + [dict get $misses slew]}]
+# A further round runs while setup or hold misses are left, or while
+# fewer slew misses are left than the round started with. Every round
+# routes all signal nets again, which moves slack on untouched paths by
+# several picoseconds. In release-4, round 1 mended the start's slew miss
+# and left one, 1.9 ps over, on the shift clock's net to the fabric clock
+# mux, a clock network net that the repairs do not buffer; round 2, run
+# for it alone, left 3 setup misses (worst -12.5 ps) where round 1 had
+# none.
+set timing_left [expr {[llength [dict get $misses setup]] + [llength [dict get $misses hold]]}]
+set slew_left   [dict get $misses slew]
+set left [expr {$timing_left > 0 || ($slew_left > 0 && $slew_left < $slew_misses)}]
 utl::info FLW 67 [format "%s: %d setup, %d hold and %d slew misses left" $end_tag \
   [llength [dict get $misses setup]] [llength [dict get $misses hold]] [dict get $misses slew]]
 if {$markers > 0} {
   utl::warn FLW 68 "$end_tag: detailed routing left $markers markers"
 }
 
-if {$left > 0 && $markers == 0 && $round < $rounds} {
+if {$left && $markers == 0 && $round < $rounds} {
   utl::info FLW 78 "8_eco: round [expr {$round + 1}] of $rounds on $end_tag"
   exec -ignorestderr env ECO_ROUND=[expr {$round + 1}] \
     [info nameofexecutable] -no_init -no_splash -exit -threads $threads \
@@ -645,11 +655,26 @@ if {$left > 0 && $markers == 0 && $round < $rounds} {
 }
 
 # The last round's results become the stage's own. A later round that
-# left routing markers gives way to the clean round before it.
+# left routing markers, a worse worst miss or more slew misses than the
+# round before gives way to that round.
+proc worst_miss {misses} {
+  set worst 0.0
+  foreach check {setup hold} {
+    foreach miss [dict get $misses $check] {
+      set worst [expr {min($worst, [lindex $miss 3])}]
+    }
+  }
+  return $worst
+}
+set start_misses [read_misses $start_tag]
+set worse [expr {[worst_miss $misses] < [worst_miss $start_misses] || \
+  [dict get $misses slew] > [dict get $start_misses slew]}]
 set taken_tag $end_tag
 set taken_db  $round_db
-if {$markers > 0 && $round > 1} {
-  utl::warn FLW 80 "$end_tag: $markers markers, $start_tag taken instead"
+if {$round > 1 && ($markers > 0 || $worse)} {
+  utl::warn FLW 80 [format "%s: %d markers, worst miss %.1f ps against %.1f ps, %d slew misses against %d, %s taken instead" \
+    $end_tag $markers [worst_miss $misses] [worst_miss $start_misses] [dict get $misses slew] \
+    [dict get $start_misses slew] $start_tag]
   set taken_tag $start_tag
   set taken_db  $route_db
   set markers   0
