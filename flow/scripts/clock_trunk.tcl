@@ -177,3 +177,17 @@ dict for {partition loads} $groups {
   utl::info FLW 64 [format "lockup latches of partition %d: %d on a %.1f um branch" \
     $partition [llength $loads] [expr {double($length) / $dbu}]]
 }
+
+# The fabric clock mux stands by the fabric registers at the north edge,
+# about 245 um from the shift clock gate, and its shift input hung on the
+# gate's buffer without a repeater: after the ECO of release-4 that pin
+# read 321.9 ps of slew at SS (0.32 ns allowed), the layout's only slew
+# miss. It gets buffers along the spine as the lockup latch branches do.
+set fabric_select [[$block findInst u_test_clocking/u_fabric_mux.select1] findITerm A]
+if {[$fabric_select getNet] eq $shift_net} {
+  lassign [[$fabric_select getInst] getLocation] fabric_x fabric_y
+  set length [feed_path $shift_net $fabric_select [list [list $gate_x $gate_y] [list $hub_x $gate_y] \
+    [list $hub_x $fabric_y] [list $fabric_x $fabric_y]] clkshift_fabric_feed]
+  utl::info FLW 66 [format "fabric clock mux: shift input on a %.1f um branch" \
+    [expr {double($length) / $dbu}]]
+}
