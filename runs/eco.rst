@@ -262,5 +262,7 @@ again. Its six setup misses all lie on ingress ports whose last gate, an
 AO21x1 beside the west pins, drives 9 to 15 fF to a register about 30 um
 away (``port_data[324]``: 14.7 fF, 170.7 ps of slew at SS); routing those
 nets again moves their setup by up to about 10 ps. Round 2 of eco-test-5
-was stopped for eco-test-6; the result of eco-test-6's round 2 is given
-in the release-4 record.
+was stopped for eco-test-6, and round 2 of eco-test-6 was stopped once the
+release-4 build had run the same stage on its own routed top; neither
+second round was timed. The release-4 record gives that build's two
+rounds and a sign-off run of its first round's database.

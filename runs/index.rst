@@ -80,6 +80,12 @@ eco-test-4               top       eco     +0.7     0.0      +1.7   0         0 
 release-3-partition      partition signoff +12.5    0.0      +5.0   0         0      4,330        0316815
 release-3-top            top       signoff 0.0      0.0      -6.1   0         3      7,440        0316815
 release-3-checks         both      checks  +8.2     --       -1.5   --        --     --           0316815
+eco-test-5               top       eco     -23.5    --       --     0         0      --           0316815 + d052081 ECO
+eco-test-6               top       eco     -10.1    --       --     0         0      --           0316815 + 1f168ff ECO
+release-4-partition      partition signoff +12.5    0.0      +5.0   0         0      4,330        d052081
+release-4-top            top       signoff -7.8     -25.4    -0.4   0         1      7,425        d052081 + 1f168ff ECO
+eco-r1-signoff           top       signoff 0.0      0.0      +3.8   0         0      7,457        d052081 + 1f168ff ECO
+release-4-checks         both      checks  +0.7     --       -4.0   --        --     --           d052081 + 1f168ff ECO
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -103,6 +109,9 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_4` (the fourth release build, carried on at the ECO's
+  commit from the top's ECO on, its ECO rounds, and a sign-off run of the
+  first round's database)
 * :doc:`release_3` (the third release build, in one pass from an empty
   folder, and the open clock nets that its ECO left)
 * :doc:`release_2` (the second release build, the partition's output load,

@@ -157,3 +157,21 @@ slightly from the build's (setup +15.3 ps at SS against +16.5 ps, hold
 session that has placed and repaired them, the case that failed in the
 clock tree stage, and it is covered only by its three equal runs.
 
+
+6. The Top Between Two Release Builds
+=====================================
+
+Release-3 (0316815) and release-4 (d052081) built the top from an empty
+folder on 8 threads; between the two commits no file that a stage up to
+routing reads changed in content that the stages use (the level's
+configuration gained two ECO settings). The partition's final DEF, the
+top's synthesized netlist and its databases up to ``6_cts.odb`` are
+byte-identical between the two builds. The route stage is not: from the
+same ``6_cts.odb`` its first global route reported 759,856 um of wire in
+release-3 and 759,636 um in release-4 (``GRT-0018``), its repair then
+inserted 587 and 568 buffers and 77 and 172 hold cells, and the routed
+tops came to the ECO with 8 setup, 25 hold and 2 slew misses and with 6,
+4 and 1. So two builds of one input at the pinned thread count give the
+same partition but not the same routed top. The cause inside the global
+router was not traced, and no run at a single thread was made to tell
+threading from another source.

@@ -18,26 +18,36 @@ egress pins, under the M8 straps and the M9 straps under the bumps.
 
 ## Status
 
-The design is **not signed off**. The latest build, release-3, ran as one
-`make signoff` from an empty folder on a clean clone of 0316815
-(runs/release_3.rst).
+The design is **not signed off**. The latest build, release-4, was started
+as one `make signoff` from an empty folder on a clean clone of d052081 and
+carried on in the same folder at 1f168ff from the top's ECO on, whose only
+flow change is the ECO script (runs/release_4.rst); it is therefore not
+one pass at one commit. The last build made in one pass at one commit is
+release-3 (0316815, runs/release_3.rst).
 
 * `rob_partition` is signed off: `signoff run` and `signoff run --release`
-  give SIGNOFF PASS (29 checks passed, 5 not applicable), with the
-  balanced clock tree (skew 27.9 ps).
-* `rob_top` is not. Its sign-off run (release-3-top) passes 26 checks and
-  fails routing, lvs and parasitics on ten clock nets that the ECO left
-  open and one short, where it kept the wires of clock nets whose cells
-  moved. Slack is open on one hold miss of 6.1 ps at FF into an egress
-  merge register; setup is met in every mode, the scan inputs by 54.5 ps
-  and the ingress ports by 0.04 ps. The ECO of c9abb9b routes those
-  clock nets again; no sign-off run has judged it yet.
-* The project's own checks pass except flat timing, which reads the same
-  hold miss as -1.5 ps at FF through the partition's own register. The
-  flat clock skew passes at SS (81.2 ps, insertion 497.3 to 578.5 ps)
-  with the partition's balanced tree, where release-2 read 113.1 ps, and
-  at FF (60.5 ps, insertion 289.8 to 350.3 ps; that corner's run of the
-  check on the release-3 build ended after the build had landed).
+  give SIGNOFF PASS (29 checks passed, 5 not applicable) in release-4, with
+  the same figures as release-3 (setup +12.5 ps, hold +5.0 ps, clock skew
+  27.9 ps).
+* `rob_top` is not. In release-4 the ECO's second round ended worse than
+  its first, so the finish stage took the routed database, whose sign-off
+  run (release-4-top) fails slack (setup -7.8 ps at SS on six ingress
+  ports, hold -0.4 ps at FF on four egress merge registers), electrical
+  (one pin at 0.3395 ns against 0.32 ns) and routing (one M2 spacing
+  marker by a partition pin); routing has no open, and lvs and parasitics
+  pass. A sign-off run of the ECO's first round of the same build,
+  finished by hand (eco-r1-signoff), passes slack, routing, lvs and
+  parasitics and fails only electrical, on one pin at 0.3219 ns: the
+  shift clock's 245 um branch to the fabric clock mux, which has no
+  repeater. Since 2366a1f the ECO stops after such a round, and since
+  375ba53 the clock tree stage buffers that branch; no build has run with
+  them yet.
+* The project's own checks of release-4 pass except flat timing, which
+  reads func hold at FF -4.0 ps on nine egress port valid registers (func
+  setup +0.7 ps, shift and capture pass); they ran on the routed database
+  that the finish stage took, not on the trial's. The flat clock skew
+  passes at SS (74.9 ps, insertion 499.6 to 574.6 ps) and at FF (60.3 ps,
+  291.5 to 351.8 ps).
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -46,9 +56,10 @@ Every open item stands in `signoff/pending` with its figure and cause.
 Release 1.1 is commit 0316815, built by run release-3: one `make signoff`
 from an empty folder on a clean clone, with the hand-off views, the hand-off
 SDC and both simulations on the hand-off netlists, and `signoff run
---release` on the partition (runs/release_3.rst). The figures below, the
-integration notes and the layout picture are its own. The top is not signed
-off in it.
+--release` on the partition (runs/release_3.rst). The integration notes and
+the layout picture are its own. The top is not signed off in it. Release-4
+(runs/release_4.rst), whose figures the table below gives, is not a
+release: it was carried on at a second commit from the top's ECO on.
 
 Release 1.0 is commit ecaeeda, built from an empty folder at 3d8d01f and
 finished at d5a1b60 (runs/release.rst, run release-1). Release-2
@@ -67,18 +78,22 @@ the changes listed in the following table, each with its reason.
 | Fault injection of the three macro models moved into `rtl/macros/macro_fault.vh` | The three models repeated the same code |
 
 The outlines are listed in the following table, with the utilization of
-the release-3 layouts (own checks of release-3).
+the release-4 layouts (own checks of release-4).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
-| `rob_top` | 301.968 | 251.64 | 75,987 | 31.4% of the free area |
+| `rob_top` | 301.968 | 251.64 | 75,987 | 31.3% of the free area |
 | `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.3% of the core |
 
 ## Targets and results
 
-Every figure below comes from run release-3 at 0316815: the sign-off runs
-release-3-partition (also with `--release`) and release-3-top, and the
-project's own checks of the same build. Runs are described in
+Every figure below comes from run release-4 (partition and top up to
+routing at d052081, the top's ECO and everything after it at 1f168ff;
+runs/release_4.rst): the sign-off runs release-4-partition (also with
+`--release`) and release-4-top, and the project's own checks of the same
+build. Where the trial eco-r1-signoff (the same build's first ECO round,
+finished by hand and judged by the sign-off command) reads otherwise, its
+figure follows in brackets. Runs are described in
 [runs/](runs/index.rst).
 
 | Target | Specification | Measured |
@@ -91,22 +106,22 @@ project's own checks of the same build. Runs are described in
 | Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.7% |
 | Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% |
 | Partition size | about 22,000 instances | 20,373 at synthesis, 23,011 placed |
-| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 41,070 placed |
+| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 40,952 placed |
 | Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +12.5 ps (SS), hold +5.0 ps (FF) |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | setup 0.0 ps (SS); hold -6.1 ps at FF in func on one egress merge register (open) |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | setup -7.8 ps (SS) on six ingress ports, hold -0.4 ps (FF) on four egress merge registers (open) [eco-r1-signoff: setup 0.0 ps, hold +3.8 ps, pass] |
 | Port budgets in the constraints | the specification's, half the period where none is given | partition and top pass |
-| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition and top pass (top worst slew 0.308 ns) |
-| Port register skew | 5% of the period (47 ps) | top 36.1 ps at SS, partition 11.6 ps |
-| Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition passes; top fails on ten open clock nets and one short left by the ECO (open) |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 497.3 to 578.5 ps, skew 81.2 ps; FF: 289.8 to 350.3 ps, skew 60.5 ps (release-3) |
-| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 133,114 cells |
+| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top: one pin at 0.3395 ns against 0.32 ns (open) [eco-r1-signoff: one pin at 0.3219 ns, the fabric clock mux's shift input (open)] |
+| Port register skew | 5% of the period (47 ps) | top 35.1 ps at SS, partition 11.6 ps |
+| Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition passes; top: no open and no short, LVS and parasitics pass, routing fails on one M2 spacing marker by a partition pin (open) [eco-r1-signoff: all three pass] |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 499.6 to 574.6 ps, skew 74.9 ps; FF: 291.5 to 351.8 ps, skew 60.3 ps |
+| SLVT share | 25% of cells at most | 0% SLVT, 5.9% LVT of 132,996 cells |
 | Scan chains | 48, balanced within 5% | 48 chains of 849 to 851 flops with 48 lockup latches, shift simulation of 979 shifts with no failure |
-| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.906% at 128.7 mW |
+| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.907% at 128.8 mW |
 | Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.446% (VSS) |
-| DRC and LVS | clean | DRC passes at both levels; LVS passes at the partition and fails at the top on the same open nets (open) |
+| DRC and LVS | clean | pass at both levels |
 | Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
 | BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
-| Flat timing across the hierarchy | 0 ps or better | func: setup +8.2 ps (SS), hold -1.5 ps (FF) on the egress merge register of the top's hold miss (open); shift and capture pass (hold +2.9 ps at FF) |
+| Flat timing across the hierarchy | 0 ps or better | func: setup +0.7 ps (SS), hold -4.0 ps (FF) on nine egress port valid registers (open); shift and capture pass |
 
 The partition's power and its share of the top's come from the traffic of
 its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
