@@ -211,9 +211,9 @@ set leaf_port_offsets     {{in_valid in_data* in_tag*} -25.0}
 # Hold is repaired to 12 ps: the stage routes every signal net again, and
 # in the release-3 top the net from u_partition3/out_data[249] into the
 # egress merge came back at 12.7 fF for 19.0, which made the partition's
-# output faster at FF and turned a hold slack above the old 5 ps margin
-# into -6.1 ps. A second round repairs what the first round's routing
-# leaves.
+# output faster at FF and left that path, which had no miss before the
+# stage and got no hold cell from it, at -6.1 ps. A second round repairs
+# what the first round's routing leaves.
 set eco_modes             {func shift capture}
 set eco_rounds            2
 set eco_slew_margin       20
