@@ -208,9 +208,17 @@ if {[llength $setup_misses] > 0} {
   }
 }
 
-if {$slew_misses > 0} {
-  repair_design -slew_margin $eco_slew_margin -max_utilization [repair_limit]
-}
+# repair_design runs ahead of repair_timing in every round, with or
+# without slew misses. Release-5's top came to the ECO with setup and hold
+# misses and none of slew, and repair_timing, the first repair of that
+# session, stopped with a segmentation fault in the global router's
+# callback on its first cell swap (grt::GlobalRouter::addDirtyNet from
+# dbInst::swapMaster), with and without the hold cell trim and with VT
+# swaps skipped. With repair_design ahead of it, as in every earlier ECO
+# run, which all had slew misses, the same session repaired setup to
+# +10.7 ps. On that database repair_design inserted 38 buffers on 29 nets
+# by its own estimate.
+repair_design -slew_margin $eco_slew_margin -max_utilization [repair_limit]
 if {[llength $setup_misses] > 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization [repair_limit]
 }
