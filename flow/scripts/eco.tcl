@@ -232,7 +232,13 @@ if {$func_hold} {
   if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
   }
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [repair_limit]
+  # The setup margin that the tree and route stages leave applies here
+  # too. Without it, release-5's first round put an HB4xp67 (124 ps at SS)
+  # on in_data[38], a port path with no miss at the ECO's start, while
+  # repairing 273 hold endpoints to the margin, and the path then missed
+  # setup by 13.8 ps.
+  repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_args] \
+    -max_utilization [repair_limit]
   if {[info exists hold_cells]} {
     set_dont_use $hold_cells
   }
