@@ -86,6 +86,11 @@ release-4-partition      partition signoff +12.5    0.0      +5.0   0         0 
 release-4-top            top       signoff -7.8     -25.4    -0.4   0         1      7,425        d052081 + 1f168ff ECO
 eco-r1-signoff           top       signoff 0.0      0.0      +3.8   0         0      7,457        d052081 + 1f168ff ECO
 release-4-checks         both      checks  +0.7     --       -4.0   --        --     --           d052081 + 1f168ff ECO
+guard-trial              top       route   +16.1    0.0      +12.5  0         --     7,428        807e97b + guard, not kept
+release-5-partition      partition signoff +12.5    0.0      +5.0   0         0      4,330        807e97b
+eco-probe-5              top       eco     --       --       --     --        --     --           807e97b + probes
+release-5-top            top       signoff -13.8    -13.8    +2.3   0         0      7,451        807e97b + 587b54c ECO
+release-5-checks         both      checks  -7.9     --       +1.7   --        --     --           807e97b + 587b54c ECO
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -109,6 +114,9 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_5` (the fifth release build, the tool crash in its ECO
+  and the resume at the ECO's fix, the ECO's hold repair that left the
+  top's one setup miss, and the port hold guard that was not kept)
 * :doc:`release_4` (the fourth release build, carried on at the ECO's
   commit from the top's ECO on, its ECO rounds, and a sign-off run of the
   first round's database)

@@ -11,43 +11,39 @@ descriptor table in `fakeram7_256x32` and the digit schedule in
 
 ![Routed top](runs/rob_top_final.png)
 
-The routed top of the third release build (release-3) is shown above:
+The routed top of the fifth release build (release-5) is shown above:
 the four partitions in a 2 x 2 array, the spine with the tables, hub and
 egress FIFO between them, and the west and east arms to the ingress and
 egress pins, under the M8 straps and the M9 straps under the bumps.
 
 ## Status
 
-The design is **not signed off**. The latest build, release-4, was started
-as one `make signoff` from an empty folder on a clean clone of d052081 and
-carried on in the same folder at 1f168ff from the top's ECO on, whose only
-flow change is the ECO script (runs/release_4.rst); it is therefore not
-one pass at one commit. The last build made in one pass at one commit is
-release-3 (0316815, runs/release_3.rst).
+The design is **not signed off**. The latest build, release-5, was started
+as one `make signoff` from an empty folder on a clean clone of 807e97b;
+its top's ECO stage crashed in the tool, and the same make went on in the
+same folder at 587b54c, whose changes are the ECO script and the pending
+rows (runs/release_5.rst). It is therefore not one pass at one commit. The
+last build made in one pass at one commit is release-3 (0316815,
+runs/release_3.rst).
 
-* `rob_partition` is signed off: `signoff run` and `signoff run --release`
-  give SIGNOFF PASS (29 checks passed, 5 not applicable) in release-4, with
-  the same figures as release-3 (setup +12.5 ps, hold +5.0 ps, clock skew
+* `rob_partition` is signed off: `signoff run` gives SIGNOFF PASS (29
+  checks passed, 5 not applicable) in release-5, with the same layout as
+  release-3 and release-4 (setup +12.5 ps, hold +5.0 ps, clock skew
   27.9 ps).
-* `rob_top` is not. In release-4 the ECO's second round ended worse than
-  its first, so the finish stage took the routed database, whose sign-off
-  run (release-4-top) fails slack (setup -7.8 ps at SS on six ingress
-  ports, hold -0.4 ps at FF on four egress merge registers), electrical
-  (one pin at 0.3395 ns against 0.32 ns) and routing (one M2 spacing
-  marker by a partition pin); routing has no open, and lvs and parasitics
-  pass. A sign-off run of the ECO's first round of the same build,
-  finished by hand (eco-r1-signoff), passes slack, routing, lvs and
-  parasitics and fails only electrical, on one pin at 0.3219 ns: the
-  shift clock's 245 um branch to the fabric clock mux, which has no
-  repeater. Since 2366a1f the ECO stops after such a round, and since
-  375ba53 the clock tree stage buffers that branch; no build has run with
-  them yet.
-* The project's own checks of release-4 pass except flat timing, which
-  reads func hold at FF -4.0 ps on nine egress port valid registers (func
-  setup +0.7 ps, shift and capture pass); they ran on the routed database
-  that the finish stage took, not on the trial's. The flat clock skew
-  passes at SS (74.9 ps, insertion 499.6 to 574.6 ps) and at FF (60.3 ps,
-  291.5 to 351.8 ps).
+* `rob_top` is not. Its sign-off run in release-5 (release-5-top) passes
+  29 checks and fails one, slack: one setup endpoint at SS,
+  `in_data[38]` into `u_ingress_port/port_data[38]_reg`, at -13.8 ps, a
+  path that had no miss before the ECO and got a second HB4xp67 from the
+  ECO's hold repair. Electrical, routing, lvs and parasitics pass, and
+  hold passes at +2.3 ps. Since a6d181d the ECO's hold repair keeps the
+  stages' 30 ps setup margin; only a trial on a copy of release-5's routed
+  top has run with it.
+* The project's own checks of release-5 pass except flat timing, which
+  reads func setup -7.9 ps at SS on the same endpoint (flat hold, which
+  missed in release-4, passes in every mode), and the flat clock at SS:
+  skew 110.2 ps and insertion up to 608.1 ps, from one leaf net of the
+  top's register tree that the route stage made 131 ps long (release-4
+  passed at 74.9 ps); FF passes at 93.7 ps.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -57,9 +53,10 @@ Release 1.1 is commit 0316815, built by run release-3: one `make signoff`
 from an empty folder on a clean clone, with the hand-off views, the hand-off
 SDC and both simulations on the hand-off netlists, and `signoff run
 --release` on the partition (runs/release_3.rst). The integration notes and
-the layout picture are its own. The top is not signed off in it. Release-4
-(runs/release_4.rst), whose figures the table below gives, is not a
-release: it was carried on at a second commit from the top's ECO on.
+the layout picture of that time were its own. The top is not signed off
+in it. Release-4 (runs/release_4.rst) and release-5 (runs/release_5.rst),
+whose figures the table below and the picture above give, are not
+releases: each was carried on at a second commit from the top's ECO on.
 
 Release 1.0 is commit ecaeeda, built from an empty folder at 3d8d01f and
 finished at d5a1b60 (runs/release.rst, run release-1). Release-2
@@ -78,23 +75,20 @@ the changes listed in the following table, each with its reason.
 | Fault injection of the three macro models moved into `rtl/macros/macro_fault.vh` | The three models repeated the same code |
 
 The outlines are listed in the following table, with the utilization of
-the release-4 layouts (own checks of release-4).
+the release-5 layouts (own checks of release-5).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
-| `rob_top` | 301.968 | 251.64 | 75,987 | 31.3% of the free area |
+| `rob_top` | 301.968 | 251.64 | 75,987 | 31.4% of the free area |
 | `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.3% of the core |
 
 ## Targets and results
 
-Every figure below comes from run release-4 (partition and top up to
-routing at d052081, the top's ECO and everything after it at 1f168ff;
-runs/release_4.rst): the sign-off runs release-4-partition (also with
-`--release`) and release-4-top, and the project's own checks of the same
-build. Where the trial eco-r1-signoff (the same build's first ECO round,
-finished by hand and judged by the sign-off command) reads otherwise, its
-figure follows in brackets. Runs are described in
-[runs/](runs/index.rst).
+Every figure below comes from run release-5 (partition and top up to
+routing at 807e97b, the top's ECO and everything after it at 587b54c;
+runs/release_5.rst): the sign-off runs release-5-partition and
+release-5-top, and the project's own checks of the same build. Runs are
+described in [runs/](runs/index.rst).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -106,22 +100,22 @@ figure follows in brackets. Runs are described in
 | Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.7% |
 | Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% |
 | Partition size | about 22,000 instances | 20,373 at synthesis, 23,011 placed |
-| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 40,952 placed |
+| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 41,215 placed |
 | Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +12.5 ps (SS), hold +5.0 ps (FF) |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | setup -7.8 ps (SS) on six ingress ports, hold -0.4 ps (FF) on four egress merge registers (open) [eco-r1-signoff: setup 0.0 ps, hold +3.8 ps, pass] |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | setup -13.8 ps (SS) on one ingress port, `in_data[38]` (open); hold +2.3 ps (FF) |
 | Port budgets in the constraints | the specification's, half the period where none is given | partition and top pass |
-| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top: one pin at 0.3395 ns against 0.32 ns (open) [eco-r1-signoff: one pin at 0.3219 ns, the fabric clock mux's shift input (open)] |
-| Port register skew | 5% of the period (47 ps) | top 35.1 ps at SS, partition 11.6 ps |
-| Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition passes; top: no open and no short, LVS and parasitics pass, routing fails on one M2 spacing marker by a partition pin (open) [eco-r1-signoff: all three pass] |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 499.6 to 574.6 ps, skew 74.9 ps; FF: 291.5 to 351.8 ps, skew 60.3 ps |
-| SLVT share | 25% of cells at most | 0% SLVT, 5.9% LVT of 132,996 cells |
+| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition and top pass |
+| Port register skew | 5% of the period (47 ps) | top 35.2 ps at SS, partition 11.6 ps |
+| Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition and top pass |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 497.8 to 608.1 ps, skew 110.2 ps (open; release-4: 74.9 ps); FF: 290.1 to 383.8 ps, skew 93.7 ps |
+| SLVT share | 25% of cells at most | 0% SLVT, 5.9% LVT of 133,259 cells |
 | Scan chains | 48, balanced within 5% | 48 chains of 849 to 851 flops with 48 lockup latches, shift simulation of 979 shifts with no failure |
-| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.907% at 128.8 mW |
+| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.906% at 128.7 mW |
 | Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.446% (VSS) |
 | DRC and LVS | clean | pass at both levels |
 | Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
 | BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
-| Flat timing across the hierarchy | 0 ps or better | func: setup +0.7 ps (SS), hold -4.0 ps (FF) on nine egress port valid registers (open); shift and capture pass |
+| Flat timing across the hierarchy | 0 ps or better | func: setup -7.9 ps (SS) on `in_data[38]`, the top's one miss (open), hold +1.7 ps (FF); shift and capture pass |
 
 The partition's power and its share of the top's come from the traffic of
 its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
