@@ -266,3 +266,39 @@ was stopped for eco-test-6, and round 2 of eco-test-6 was stopped once the
 release-4 build had run the same stage on its own routed top; neither
 second round was timed. The release-4 record gives that build's two
 rounds and a sign-off run of its first round's database.
+
+7. The Session's First Repair and the Hold Repair's Setup Margin
+================================================================
+
+Release-5's routed top came to the ECO with 11 setup, 18 hold and no slew
+misses, and the stage crashed in ``repair_timing``, the session's first
+repair, on its first cell swap (runs/release_5.rst section 2). From
+587b54c ``repair_design`` runs ahead of it in every round, as it had in
+every earlier ECO run. With that, release-5's first round left one setup
+miss, ``in_data[38]`` at -13.8 ps, on a path to which the round's hold
+repair had added an HB4xp67; the ECO's hold repair kept no setup margin,
+while those of the tree and route stages keep 30 ps at the top.
+
+From a6d181d the ECO's hold repair keeps that margin. Trial eco-test-7 ran
+the ECO of a6d181d by hand on a copy of release-5's ``7_route.odb``, with
+the start timing of release-5's ECO, on four threads (the release ran on
+eight):
+
+=============================== ======================= =======================
+Figure                          release-5, round 1      eco-test-7, round 1
+                                (587b54c, 8 threads)    (a6d181d, 4 threads)
+=============================== ======================= =======================
+Start: setup, hold, slew misses 11, 18, 0               11, 18, 0
+Hold endpoints repaired (12 ps) 273, 270 hold cells     273, 270 hold cells
+Cells added                     308                     308
+Router markers                  0                       0
+Setup, hold, slew misses left   1 (-13.8 ps), 0, 0      3 (-5.5 ps), 6
+                                                        (-1.2 ps at FF), 0
+=============================== ======================= =======================
+
+The margin kept the HB4xp67 off ``in_data[38]``, but the hold repair still
+placed 270 cells, three other ingress ports miss setup by up to 5.5 ps and
+six egress merge registers miss hold by up to 1.2 ps at FF after routing.
+Neither round 1 closes; the trial's thread count also differs from the
+release's, so its layout is not the release's. The second round of the
+trial had not ended when this record was written.

@@ -148,10 +148,9 @@ buffers), takes the late arrival at SS from 471.4 ps at its driver's
 output to 602.6 ps at the leaf buffer's output. The routed database ahead
 of the ECO, timed with the ECO's start extraction, reads 603.2 ps at that
 register and the final one 608.1 ps, so the route stage made the late
-leaf, not the ECO. Release-4 (the same tree stage scripts up to the fabric
-branch) passed at 574.6 ps; this is one more case of the top's route stage
-differing between builds (runs/repeatability.rst section 6). The fix was
-not tried.
+leaf, not the ECO. Release-4, whose clock tree stage differs only by the
+fabric branch buffers, passed at 574.6 ps. Why the route stage made that
+net slow here was not found, and no fix was tried.
 
 5. Not Kept
 ===========

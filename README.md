@@ -36,8 +36,9 @@ runs/release_3.rst).
   path that had no miss before the ECO and got a second HB4xp67 from the
   ECO's hold repair. Electrical, routing, lvs and parasitics pass, and
   hold passes at +2.3 ps. Since a6d181d the ECO's hold repair keeps the
-  stages' 30 ps setup margin; only a trial on a copy of release-5's routed
-  top has run with it.
+  stages' 30 ps setup margin; a trial of it on a copy of release-5's
+  routed top (eco-test-7) left three setup misses (worst -5.5 ps) and six
+  hold misses (worst -1.2 ps at FF) after its first round.
 * The project's own checks of release-5 pass except flat timing, which
   reads func setup -7.9 ps at SS on the same endpoint (flat hold, which
   missed in release-4, passes in every mode), and the flat clock at SS:
