@@ -43,8 +43,9 @@ runs/release_3.rst).
   reads func setup -7.9 ps at SS on the same endpoint (flat hold, which
   missed in release-4, passes in every mode), and the flat clock at SS:
   skew 110.2 ps and insertion up to 608.1 ps, from one leaf net of the
-  top's register tree that the route stage made 131 ps long (release-4
-  passed at 74.9 ps); FF passes at 93.7 ps.
+  top's register tree that reaches its leaf buffer 131 ps after its
+  driver in the routed top, before the ECO (release-4 passed at
+  74.9 ps); FF passes at 93.7 ps.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
