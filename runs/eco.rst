@@ -300,5 +300,41 @@ The margin kept the HB4xp67 off ``in_data[38]``, but the hold repair still
 placed 270 cells, three other ingress ports miss setup by up to 5.5 ps and
 six egress merge registers miss hold by up to 1.2 ps at FF after routing.
 Neither round 1 closes; the trial's thread count also differs from the
-release's, so its layout is not the release's. The second round of the
-trial had not ended when this record was written.
+release's, so its layout is not the release's.
+
+The trial's second round was started again by hand, from the first
+round's database and extracted timing (the session that ran it first had
+ended during its detailed routing), with the same script, on four
+threads. The stage's round rule applies: round 2 runs because misses are
+left and round 1 routed clean. From ``8_eco_r2.log``:
+
+.. code-block:: text
+
+   [INFO FLW-0062] 8_eco_r1: 3 setup, 6 hold and 0 slew misses
+   [INFO FLW-0077] 8_eco: 3 hold cell steps given back on setup misses
+   [INFO RSZ-0046] Found 240 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 239 hold buffers.
+   [INFO FLW-0065] 8_eco: 246 cells added, 3 removed, 307 resized or moved, 1086 nets changed
+   [INFO FLW-0066] 8_eco: 0 routing markers
+   [INFO FLW-0067] 8_eco_r2: 0 setup, 0 hold and 0 slew misses left
+   [INFO FLW-0079] 8_eco: 8_eco_r2 taken, round 2 of 2
+
+=============================== ======================= =======================
+Figure (extracted, flow's       eco-test-7, round 1     eco-test-7, round 2
+sessions)                       (a6d181d, 4 threads)    (a6d181d, 4 threads)
+=============================== ======================= =======================
+func setup at SS                -5.0 ps                 +3.9 ps
+func hold at FF                 -1.2 ps                 +4.2 ps
+shift and capture hold at FF    +4.0 ps                 +4.0 ps
+Setup, hold, slew misses left   3, 6, 0                 0, 0, 0
+Router markers                  0                       0
+=============================== ======================= =======================
+
+So the ECO of a6d181d closes the release-5 routed top in two rounds by the
+flow's own extracted timing. The hold repair counts 240 endpoints under
+its 12 ps margin in round 2 as in round 1 and adds about as many cells
+again (239); most of them lie between 0 and 12 ps, so each round spends
+cells on endpoints that already pass. No sign-off run was made on this
+database: the flow's sessions pick the constraints' reference registers
+after reading parasitics, sign-off before (its reference can differ by
+about 8 ps), so +3.9 ps is not a sign-off figure.

@@ -92,6 +92,7 @@ eco-probe-5              top       eco     --       --       --     --        --
 release-5-top            top       signoff -13.8    -13.8    +2.3   0         0      7,451        807e97b + 587b54c ECO
 release-5-checks         both      checks  -7.9     --       +1.7   --        --     --           807e97b + 587b54c ECO
 eco-test-7               top       eco     -5.5     -7.9     -1.2   0         0      --           a6d181d ECO on release-5
+eco-test-7-r2            top       eco     +3.9     0.0      +4.2   0         0      --           a6d181d ECO on release-5
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
