@@ -93,6 +93,11 @@ release-5-top            top       signoff -13.8    -13.8    +2.3   0         0 
 release-5-checks         both      checks  -7.9     --       +1.7   --        --     --           807e97b + 587b54c ECO
 eco-test-7               top       eco     -5.5     -7.9     -1.2   0         0      --           a6d181d ECO on release-5
 eco-test-7-r2            top       eco     +3.9     0.0      +4.2   0         0      --           a6d181d ECO on release-5
+release-6-partition      partition signoff +12.5    0.0      +5.0   0         0      4,330        aee052f
+release-6-top            top       signoff +1.0     0.0      +1.8   0         0      7,462        aee052f
+release-6-top-release    top       signoff +1.0     0.0      +1.8   0         0      7,462        aee052f
+release-6-checks         both      checks  +2.6     --       +1.8   --        --     --           aee052f
+clock-estimate-probe-6   top       route   --       --       --     --        --     --           807e97b, release-5 top
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -116,6 +121,9 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_6` (the sixth release build, both levels signed off in
+  one pass from an empty folder, the top's ECO, and the clock estimate of
+  the leaf balance against extraction)
 * :doc:`release_5` (the fifth release build, the tool crash in its ECO
   and the resume at the ECO's fix, the ECO's hold repair that left the
   top's one setup miss, and the port hold guard that was not kept)

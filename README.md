@@ -11,58 +11,50 @@ descriptor table in `fakeram7_256x32` and the digit schedule in
 
 ![Routed top](runs/rob_top_final.png)
 
-The routed top of the fifth release build (release-5) is shown above:
+The routed top of the sixth release build (release-6) is shown above:
 the four partitions in a 2 x 2 array, the spine with the tables, hub and
 egress FIFO between them, and the west and east arms to the ingress and
 egress pins, under the M8 straps and the M9 straps under the bumps.
 
 ## Status
 
-The design is **not signed off**. The latest build, release-5, was started
-as one `make signoff` from an empty folder on a clean clone of 807e97b;
-its top's ECO stage crashed in the tool, and the same make went on in the
-same folder at 587b54c, whose changes are the ECO script and the pending
-rows (runs/release_5.rst). It is therefore not one pass at one commit. The
-last build made in one pass at one commit is release-3 (0316815,
-runs/release_3.rst).
+Both levels are **signed off** in release-6, one `make signoff` from an
+empty folder on a clean clone of aee052f, in one pass with exit 0
+(runs/release_6.rst).
 
-* `rob_partition` is signed off: `signoff run` gives SIGNOFF PASS (29
-  checks passed, 5 not applicable) in release-5, with the same layout as
-  release-3 and release-4 (setup +12.5 ps, hold +5.0 ps, clock skew
-  27.9 ps).
-* `rob_top` is not. Its sign-off run in release-5 (release-5-top) passes
-  29 checks and fails one, slack: one setup endpoint at SS,
-  `in_data[38]` into `u_ingress_port/port_data[38]_reg`, at -13.8 ps, a
-  path that had no miss before the ECO and got a second HB4xp67 from the
-  ECO's hold repair. Electrical, routing, lvs and parasitics pass, and
-  hold passes at +2.3 ps. Since a6d181d the ECO's hold repair keeps the
-  stages' 30 ps setup margin; a trial of it on a copy of release-5's
-  routed top (eco-test-7) left three setup misses (worst -5.5 ps) and six
-  hold misses (worst -1.2 ps at FF) after its first round.
-* The project's own checks of release-5 pass except flat timing, which
-  reads func setup -7.9 ps at SS on the same endpoint (flat hold, which
-  missed in release-4, passes in every mode), and the flat clock at SS:
-  skew 110.2 ps and insertion up to 608.1 ps, from one leaf net of the
-  top's register tree that reaches its leaf buffer 131 ps after its
-  driver in the routed top, before the ECO (release-4 passed at
-  74.9 ps); FF passes at 93.7 ps.
+* `rob_partition`: `signoff run` gives SIGNOFF PASS (29 checks passed, 5
+  not applicable), with the same layout as release-3 to release-5 (setup
+  +12.5 ps, hold +5.0 ps, clock skew 27.9 ps).
+* `rob_top`: SIGNOFF PASS (30 passed, 4 not applicable), and again with
+  `--release` (release-6-top-release). Setup passes at SS by 1.0 ps, on
+  the ingress port `in_data[45]`, and hold at FF by 1.8 ps.
+* Every one of the project's own checks passes: flat timing in every
+  mode at SS and FF, the flat clock tree at both corners (skew 83.6 ps at
+  SS), threshold flavours, utilization, scan chains and lockup latches,
+  the shift simulation through every chain, the four-state reset
+  simulation, BIST of all 34 macros on the gate netlists and shift IR
+  drop at 1.25 times.
 
-Every open item stands in `signoff/pending` with its figure and cause.
+Known weaknesses, listed in runs/release_6.rst section 6: the top's route
+stage is not repeatable at 8 threads, so another build of the same commit
+can route the top differently, and the top's ingress port paths pass
+setup by 1 to 5 ps (release-5, from the same clock tree, missed by
+13.8 ps there). `signoff/pending` holds no row.
 
 ## Releases
 
-Release 1.1 is commit 0316815, built by run release-3: one `make signoff`
-from an empty folder on a clean clone, with the hand-off views, the hand-off
-SDC and both simulations on the hand-off netlists, and `signoff run
---release` on the partition (runs/release_3.rst). The integration notes and
-the layout picture of that time were its own. The top is not signed off
-in it. Release-4 (runs/release_4.rst) and release-5 (runs/release_5.rst),
-whose figures the table below and the picture above give, are not
-releases: each was carried on at a second commit from the top's ECO on.
+Release 1.2 is commit aee052f, built by run release-6: one `make signoff`
+from an empty folder on a clean clone, with the hand-off views, the
+hand-off SDC, both simulations on the hand-off netlists, and both levels
+signed off (runs/release_6.rst). `signoff run --release` passed on the
+top after the make.
 
-Release 1.0 is commit ecaeeda, built from an empty folder at 3d8d01f and
-finished at d5a1b60 (runs/release.rst, run release-1). Release-2
-(runs/release_2.rst) took two passes on one folder.
+Release 1.1 is commit 0316815, built by run release-3 (runs/release_3.rst);
+its top is not signed off. Release-4 (runs/release_4.rst) and release-5
+(runs/release_5.rst) are not releases: each was carried on at a second
+commit from the top's ECO on. Release 1.0 is commit ecaeeda, built from an
+empty folder at 3d8d01f and finished at d5a1b60 (runs/release.rst, run
+release-1). Release-2 (runs/release_2.rst) took two passes on one folder.
 
 ## RTL freeze
 
@@ -77,7 +69,7 @@ the changes listed in the following table, each with its reason.
 | Fault injection of the three macro models moved into `rtl/macros/macro_fault.vh` | The three models repeated the same code |
 
 The outlines are listed in the following table, with the utilization of
-the release-5 layouts (own checks of release-5).
+the release-6 layouts (own checks of release-6).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
@@ -86,10 +78,9 @@ the release-5 layouts (own checks of release-5).
 
 ## Targets and results
 
-Every figure below comes from run release-5 (partition and top up to
-routing at 807e97b, the top's ECO and everything after it at 587b54c;
-runs/release_5.rst): the sign-off runs release-5-partition and
-release-5-top, and the project's own checks of the same build. Runs are
+Every figure below comes from run release-6 (aee052f,
+runs/release_6.rst): the sign-off runs release-6-partition and
+release-6-top, and the project's own checks of the same build. Runs are
 described in [runs/](runs/index.rst).
 
 | Target | Specification | Measured |
@@ -102,22 +93,22 @@ described in [runs/](runs/index.rst).
 | Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.7% |
 | Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% |
 | Partition size | about 22,000 instances | 20,373 at synthesis, 23,011 placed |
-| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 41,215 placed |
+| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 41,321 placed |
 | Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +12.5 ps (SS), hold +5.0 ps (FF) |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | setup -13.8 ps (SS) on one ingress port, `in_data[38]` (open); hold +2.3 ps (FF) |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | setup +1.0 ps (SS, ingress port `in_data[45]`), hold +1.8 ps (FF, shift) |
 | Port budgets in the constraints | the specification's, half the period where none is given | partition and top pass |
 | Slew, capacitance, fanout | Liberty's and the constraints' limits | partition and top pass |
-| Port register skew | 5% of the period (47 ps) | top 35.2 ps at SS, partition 11.6 ps |
+| Port register skew | 5% of the period (47 ps) | top 36.7 ps at SS, partition 11.6 ps |
 | Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition and top pass |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 497.8 to 608.1 ps, skew 110.2 ps (open; release-4: 74.9 ps); FF: 290.1 to 383.8 ps, skew 93.7 ps |
-| SLVT share | 25% of cells at most | 0% SLVT, 5.9% LVT of 133,259 cells |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 496.2 to 579.8 ps, skew 83.6 ps; FF: 288.7 to 358.0 ps, skew 69.4 ps |
+| SLVT share | 25% of cells at most | 0% SLVT, 5.9% LVT of 133,365 cells |
 | Scan chains | 48, balanced within 5% | 48 chains of 849 to 851 flops with 48 lockup latches, shift simulation of 979 shifts with no failure |
-| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.906% at 128.7 mW |
+| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.907% at 128.7 mW |
 | Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.446% (VSS) |
 | DRC and LVS | clean | pass at both levels |
 | Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
 | BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
-| Flat timing across the hierarchy | 0 ps or better | func: setup -7.9 ps (SS) on `in_data[38]`, the top's one miss (open), hold +1.7 ps (FF); shift and capture pass |
+| Flat timing across the hierarchy | 0 ps or better | func: setup +2.6 ps (SS), hold +5.8 ps (FF); shift and capture: hold +1.8 ps (FF) |
 
 The partition's power and its share of the top's come from the traffic of
 its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
