@@ -14,8 +14,8 @@ the ingress stream on the west edge, basis extension takes the egress stream
 on the east edge, the AHB-Lite fabric connects on the north edge and the test
 pins lie on the south edge. Ports, registers and behaviour are given in the
 Beaminster-ROB Interface document. A figure below is measured where the run
-that gave it is named, and planned otherwise. Figures come from the third
-release build (run release-3, commit 0316815) unless another build is
+that gave it is named, and planned otherwise. Figures come from the sixth
+release build (run release-6, commit aee052f) unless another build is
 named.
 
 1. Clocks
@@ -47,42 +47,42 @@ within 100 ps of the others.
 1.1 Core clock insertion
 ------------------------
 
-The insertion of ``core_clk`` was measured on the third release build
-(run release-3) in the hand-off view sessions, one for each corner. The pin is driven by a BUFx4,
-as in the constraints, and every figure counts from the input of the port
-buffer behind the pin and lies midway between the early and late arrival
-with the 5% derates, as the sign-off takes the mean. The figures are listed
-in the following table, in ps.
+The insertion of ``core_clk`` was measured on the sixth release build
+(run release-6) in the hand-off view sessions, one for each corner. The pin
+is driven by a BUFx4, as in the constraints, and every figure counts from
+the input of the port buffer behind the pin and lies midway between the
+early and late arrival with the 5% derates, as the sign-off takes the mean.
+The figures are listed in the following table, in ps.
 
 ======= ================ ================ ================ ================
 Corner  Mean of the top  Ingress port     Egress port      Partition
         registers        registers        registers        ``clk`` pins
 ======= ================ ================ ================ ================
-SS      513.1            477.0 to 518.1   512.6 to 528.2   203.5 to 235.0
-TT      384.2            357.9 to 387.4   388.9 to 401.1   154.2 to 182.0
-FF      310.4            289.3 to 312.2   317.4 to 327.9   125.5 to 150.9
+SS      511.1            474.4 to 516.7   514.4 to 535.1   202.4 to 243.7
+TT      383.0            355.3 to 386.6   390.3 to 408.4   153.1 to 189.9
+FF      309.4            286.7 to 311.7   318.3 to 335.2   124.4 to 158.1
 ======= ================ ================ ================ ================
 
 The port budgets of section 3 count from the mean of the top's registers.
 The NTT and basis-extension units therefore balance their own interface
-registers to 513 ps at SS and 310 ps at FF after the ``core_clk`` pin of
+registers to 511 ps at SS and 309 ps at FF after the ``core_clk`` pin of
 each block. The tree aims the 1,062 registers that the ingress inputs reach
 (port and skid registers) 25 ps ahead of the rest, and at SS they stand
-18.4 ps ahead of the mean on average. The 529 egress registers stand up to
-15.1 ps after it.
+19.2 ps ahead of the mean on average. The 529 egress registers stand up to
+24.0 ps after it.
 
 Inside a partition the clock takes a further 299.1 ps at SS from its ``clk``
 pin to the mean of its sinks. The flat clock tree check of the same build
-reads the latest arrival at every flop and macro clock pin as 497.3 to
-578.5 ps at SS, a skew of 81.2 ps against the specification's 100 ps; the
+reads the latest arrival at every flop and macro clock pin as 496.2 to
+579.8 ps at SS, a skew of 83.6 ps against the specification's 100 ps; the
 earliest sinks are bank clock pins of ``u_partition3`` and the latest are
-the top's ingress lookup registers. At FF the same check reads 289.8 to
-350.3 ps, a skew of 60.5 ps.
+the top's ingress lookup registers. At FF the same check reads 288.7 to
+358.0 ps, a skew of 69.4 ps.
 
 The Liberty views of the top give the insertion as clock tree paths without
-derate. In the views of release-3, at SS the maximum is 545.0 ps on the
-rising edge and 603.5 ps on the falling edge. The minimum on the rising
-edge, 196.4 ps at SS, 149.5 ps at TT and 122.1 ps at FF, stops at the
+derate. In the views of release-6, at SS the maximum is 546.2 ps on the
+rising edge and 605.2 ps on the falling edge. The minimum on the rising
+edge, 195.3 ps at SS, 148.3 ps at TT and 121.0 ps at FF, stops at the
 partitions' ``clk`` pins and leaves out the partitions' own trees, so it is
 not the earliest sink of the block.
 
@@ -129,8 +129,8 @@ programs the descriptor and schedule tables and sets ``CONTROL.ENABLE``, and
 Every input is captured by a register beside its pin, and every output is
 driven by one, with no combinational path through the block. The pins lie on
 the edges and layers listed in the following table, as read from the top's
-final layout of release-3. Positions are measured along the edge from the die's
-lower left corner, and every signal pin is 0.24 um deep.
+final layout of release-6. Positions are measured along the edge from the
+die's lower left corner, and every signal pin is 0.24 um deep.
 
 ====== ===== ============= =================== ===============================
 Edge   Pins  Layers        Span (um)           Ports, in order along the edge
@@ -312,8 +312,8 @@ reaches the top's first flop at the next rising edge of ``shift_clk0``.
 The constraints of shift and capture differ only in ``scan_en``, so the
 timing of every pin in the following table holds in both modes. Each delay
 counts from the mean arrival of the reference clock at the registers. For
-``shift_clk0`` that arrival, counted from ``test_clk``, was 796.3 ps at SS,
-576.9 ps at TT and 453.1 ps at FF in release-3-top.
+``shift_clk0`` that arrival, counted from ``test_clk``, was 780.5 ps at SS,
+564.8 ps at TT and 443.3 ps at FF in the top's sign-off of release-6.
 
 ================================ ============================= =================================
 Pin                              Reference                     Timing in shift and capture
@@ -352,7 +352,7 @@ around it.
 ---------------
 
 Chain ``c`` runs through the elements listed in the following table, in
-shift order. The lengths are those of the chain records of the release-3
+shift order. The lengths are those of the chain records of the release-6
 build (``5_scan_chains.tsv`` of both levels).
 
 ===== ========================================= ======================= ===============
@@ -407,7 +407,7 @@ The test is run as follows.
    ENABLE.
 
 A core reset during the test ends it, and ``BIST_DONE`` then reads 0. The
-results of the BIST simulation on the hand-off netlists of release-3
+results of the BIST simulation on the hand-off netlists of release-6
 (``make views-bist-sim``) are listed in the following table.
 
 ============================== ============ ============ =============
@@ -455,17 +455,17 @@ Item                        Value           Limit         Run
 =========================== =============== ============= =====================
 Die                         301.968 x       --            --
                             251.64 um
-Workload power, block       108.5 mW        --            signoff-top-full-2
-Workload power, partition   20.3 mW         --            signoff-partition-6
-Static IR drop at the       1.79%           2.0%          signoff-top-full-2
+Workload power, block       128.7 mW        --            release-6-top
+Workload power, partition   23.9 mW         --            release-6-partition
+Static IR drop at the       1.907%          2.0%          release-6-top
 workload, top
-Static IR drop at the       0.350%          0.4%          signoff-partition-6
+Static IR drop at the       0.258%          0.4%          release-6-partition
 workload, partition
-Shift power, block          79.8 mW         --            own-checks-final
-Shift power, partition      15.2 mW         --            own-checks-final
-Static IR drop at 1.25      1.435% (VSS)    2.5%          own-checks-final
+Shift power, block          82.3 mW         --            release-6 own checks
+Shift power, partition      15.3 mW         --            release-6 own checks
+Static IR drop at 1.25      1.446% (VSS)    2.5%          release-6 own checks
 times shift power, top
-Static IR drop at 1.25      0.238% (VSS)    0.5%          own-checks-final
+Static IR drop at 1.25      0.238% (VSS)    0.5%          release-6 own checks
 times shift power,
 partition
 =========================== =============== ============= =====================
@@ -527,8 +527,8 @@ mode.
 
 The kit has one extraction corner. The finish stage extracts every level
 once with the kit's rules, and the sign-off reads that one file at every
-corner (124.09 pF of wire at SS, TT and FF for the top in
-signoff-top-full-2). The single SPEF of each level therefore serves SS, TT
+corner (128.04 pF of wire at SS, TT and FF for the top in
+release-6-top). The single SPEF of each level therefore serves SS, TT
 and FF, and no corner has a file of its own.
 
 9.2 Constraints

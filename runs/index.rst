@@ -96,6 +96,7 @@ eco-test-7-r2            top       eco     +3.9     0.0      +4.2   0         0 
 release-6-partition      partition signoff +12.5    0.0      +5.0   0         0      4,330        aee052f
 release-6-top            top       signoff +1.0     0.0      +1.8   0         0      7,462        aee052f
 release-6-top-release    top       signoff +1.0     0.0      +1.8   0         0      7,462        aee052f
+release-6-part-release   partition signoff +12.5    0.0      +5.0   0         0      4,330        aee052f
 release-6-checks         both      checks  +2.6     --       +1.8   --        --     --           aee052f
 clock-estimate-probe-6   top       route   --       --       --     --        --     --           807e97b, release-5 top
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========

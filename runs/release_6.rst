@@ -42,9 +42,9 @@ The verdict lines::
     SIGNOFF PASS rob_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-After the make, ``signoff run --release`` was run on the top in a folder
-of its own (release-6-top-release) and gave SIGNOFF PASS with the same
-figures. The partition's ``final.def`` and ``final.v`` are byte-identical
+After the make, ``signoff run --release`` was run on each level in a
+folder of its own (release-6-top-release, release-6-part-release),
+and both gave SIGNOFF PASS with the same figures. The partition's ``final.def`` and ``final.v`` are byte-identical
 to those of release-3, release-4 and release-5.
 
 2. The Top's ECO
@@ -106,6 +106,21 @@ reconvergence credit. The same derate sets the hold need of the skid
 registers at FF, so these paths hold two HB4xp67 and pass setup by
 1 to 5 ps. The margin is thin, and a different route of the same tree can
 miss it (release-5).
+
+The worst hold path is a scan path at FF in shift and capture, from a
+register of the core clock's tree into a register of the fabric clock's
+tree, both on ``shift_clk0`` (clock tree lines left out)::
+
+    0.4084 ^ access_index[4]_reg/CLK
+    0.0400    0.4485 ^ access_index[4]_reg/QN (SDFHx1_ASAP7_75t_R)
+    0.0428    0.4912 ^ hold15091/Y (HB4xp67_ASAP7_75t_R)
+    0.0464    0.5376 ^ hold14879/Y (HB4xp67_ASAP7_75t_R)
+              0.5384 ^ u_ahb_slave/hrdata[7]_reg/SI (SDFHx1_ASAP7_75t_R)
+              0.5592 ^ u_ahb_slave/hrdata[7]_reg/CLK
+    0.0080    0.5672   clock uncertainty
+   -0.0240    0.5431   clock reconvergence pessimism
+   -0.0065    0.5366   library hold time
+              0.0018   slack (MET)
 
 3. Own Checks
 =============
@@ -184,8 +199,7 @@ has run.
 6. Not Run or Not Checked
 =========================
 
-The partition's ``--release`` run of release-6 had not ended when this
-record was written (release-4's identical layout passed it). The route stage of the top is still not repeatable at 8
+The route stage of the top is still not repeatable at 8
 threads, so a second build of aee052f can end with different top figures;
 this was not tried again. The top's setup margin at SS is 1.0 ps, on the
 ingress ports.

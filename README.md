@@ -25,9 +25,11 @@ empty folder on a clean clone of aee052f, in one pass with exit 0
 * `rob_partition`: `signoff run` gives SIGNOFF PASS (29 checks passed, 5
   not applicable), with the same layout as release-3 to release-5 (setup
   +12.5 ps, hold +5.0 ps, clock skew 27.9 ps).
-* `rob_top`: SIGNOFF PASS (30 passed, 4 not applicable), and again with
-  `--release` (release-6-top-release). Setup passes at SS by 1.0 ps, on
-  the ingress port `in_data[45]`, and hold at FF by 1.8 ps.
+* `rob_top`: SIGNOFF PASS (30 passed, 4 not applicable). Setup passes at
+  SS by 1.0 ps, on the ingress port `in_data[45]`, and hold at FF by
+  1.8 ps.
+* `signoff run --release` gives SIGNOFF PASS at both levels on the same
+  build.
 * Every one of the project's own checks passes: flat timing in every
   mode at SS and FF, the flat clock tree at both corners (skew 83.6 ps at
   SS), threshold flavours, utilization, scan chains and lockup latches,
@@ -46,8 +48,8 @@ setup by 1 to 5 ps (release-5, from the same clock tree, missed by
 Release 1.2 is commit aee052f, built by run release-6: one `make signoff`
 from an empty folder on a clean clone, with the hand-off views, the
 hand-off SDC, both simulations on the hand-off netlists, and both levels
-signed off (runs/release_6.rst). `signoff run --release` passed on the
-top after the make.
+signed off (runs/release_6.rst). `signoff run --release` passed on both
+levels after the make. The integration notes give that build's figures.
 
 Release 1.1 is commit 0316815, built by run release-3 (runs/release_3.rst);
 its top is not signed off. Release-4 (runs/release_4.rst) and release-5
