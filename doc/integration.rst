@@ -150,9 +150,11 @@ North  99    M5 64,        x 113.424 to        ``fabric_clk``,
 South  101   M5 60,        x 113.424 to        ``scan_in`` bits 0 to 11 and
              M7 41         188.508             24 to 35, ``test_clk``,
                                                ``test_mode``, ``scan_en``,
-                                               ``core_rst_n``, ``core_clk``,
-                                               ``scan_out``, ``scan_in`` bits
-                                               36 to 47 and 12 to 23
+                                               ``core_rst_n``, ``scan_out``
+                                               bits 0 to 22, ``core_clk``,
+                                               ``scan_out`` bits 23 to 47,
+                                               ``scan_in`` bits 36 to 47 and
+                                               12 to 23
 ====== ===== ============= =================== ===============================
 
 ``core_clk`` is on M7 at x 150.992 um of the south edge and ``fabric_clk`` on
