@@ -99,6 +99,9 @@ release-6-top-release    top       signoff +1.0     0.0      +1.8   0         0 
 release-6-part-release   partition signoff +12.5    0.0      +5.0   0         0      4,330        aee052f
 release-6-checks         both      checks  +2.6     --       +1.8   --        --     --           aee052f
 clock-estimate-probe-6   top       route   --       --       --     --        --     --           807e97b, release-5 top
+cts-gr-1                 top       route   +5.5     0.0      --     0         --     --           aee052f + trial, not kept
+mirror-probe-6           top       route   --       --       --     --        --     --           aee052f
+repeat-route-2           top       route   +5.3     0.0      +12.0  0         --     7,433        aee052f + no mirroring
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,

@@ -153,8 +153,9 @@ At SS the earliest sink is a bank clock pin of ``u_partition3`` and the
 latest is ``u_ingress_lookup/schedule_beat_data[251]_reg``. The top's
 registers span 506.9 to 579.8 ps and the partitions 496.2 to 576.7 ps.
 The registers behind the leaf net that made release-5's latest sinks
-(608.1 ps, section 4) are not the latest here; how that net was routed in
-release-6 was not measured.
+(608.1 ps, section 4) are not the latest here, although the routed top
+before the ECO read 598.5 ps at them (section 5). What the ECO changed on
+that net was not traced.
 
 4. Trials Run Beside the Build
 ==============================
@@ -184,17 +185,45 @@ copy of release-5's placed and scanned top (section 5).
 5. Trial cts-gr-1
 =================
 
-Trial cts-gr-1 runs the clock tree stage of aee052f, with the change of
-section 4 in its leaf balance, on a copy of release-5's ``5_scan.odb``
-(4 threads), then the route stage, and times the routed top. Three
-earlier attempts reached no layout. An incremental global route after
-each balance pass did not end within 15 minutes of maze routing and was
-stopped. A global route inside the clock tree session was followed by an
-initial global route in the route stage with an overflow of 3,260
-(release-5: 0), whose cause was not traced, so the probe moved to a
-session of its own. That session then stopped on a missing procedure of
-the trial script. The result of the fourth attempt is given here once it
-has run.
+Trial cts-gr-1 ran the clock tree stage of aee052f, with the change of
+section 4 in its leaf balance, on a copy of release-5's ``5_scan.odb`` (4
+threads), then the route stage, and timed the routed top at SS on its
+extracted parasitics. Three earlier attempts reached no layout. An
+incremental global route after each balance pass did not end within 15
+minutes of maze routing and was stopped. A global route inside the clock
+tree session was followed by an initial global route in the route stage
+with an overflow of 3,260 (release-5: 0), whose cause was not traced, so
+the measurement moved to a session of its own. That session then stopped
+on a procedure missing from the trial script. The fourth attempt ran::
+
+    [INFO FLW-0075] leaf balance: 11004 registers corrected to global routing, worst -25.9 ps
+    [INFO FLW-0071] leaf balance pass 4: 1319 leaves, means 481.1 to 510.3 ps
+    [INFO FLW-0061] t func slow: setup 5.5 ps TNS 0.0 ps hold 33.3 ps, 1 slew misses
+
+Every correction was negative: global routing put each register 6 to
+26 ps later than the placement estimate. The routed tops before the ECO
+compare as follows (top register clock pins at SS, extracted, scan lockup
+latches and test clocking left out).
+
+=============================== ============ ============ ============
+Figure (11,275 pins)            release-5    release-6    cts-gr-1
+=============================== ============ ============ ============
+Mean arrival                    543.7 ps     545.4 ps     545.1 ps
+99th percentile                 567.9 ps     571.0 ps     579.2 ps
+Latest                          603.2 ps     598.5 ps     604.1 ps
+Extracted less estimate, mean   5.4 ps       7.1 ps       7.5 ps
+Extracted less estimate, most   47.5 ps      42.7 ps      47.2 ps
+=============================== ============ ============ ============
+
+The trial did not remove the late outliers: its latest registers
+(``u_egress_fifo/g_tag[1].tag`` bits) again sit 47 ps after their
+placement estimate, which the global routing measurement had not shown,
+and its 99th percentile is later. The change was not kept. The
+release-6 routed top itself read 598.5 ps at the reserve pointers before
+its ECO, while its flat clock check after the ECO reads 579.8 ps for the
+latest top register, so the flat clock margin at SS also rests on the
+route and the ECO of a given build. This trial's extracted setup before
+the ECO (+5.5 ps against -16.2 ps in release-6) was not followed further.
 
 6. Not Run or Not Checked
 =========================

@@ -175,3 +175,42 @@ tops came to the ECO with 8 setup, 25 hold and 2 slew misses and with 6,
 same partition but not the same routed top. The cause inside the global
 router was not traced, and no run at a single thread was made to tell
 threading from another source.
+
+
+7. The Mirroring of the Top's Route Stage
+=========================================
+
+Release-5 and release-6 built byte-identical top databases up to
+``6_cts.odb``, as release-3 and release-4 had. The first line in which
+their route stages differ is the mirroring that the stage runs first
+thing after reading that database:
+
+========== ================== ======================
+Build      ``6_cts.odb`` MD5  Cells mirrored
+========== ================== ======================
+release-3  8476ceba...        14,237
+release-4  8476ceba...        14,239
+release-5  d5577c42...        14,293
+release-6  d5577c42...        14,294
+========== ================== ======================
+
+The mirroring was then run alone, in fresh sessions on 8 threads with the
+stage's own libraries read first (mirror-probe-6). Five sessions on
+release-6's database with a short build folder mirrored 14,294 cells each
+and wrote the same DEF. Two sessions on release-5's file, whose content is
+the same, with a build folder three characters longer, mirrored 14,293.
+The two other pairings of file and folder mirrored 14,294. So the
+command's choice follows the session's memory layout and not the database
+alone, as section 2 found for the partition's clock tree stage. The partition's route stage mirrored the same cells in all of
+release-3 to release-6.
+
+Two route stages without the mirroring (repeat-route-2) were run from
+release-6's ``6_cts.odb`` in folders whose names differ in length, side
+by side on 8 threads each. They gave the same ``7_groute.odb`` and the
+same ``7_route.odb``, byte for byte, with the same figures::
+
+    [INFO FLW-0040] 7_groute_initial: 40121 cells, 7296.5 um2, slow setup -22.9 ps TNS -457.0 ps hold 36.1 ps, fast setup 182.4 ps TNS 0.0 ps hold 3.1 ps
+    [INFO FLW-0040] 7_groute: 41008 cells, 7432.8 um2, slow setup 5.3 ps TNS 0.0 ps hold 42.4 ps, fast setup 187.2 ps TNS 0.0 ps hold 12.0 ps
+
+The mirroring had shortened the top's wire by 0.8% (633,068 to
+627,958 um).
