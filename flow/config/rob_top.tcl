@@ -152,12 +152,6 @@ set slew_margin           25
 # once extracted, although repaired to the slew margin at global routing,
 # so no repair buffer drives more than 90 um.
 set max_wire_length       90
-
-# From one 6_cts.odb the route stage's mirroring flipped 14,293 cells in one
-# build and 14,294 in the next, and the routed tops differed from there on.
-# Without it two route stages in different folders gave the same database.
-# It shortened the wire by 0.8% only.
-set route_mirroring       0
 set layer_adjustment      {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set diode_master          ""
 set route_setup_floor     -25

@@ -9,10 +9,9 @@ source [file dirname [info script]]/corners.tcl
 set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)}]
 read_db $build_dir/[expr {$resume ? "7_groute" : "6_cts"}].odb
 
-# Mirroring of the clock tree stage's cells, first thing after the read.
-# A level that sets route_mirroring to 0 skips it, because at the top its
-# choice followed the session's memory layout and not the database alone.
-if {!$resume && (![info exists route_mirroring] || $route_mirroring)} {
+# Mirroring of the clock tree stage's cells, first thing after the read,
+# where its result depends only on the database
+if {!$resume} {
   optimize_mirroring
 }
 set ::clock_tree_built 1

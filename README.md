@@ -43,13 +43,6 @@ can route the top differently, and the top's ingress port paths pass
 setup by 1 to 5 ps (release-5, from the same clock tree, missed by
 13.8 ps there). `signoff/pending` holds no row.
 
-Since release-6, the top's route stage no longer mirrors its cells
-(`route_mirroring` in the top's configuration), because the mirroring's
-choice followed the session's memory layout and made the top's routed
-layout differ between builds of one commit (runs/repeatability.rst
-section 7). No release build has been made with this change yet, and its
-layout has not been signed off.
-
 ## Releases
 
 Release 1.2 is commit aee052f, built by run release-6: one `make signoff`
