@@ -102,6 +102,7 @@ clock-estimate-probe-6   top       route   --       --       --     --        --
 cts-gr-1                 top       route   +5.5     0.0      --     0         --     --           aee052f + trial, not kept
 mirror-probe-6           top       route   --       --       --     --        --     --           aee052f
 repeat-route-2           top       route   +5.3     0.0      +12.0  0         --     7,433        aee052f + no mirroring
+repeat-eco-2             top       eco     -22.4    -49.3    +1.6   0         1      7,433        aee052f + no mirroring
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,

@@ -229,6 +229,8 @@ the ECO (+5.5 ps against -16.2 ps in release-6) was not followed further.
 =========================
 
 The route stage of the top is still not repeatable at 8
-threads, so a second build of aee052f can end with different top figures;
-this was not tried again. The top's setup margin at SS is 1.0 ps, on the
+threads, so a second build of aee052f can end with different top figures.
+Its cause, the route stage's mirroring, and a trial without it are in
+runs/repeatability.rst section 7; the trial's layout repeats but does not
+close, and the change was not kept. The top's setup margin at SS is 1.0 ps, on the
 ingress ports.

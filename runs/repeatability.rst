@@ -214,3 +214,27 @@ same ``7_route.odb``, byte for byte, with the same figures::
 
 The mirroring had shortened the top's wire by 0.8% (633,068 to
 627,958 um).
+
+Both folders were then taken through the ECO and finish stages of the
+same flow. They gave byte-identical ``8_eco.odb``, ``final.def`` and
+``final.v``, so from one ``6_cts.odb`` the top without mirroring is
+repeatable to its final files. That layout does not close, though. Its
+ECO started from 7 setup, 2 hold and 3 slew misses (setup -22.4 ps at
+SS), and its one round left 2 setup misses (-2.9 ps), 2 slew misses and
+one router marker, a short on M6 between the rerouted net
+``partition_out_data[1479]`` and ``u_partition2``'s obstruction at (112.50,
+100.48) um. Two marker passes did not clear it, so no second round ran
+and the finish stage took ``7_route.odb``::
+
+    [INFO FLW-0067] 8_eco_r1: 2 setup, 0 hold and 2 slew misses left
+    [WARNING FLW-0068] 8_eco_r1: detailed routing left 1 markers
+    [INFO FLW-0091] ECO: worst miss -22.4 to -3.0 ps, slew misses 3 to 2, 1 markers, 7_route.odb taken
+
+Because the stages before routing repeat, a build of the flow without
+mirroring would give this layout every time, and it would fail the top's
+slack, electrical and routing checks. The change was therefore taken back
+out (the revert after a9a8f99), and the flow stays as release-6 built
+it, whose top routes differently from build to build. The ECO's handling
+of a marker against a partition's obstruction is the open item before
+the mirroring can go. No sign-off run was made on either layout.
+

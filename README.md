@@ -43,6 +43,12 @@ can route the top differently, and the top's ingress port paths pass
 setup by 1 to 5 ps (release-5, from the same clock tree, missed by
 13.8 ps there). `signoff/pending` holds no row.
 
+The cause of the top's route differences is known: the route stage's
+mirroring follows the session's memory layout. Without it the top repeats
+to its final files, but that layout's ECO leaves a router marker against
+a partition's obstruction and two setup misses, so the change was taken
+back out (runs/repeatability.rst section 7).
+
 ## Releases
 
 Release 1.2 is commit aee052f, built by run release-6: one `make signoff`
