@@ -41,7 +41,9 @@ Known weaknesses, listed in runs/release_6.rst section 6: the top's route
 stage is not repeatable at 8 threads, so another build of the same commit
 can route the top differently, and the top's ingress port paths pass
 setup by 1 to 5 ps (release-5, from the same clock tree, missed by
-13.8 ps there). `signoff/pending` holds no row.
+13.8 ps there). The flat clock's latest sink at SS is 579.8 ps against
+600 ps, and release-5's route of the same tree reached 608.1 ps.
+`signoff/pending` holds no row.
 
 The cause of the top's route differences is known: the route stage's
 mirroring follows the session's memory layout. Without it the top repeats
