@@ -331,12 +331,18 @@ class RobModel:
         """
         desc, sched = self.lookup(tag)
         digit, slot_index, limb = desc["digit"], desc["slot"], desc["limb"]
-        if limb >= sched["limbs"]:
+        slot = self.slots[slot_index]
+        # A tile joins the digit held on its slot only if its limb is below
+        # the claim's limb count and not yet accepted; every other tile is
+        # range-checked against its own lookup.
+        if (not slot.free and slot.owner == digit and limb < slot.limbs
+                and limb not in slot.accepted and not slot.released):
+            outcome = "accepted"
+        elif limb >= sched["limbs"]:
             self.limb_range = 1
             self.discarded += 1
             return "discarded"
-        slot = self.slots[slot_index]
-        if slot.free:
+        elif slot.free:
             slot.free = False
             slot.owner = digit
             slot.limbs = sched["limbs"]
@@ -348,8 +354,6 @@ class RobModel:
             self.claims += 1
             slot.claim_order = self.claims
             outcome = "claimed"
-        elif slot.owner == digit and limb not in slot.accepted and not slot.released:
-            outcome = "accepted"
         else:
             return "stall"
         slot.accepted.add(limb)

@@ -29,6 +29,7 @@ module ingress_distribute
   input  logic [SLOTS-1:0]                        slots_claimed,
   input  logic [SLOTS-1:0][DIGIT_WIDTH-1:0]       slot_owner,
   input  logic [SLOTS-1:0][LIMBS-1:0]             slot_accepted,
+  input  logic [SLOTS-1:0][LIMB_WIDTH-1:0]        slot_limbs,
 
   output logic [SLICES:0]                         port_stall,
   output logic [4*SLICES:0]                       lookup_stall,
@@ -61,6 +62,7 @@ module ingress_distribute
   logic                                  next_first;
   logic [1:0]                            next_partition;
 
+  logic                                  slot_join;
   logic                                  slot_conflict;
   logic                                  limb_range_error;
   logic                                  check_stall;
@@ -83,10 +85,17 @@ module ingress_distribute
   // --------------------------------------------------------------------------
   // The check uses the descriptor entry that the table wrapper holds for the
   // tile, both while its first beat waits in the schedule read stage and
-  // while it is held in the schedule stage.
-  assign slot_conflict    = slots_claimed[tile_slot]
-                          & ((slot_owner[tile_slot] != tile_digit) | slot_accepted[tile_slot][tile_limb]);
-  assign limb_range_error = (tile_limb > tile_limbs);
+  // while it is held in the schedule stage. A tile joins the digit held on
+  // its slot only if the slot is owned by its digit and its limb is below
+  // the limb count of the claim and not yet accepted; it is then accepted
+  // whatever its own lookup's limb count. Every other tile is range-checked
+  // against its own lookup, and one in range waits for a claimed slot.
+  assign slot_join        = slots_claimed[tile_slot]
+                          & (slot_owner[tile_slot] == tile_digit)
+                          & (tile_limb <= slot_limbs[tile_slot])
+                          & ~slot_accepted[tile_slot][tile_limb];
+  assign slot_conflict    = slots_claimed[tile_slot] & ~slot_join;
+  assign limb_range_error = ~slot_join & (tile_limb > tile_limbs);
 
   // --------------------------------------------------------------------------
   // Stall for the next cycle

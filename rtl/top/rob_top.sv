@@ -380,6 +380,7 @@ module rob_top
   logic [SLOTS-1:0]                       slots_released;
   logic [SLOTS-1:0][DIGIT_WIDTH-1:0]      slot_owner;
   logic [SLOTS-1:0][LIMBS-1:0]            slot_accepted;
+  logic [SLOTS-1:0][LIMB_WIDTH-1:0]       slot_limbs;
   logic                                   claim_valid;
   logic                                   claim_new;
   logic [SLOT_WIDTH-1:0]                  claim_slot;
@@ -410,6 +411,7 @@ module rob_top
     .slots_claimed           (slots_claimed),
     .slot_owner              (slot_owner),
     .slot_accepted           (slot_accepted),
+    .slot_limbs              (slot_limbs),
     .port_stall              (port_stall),
     .lookup_stall            (lookup_stall),
     .partition_in_valid      (partition_in_valid),
@@ -455,6 +457,7 @@ module rob_top
     .slots_released     (slots_released),
     .slot_owner         (slot_owner),
     .slot_accepted      (slot_accepted),
+    .slot_limbs         (slot_limbs),
     .release_valid      (release_valid),
     .release_slot       (release_slot),
     .release_limbs      (release_limbs),

@@ -28,6 +28,7 @@ module scoreboard
   output logic [SLOTS-1:0]                        slots_released,
   output logic [SLOTS-1:0][DIGIT_WIDTH-1:0]       slot_owner,
   output logic [SLOTS-1:0][LIMBS-1:0]             slot_accepted,
+  output logic [SLOTS-1:0][LIMB_WIDTH-1:0]        slot_limbs,
 
   output logic                                    release_valid,
   output logic [SLOT_WIDTH-1:0]                   release_slot,
@@ -39,7 +40,6 @@ module scoreboard
   output logic                                    datapath_idle
 );
 
-  logic [SLOTS-1:0][LIMB_WIDTH-1:0]             slot_limbs;
   logic [SLOTS-1:0][EGRESS_TAG_WIDTH-1:0]       slot_egress_tag;
   logic [SLOTS-1:0][PARTITIONS-1:0][LIMBS-1:0]  landed;
   logic [SLOTS-1:0][PARTITIONS-1:0]             drained;
