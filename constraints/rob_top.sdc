@@ -135,12 +135,12 @@ set_output_delay {*}$outside -min 0    $ahb_outputs
 
 # Scan, south edge. Chain c starts on the phase of partition c div 12 and
 # ends on shift_clk0 behind its lockup latch. The tester changes each scan
-# input about half a shift period away from the edge that samples it, and
-# a quarter period is budgeted each way. The first flop of a chain sits in
-# a partition, whose clock arrives some 0.6 ns after the phase's source,
-# so a scan input that changed on the edge would need that much delay on
-# the die. In func the chains hang on core_clk with scan_en low, and the
-# pins keep half a core_clk period each way.
+# input 2.5 ns after its phase's rising edge and strobes each scan output
+# in the last 2.5 ns before the next rising edge of shift_clk0. The first
+# flop of a chain sits in a partition, whose clock arrives some 0.6 ns
+# after the phase's source, so a scan input that changed on the edge would
+# need that much delay on the die. In func the chains hang on core_clk
+# with scan_en low, and the pins keep half a core_clk period each way.
 if {$test} {
   foreach phase {0 1 2 3} {
     set chains {}

@@ -123,18 +123,19 @@ R14  A lockup latch on the launching      high     Every lockup latch is clocked
      3 it opens after that edge, and the
      chain holds one bit more than it has
      flops.
-R15  Digit 9 waits for slot 4 while       medium   The schedule entry is read once per  ``+test=tables`` with a
-     software rewrites schedule entry 9            digit, at the claim, and its limb    schedule rewrite while a
-     for the next use of the digit. An             count and egress tag are stored in   digit waits
-     egress tag taken from a later lookup          the slot.
-     gives the waiting digit the next
-     digit's tag.
+R15  Digit 9 waits for slot 4 while       medium   Only the claiming tile's schedule    ``+test=tables`` with a
+     software rewrites schedule entry 9            entry is kept. Its limb count and    schedule rewrite while a
+     for the next use of the digit. An             egress tag are stored in the slot    digit waits
+     egress tag taken from a later lookup          and hold for the digit, whose later
+     gives the waiting digit the next              tiles are checked against that limb
+     digit's tag.                                  count.
 R16  A BIST start while digits are stored high     A start is refused, and              ``+test=bist`` and
      writes March patterns into claimed            ``STATUS.BIST_REFUSED`` set, unless  ``+test=registers``
-     slots, and a digit released                   ``CONTROL.ENABLE`` is 0 and the
-     afterwards leaves with test                   block is idle. ``in_ready`` stays
-     patterns.                                     low until software sets
-                                                   ``CONTROL.ENABLE`` again.
+     slots, and a digit released                   ``CONTROL.ENABLE`` is 0, the block
+     afterwards leaves with test                   is idle and no test runs.
+     patterns.                                     ``in_ready`` stays low until
+                                                   software sets ``CONTROL.ENABLE``
+                                                   again.
 R17  The claim needs the limb count and   medium   A second lookup stage for the        Latency of
      egress tag of the descriptor's                schedule table. With the registered  ``+test=workload``, 18
      digit, which is known only after the          reads of R19 the latency is 18       cycles

@@ -182,8 +182,9 @@ Scan, functional  South  ``core_clk``   0, 470 ps      0, 470 ps     441 ps
 
 ``core_rst_n`` is bounded to 941 ps and ``fabric_rst_n`` to 2.5 ns from the
 pin to the first stage of its synchronizer, without clock latency and
-without a hold check. ``test_mode`` and ``scan_en`` are static in every
-mode and carry no timing. The test mode budgets are given in section 6.3.
+without a hold check. ``test_mode`` and ``scan_en`` are held by case
+analysis in every mode and carry no timing. The test mode budgets and the
+rule for changing ``scan_en`` are given in section 6.3.
 
 The input ``out_ready`` drives the enable of the egress register and the pop
 of the egress FIFO directly, so it has the tightest input path of the block.
@@ -223,11 +224,13 @@ the write of the high word, so software writes the low word first.
 The NTT producer sends tiles of 16 beats, with the limb tag on the first beat
 of each tile. ``in_valid`` may fall between beats. The producer must send the
 limbs of a digit before any limb of a later digit on the same slot, and each
-limb of a digit exactly once. A limb whose slot is still held by another
-digit, or whose limb was already accepted, stalls the whole ingress until
-that slot has been read out, so a producer that breaks this rule can block
-the block. A tile whose limb index is not below the digit's limb count is
-discarded and sets ``ERROR.LIMB_RANGE``.
+limb of a digit exactly once. A tile whose slot is still held by another
+digit, or whose limb was already accepted or lies outside the limb count
+that its digit claimed the slot with, stalls the whole ingress until that
+slot has been read out, so a producer that breaks this rule can block the
+block. A tile that is not accepted into its slot's digit, and whose limb
+index is not below the limb count of its own schedule lookup, is discarded
+and sets ``ERROR.LIMB_RANGE``.
 
 Basis extension may change ``out_ready`` in any cycle. Digits leave in
 release order, each as 64 beats with its egress tag on every beat, and an
@@ -279,8 +282,8 @@ Test mode is entered as follows.
 3. ``shift_clk0`` first rises at the third rising edge of ``test_clk`` after
    ``test_mode`` rises, and ``shift_clk<p>`` rises ``p`` edges later. Every
    phase then rises once in every four ``test_clk`` cycles (10 ns).
-4. Drive the resets as pattern inputs on ``shift_clk0`` (section 6.3), and
-   set ``scan_en`` for shift or capture.
+4. Drive the resets as pattern inputs on ``shift_clk0``, and set
+   ``scan_en`` for shift or capture, both as section 6.3 gives.
 
 Test mode is left by asserting both resets, lowering ``test_mode`` and then
 releasing the resets after their minimum lengths with ``core_clk`` and
@@ -342,13 +345,15 @@ AHB-Lite inputs                  ``shift_clk0``                Input delay 0 to 
 AHB-Lite outputs                 ``shift_clk0``                Output delay 0 to 1.1 ns
 ================================ ============================= =================================
 
-The tester should change each ``scan_in`` and strobe each ``scan_out`` about
-half a shift period away from its edge. A ``scan_in`` must hold for 2.5 ns
-after its edge, because the first flop of every chain lies in a partition,
-whose clock arrives about 0.6 ns after the phase leaves the divider. Because
-``scan_en`` is static in the constraints, its change between shift and
-capture is not timed, and the tester must let it settle between the edges
-around it.
+The tester changes each ``scan_in`` 2.5 ns after its phase's rising edge
+and strobes each ``scan_out`` in the last 2.5 ns before the next rising edge
+of ``shift_clk0``. A ``scan_in`` must hold for 2.5 ns after its edge,
+because the first flop of every chain lies in a partition, whose clock
+arrives about 0.6 ns after the phase leaves the divider.
+
+``scan_en`` changes only while ``test_clk`` is stopped, at least 10 ns
+before ``test_clk`` restarts. It is held by case analysis in every mode, so
+the constraints do not time its change between shift and capture.
 
 6.4 Scan chains
 ---------------
@@ -400,8 +405,9 @@ The test is run as follows.
 
 1. Run both clocks with both resets released and ``test_mode`` low.
 2. Write 0 to ``CONTROL.ENABLE`` and wait until ``STATUS.IDLE`` is 1.
-3. Write 1 to ``BIST_CONTROL.START``. A start while ENABLE is 1 or IDLE is
-   0 is refused and sets ``STATUS.BIST_REFUSED``.
+3. Write 1 to ``BIST_CONTROL.START``. A start while ENABLE is 1, while
+   IDLE is 0 or while a test runs is refused and sets
+   ``STATUS.BIST_REFUSED``.
 4. Read ``STATUS`` until ``BIST_DONE`` is 1. ``BIST_BUSY`` is 1 meanwhile, a
    table access ends with ERROR and a write of 1 to ENABLE is ignored.
 5. Read ``STATUS.BIST_PASS``, ``BIST_BANKS`` and ``BIST_TABLES``.

@@ -87,9 +87,11 @@ Port                Dir   Width  Clock       Function
 A beat is accepted at a rising edge of ``core_clk`` where ``in_valid`` and
 ``in_ready`` are both high. The first beat accepted after reset starts a
 tile, and so does every sixteenth beat after it. The ``in_tag`` of a tile's
-first beat names the tile, and the tag of its other 15 beats is not read. ``in_valid`` may fall between beats of a
-tile. ``in_ready`` depends only on the block's state and never on
-``in_valid`` in the same cycle.
+first beat names the tile, and the tag of its other 15 beats is not read.
+``in_valid`` may fall between beats of a tile. ``in_valid`` may also fall,
+and ``in_data`` and ``in_tag`` change, before an offered beat is accepted.
+``in_ready`` depends only on the block's state and never on ``in_valid`` in
+the same cycle.
 
 ``in_ready`` is low while ``CONTROL.ENABLE`` is 0, while the core is in reset
 and while the ingress pipeline is stalled. The pipeline stalls when the first
@@ -110,9 +112,10 @@ of one digit leave in order, ``j`` = 0 to 63, and digits never interleave.
 ---------
 
 Both resets are asynchronous at the pins and are synchronized inside the
-block by two flip-flops in their own clock domain. Each domain leaves reset
-two of its own clock cycles after its pin rises. The resets and their
-minimum lengths are listed in the following table.
+block by two flip-flops in their own clock domain. Each domain enters reset
+two of its own clock cycles after its pin falls, and leaves it two cycles
+after its pin rises. The resets and their minimum lengths are listed in the
+following table.
 
 ================ ============================================ ===========================================
 Reset            Minimum length                               Clears
@@ -173,7 +176,10 @@ Registers are reset in either case.
 * A table access while BIST is running.
 * A table access while ``test_mode`` is high. It is refused in the fabric
   domain, without a request to the core domain, because the core clock
-  then comes from the tester and may be stopped.
+  then comes from the tester and may be stopped. A register access then
+  completes normally.
+
+A write to a read-only register completes with OKAY and changes nothing.
 
 3.2 Register map
 ----------------
@@ -235,7 +241,8 @@ that slot is read out. A digit's limbs must each arrive once. A digit sent
 again, with the same tags, counts as a later digit on its slot, so all limbs of
 the first copy must be sent before any limb of the second. A table entry
 may be rewritten at any time, and takes effect for tiles whose first beat is
-looked up after the write.
+looked up after the write. A claimed digit keeps the limb count and egress
+tag of its claim, so a schedule rewrite applies from the digit's next use.
 
 4. Operation
 ============
@@ -259,16 +266,20 @@ Slot state                             Outcome
 ====================================== =============================================
 Free                                   Claimed: owner ``d``, limb count and egress tag
                                        from the schedule entry, limb ``l`` accepted
-Owned by ``d``, limb ``l`` not yet     Limb ``l`` accepted
+Owned by ``d``, limb ``l`` below its   Limb ``l`` accepted
+claimed limb count and not yet
 accepted
+Owned by ``d``, limb ``l`` not below   Stall until the slot is free, then claimed
+its claimed limb count
 Owned by ``d``, limb ``l`` accepted    Stall until the slot is free, then claimed
 Owned by another digit                 Stall until the slot is free, then claimed
 ====================================== =============================================
 
-A tile whose limb index is not below the limb count of its own schedule lookup
-is taken from the port and discarded, ``ERROR.LIMB_RANGE`` is set, and the
-slot is not changed. This check comes before the slot check, so such a tile
-never stalls.
+A tile that is not accepted into its slot's digit, and whose limb index is
+not below the limb count of its own schedule lookup, is taken from the port
+and discarded, ``ERROR.LIMB_RANGE`` is set, and the slot is not changed.
+Such a tile never waits for its slot, but when it fails the slot check the
+ingress pauses for one cycle before it is discarded.
 A slot freed in one cycle can be claimed in the next. A claim and a release
 never meet on one slot, because a released slot stays claimed until it is
 read out.
@@ -289,13 +300,16 @@ contention.
 --------
 
 Writing 1 to ``BIST_CONTROL.START`` starts a March C- test of all 34 macros,
-the eight banks of each partition in parallel and the two tables. The start is
-refused, and ``STATUS.BIST_REFUSED`` set until the next accepted start, unless ``CONTROL.ENABLE`` is 0 and
-``STATUS.IDLE`` is 1. ``STATUS.BIST_BUSY`` is 1 while the test runs, and a
-write of 1 to ``CONTROL.ENABLE`` is then ignored. At the end, ``BIST_DONE`` is
-1, ``BIST_PASS`` is 1 if no fail bit is set, and every macro holds zeros.
-Software must then reload both tables before it sets ``CONTROL.ENABLE``. A core
-reset during the test ends it, and ``BIST_DONE`` then reads 0.
+the eight banks of each partition in parallel and the two tables. The start
+is refused, and ``STATUS.BIST_REFUSED`` set until the next accepted start,
+unless ``CONTROL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1. A start while BIST
+runs is also refused, and a refused start changes only ``BIST_REFUSED``.
+``STATUS.BIST_BUSY`` is 1 while the test runs, and a write of 1 to
+``CONTROL.ENABLE`` is then ignored. At the end, ``BIST_DONE`` is 1,
+``BIST_PASS`` is 1 if no fail bit is set, and every macro holds zeros.
+Software must then reload both tables before it sets ``CONTROL.ENABLE``. A
+core reset during the test ends it. ``BIST_DONE`` and ``BIST_PASS`` read 0
+after the core reset and from an accepted start until its end.
 
 5. Test Mode
 ============

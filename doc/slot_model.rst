@@ -280,8 +280,11 @@ models apply the full rule to repeats in every run.
 
 A tile outside its digit's limb count that reaches a free slot claims it
 when the range check is off. The model checks the range against the
-schedule limb count before the slot state, so the tile never stalls, never
-claims and never changes the slot.
+digit's limb count before the slot state, so the tile neither claims nor
+changes the slot. Each digit of the stream has one limb count, so this
+order gives the outcome of the rule of section 4.2, which range-checks only
+a tile that is not accepted into its slot's digit. The one-cycle pause of
+the ingress before such a tile is discarded is not modelled.
 
 5.5 Minimum core reset
 ----------------------

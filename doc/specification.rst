@@ -141,11 +141,14 @@ count and egress tag read at its claim.
 A tile that finds its slot free claims it. The claim records the owner, the
 limb count and the egress tag from the tile's own lookup, sets the tile's bit
 in the accepted-limb mask and gives the slot its age for the oldest-ready
-pick. A later tile of the owner digit with a limb not yet accepted sets its
-bit and goes on. A tile whose limb is already accepted, or whose slot is
-owned by another digit, stalls the ingress until the slot is free and then
-claims it. Only the claiming tile's schedule entry is kept, so a rewrite of
-the entry while the digit waits affects only the next use of the digit.
+pick. A later tile of the owner digit with a limb below the claim's limb
+count not yet accepted sets its bit and goes on, whatever its own lookup's
+limb count. Every other tile whose limb is not below its own lookup's limb
+count is discarded. A tile in range stalls the ingress until the slot is
+free, and then claims it, when the slot is owned by another digit or when
+its limb is already accepted or not below the claim's limb count. Only the
+claiming tile's schedule entry is kept, so a rewrite of the entry while the
+digit holds its slot affects only the next use of the digit.
 
 The scoreboard sets a landed bit when a partition reports local beat 3 of a
 limb as written. A slot is ready when every limb below its limb count has

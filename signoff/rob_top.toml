@@ -43,8 +43,9 @@ output_ns = [0.0, 1.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
-# The tester changes scan_in about half a shift period away from the
-# sampling edge (integration notes, section 6), budgeted at a quarter
+# The tester changes scan_in 2.5 ns after its phase's rising edge and
+# strobes scan_out in the last 2.5 ns before the next rising edge of
+# shift_clk0
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift", "capture"]
