@@ -108,7 +108,7 @@ check-shift-ir: check-shift-ir-rob_partition check-shift-ir-rob_top
 
 check-shift-ir-rob_partition check-shift-ir-rob_top: check-shift-ir-%: \
                     $(BUILD_ROOT)/%/final.odb $(BUILD_ROOT)/%/final.spef \
-                    scripts/check_shift_ir.tcl constraints/%.sdc
+                    scripts/check_shift_ir.tcl constraints/%.sdc flow/config/%.tcl
 	@mkdir -p $(shift_ir_dir)
 	status=0; \
 	LEVEL=$* DATABASE=$(BUILD_ROOT)/$*/final.odb SPEF=$(BUILD_ROOT)/$*/final.spef \
@@ -120,8 +120,19 @@ check-shift-ir-rob_partition check-shift-ir-rob_top: check-shift-ir-%: \
 check-shift-ir-rob_top: check-shift-ir-rob_partition
 
 # ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# Pin sides, channels, macro places and utilization of both final layouts
+.PHONY: check-floorplan
+check-floorplan: $(top_dir)/final.def $(partition_dir)/final.def scripts/check_floorplan.py
+	@mkdir -p $(checks_dir)
+	$(PYTHON) scripts/check_floorplan.py $(LEVELS) --build $(BUILD_ROOT) --layout final \
+	  2>&1 | tee $(checks_dir)/floorplan.log
+
+# ==========================================================================
 # Groups
 # ==========================================================================
 
 .PHONY: own-checks
-own-checks: check-flat-timing check-vt-share check-utilization check-bist-gates check-shift-ir
+own-checks: check-flat-timing check-vt-share check-utilization check-bist-gates check-shift-ir check-floorplan

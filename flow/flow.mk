@@ -170,13 +170,18 @@ $(addprefix early-,$(LEVELS)): early-%: $$(early_input_%) constraints/%.sdc
 .PHONY: synth place ci
 synth: $(addprefix synth-,$(LEVELS))
 place: place-rob_partition
-ci:    check-rob_partition early-rob_partition early-rob_top check-floorplan-ci check-scan-ci
+ci:    check-rob_partition early-rob_partition early-rob_top check-floorplan-ci check-scan-ci \
+       check-bump-sources
 
 # Floorplan and scan targets held against the placed partition, the level
 # that CI places
-.PHONY: check-floorplan-ci check-scan-ci
+.PHONY: check-floorplan-ci check-scan-ci check-bump-sources
 check-floorplan-ci: $(BUILD_ROOT)/rob_partition/4_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py rob_partition --build $(BUILD_ROOT)
+
+# The top's sign-off sources follow its bump array
+check-bump-sources: scripts/bump_sources.py flow/config/rob_top.tcl signoff/rob_top.toml
+	python3 scripts/bump_sources.py --check
 
 check-scan-ci: $(BUILD_ROOT)/rob_partition/5_scan.odb scripts/check_scan.py
 	python3 scripts/check_scan.py --partition-only \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==========================================================================
 # check_floorplan.py
-# Floorplan targets held against the placed layout
+# Floorplan targets held against the placed or final layout
 # ==========================================================================
 
 import argparse
@@ -21,6 +21,9 @@ CENTRE_TOLERANCE = 0.5
 # A gap between partitions that is wider than a plain channel must hold top
 # logic, taken as cells on at least this share of its area.
 LOGIC_SHARE = 0.05
+
+# Fill of the final layout is neither logic nor utilization
+FILLER = re.compile(r"^FILLER")
 
 
 # ==========================================================================
@@ -196,14 +199,15 @@ class Report:
             self.failures += 1
 
 
-def check_level(level, build, lef_dir):
+def check_level(level, build, lef_dir, layout):
     report = Report(level)
     config = read_config(os.path.join(REPO, "flow", "config", level + ".tcl"))
     with open(os.path.join(REPO, "signoff", level + ".limits.toml"), "rb") as handle:
         limits = tomllib.load(handle)
     level_dir = os.path.join(build, level)
     floorplan = Def(os.path.join(level_dir, "2_floorplan.def"))
-    placed = Def(os.path.join(level_dir, "4_place.def"))
+    placed = Def(os.path.join(level_dir, {"place": "4_place.def", "final": "final.def"}[layout]))
+    placed.components = [c for c in placed.components if not FILLER.match(c["master"])]
 
     vts = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
     lefs = [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % tag) for tag in vts.values()]
@@ -499,6 +503,7 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan targets held against the placed layout")
     parser.add_argument("levels", nargs="+")
     parser.add_argument("--build", default=os.path.join(REPO, "build"))
+    parser.add_argument("--layout", choices=["place", "final"], default="place")
     args = parser.parse_args()
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
@@ -508,7 +513,7 @@ def main():
     failures = 0
     for level in args.levels:
         try:
-            failures += check_level(level, args.build, lef_dir)
+            failures += check_level(level, args.build, lef_dir, args.layout)
         except (OSError, KeyError, AttributeError, ValueError) as error:
             print("%-14s FAIL %-26s %s" % (level, "check could not run", error))
             failures += 1

@@ -225,57 +225,70 @@ proc check {} {
   # ========================================================================
 
   # The partition is fed over its M6 pins. The top is fed at its bumps,
-  # which stand on the M9 straps of their rail on a square grid, so that a
-  # rail's bump rows lie at the same offsets as its M9 straps. Each bump
-  # feeds its strap over the 16 um of its pad, as in the sign-off run.
+  # one 50 um array of the flow's settings with the rails alternating as a
+  # checkerboard. Each pad lands on every M9 strap of its rail that it
+  # covers and feeds them over the pad's length, as in the sign-off run.
   if {$level eq "rob_top"} {
+    namespace eval ::settings [list source $repo_dir/flow/config/rob_top.tcl]
     set tech [ord::get_db_tech]
     set m9 [$tech findLayer M9]
-    set pad_reach [expr {8 * [$tech getDbUnitsPerMicron]}]
+    set dbu [$tech getDbUnitsPerMicron]
+    set half [expr {round($::settings::bump_pad / 2 * $dbu)}]
+    set pitch [expr {round($::settings::bump_pitch * $dbu)}]
     set die [$block getDieArea]
+    set columns {}
+    for {set x [expr {round($::settings::bump_x * $dbu)}]} {$x + $half <= [$die xMax]} {incr x $pitch} {
+      lappend columns $x
+    }
+    set rows {}
+    for {set y [expr {round($::settings::bump_y * $dbu)}]} {$y + $half <= [$die yMax]} {incr y $pitch} {
+      lappend rows $y
+    }
     foreach net_name {VDD VSS} {
       set net [$block findNet $net_name]
-      set straps {}
+      set straps($net_name) {}
       foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
           if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-          lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+          lappend straps($net_name) [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
         }
       }
-      set rows {}
-      foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
-        set centre [expr {($x0 + $x1) / 2}]
-        if {$centre > [$die yMin] && $centre < [$die yMax]} {
-          lappend rows $centre
-        }
-      }
-      set rows [lsort -unique -integer $rows]
       set bterms [$net getBTerms]
       if {![llength $bterms]} {
         fail "$net_name has no pin"
       }
-      set bterm [lindex $bterms 0]
       foreach bterm_other $bterms {
         foreach pin [$bterm_other getBPins] {
           odb::dbBPin_destroy $pin
         }
       }
-      set pin [odb::dbBPin_create $bterm]
-      $pin setPlacementStatus FIRM
-      set bumps 0
-      foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
-        foreach row $rows {
-          if {$row - $pad_reach < $y0 || $row + $pad_reach > $y1} continue
-          odb::dbBox_create $pin $m9 $x0 [expr {$row - $pad_reach}] $x1 [expr {$row + $pad_reach}]
-          incr bumps
+      set pins($net_name) [odb::dbBPin_create [lindex $bterms 0]]
+      $pins($net_name) setPlacementStatus FIRM
+      set bumps($net_name) 0
+      set straps_landed($net_name) 0
+    }
+    for {set column 0} {$column < [llength $columns]} {incr column} {
+      set x [lindex $columns $column]
+      for {set row 0} {$row < [llength $rows]} {incr row} {
+        set y [lindex $rows $row]
+        set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        set landed 0
+        foreach strap $straps($net_name) {
+          lassign $strap x0 y0 x1 y1
+          if {$x0 < $x - $half || $x1 > $x + $half || $y0 > $y - $half || $y1 < $y + $half} continue
+          odb::dbBox_create $pins($net_name) $m9 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]
+          incr landed
         }
+        incr straps_landed($net_name) $landed
+        if {!$landed} {
+          fail [format "no %s M9 strap under the bump at (%.3f, %.3f)" $net_name \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+        incr bumps($net_name)
       }
-      if {$bumps == 0} {
-        fail "no bump site on the M9 straps of $net_name"
-      }
-      puts "$net_name: $bumps bumps on [llength $straps] M9 straps"
+    }
+    foreach net_name {VDD VSS} {
+      puts "$net_name: $bumps($net_name) bumps of a [llength $columns] by [llength $rows] array on $straps_landed($net_name) strap segments"
     }
   }
 

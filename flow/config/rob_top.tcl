@@ -100,16 +100,22 @@ set m7_spacing        0.544
 set m7_pitch          10.8
 set m7_offset         2.0
 
-# Bumps at 50 um for each rail, VSS 25 um from VDD in both directions. With
-# M8 at the bump pitch the drop at the top was 3.29% (a trial on the routed
-# top of 4cad587 with the partitions' power), and with M8 at a quarter of it
-# 1.77% on VDD.
+# One bump array at 50 um over the whole die, VDD and VSS alternating as
+# a checkerboard, with the bump at column i and row j on VDD when i + j is
+# even. M9 straps of the two rails alternate under the pads, and each pad
+# lands on the straps of its rail that it covers. M8 crosses the die at the
+# same pitch, so that M7 carries current at most 3.1 um to it. With 15
+# bumps a rail, straps of M9 at the bump columns and M8 at 12.5 um read
+# 2.06% at 1.25 times shift power on the placed top, and these 1.20%.
 set bump_pitch        50.0
-set bump_offset       12.5
+set bump_x            25.984
+set bump_y            25.82
+set bump_pad          16.0
+set m9_width          2.0
+set m9_pitch          6.25
 set m8_width          2.0
-set m8_pitch          12.5
-set m8_offset         6.25
-set m9_width          1.6
+set m8_pitch          6.25
+set m8_offset         3.125
 set supply_pin_layer  M9
 
 # ==========================================================================

@@ -27,17 +27,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 if {$level eq "rob_top"} {
-  # M7 reaches down to the partitions' M6 pins, and M9 lies under the
-  # bumps. M8 crosses the whole die at a quarter of the bump pitch, so that
-  # M7 carries current at most 6.25 um to it. Cut pitches keep the V6 and V8
-  # arrays to the deck's spacing.
-  set bump_spacing [expr {$bump_pitch / 2 - $m9_width}]
+  # M7 reaches down to the partitions' M6 pins. M9 straps of the two rails
+  # alternate at half their pitch, VSS a quarter pitch west of each bump
+  # column, so that every pad covers straps of both rails and lands on its
+  # own. Cut pitches keep the V6 and V8 arrays to the deck's spacing.
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
     -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
     -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $bump_spacing \
-    -pitch $bump_pitch -offset $bump_offset -extend_to_boundary
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+    -pitch $m9_pitch -offset [expr {fmod($bump_x - $m9_pitch / 4 - $core_margin, $m9_pitch)}] -extend_to_boundary
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
