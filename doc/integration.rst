@@ -433,26 +433,34 @@ start.
 ========
 
 The block has the two rails VDD and VSS. Their pins are the top's M9 straps,
-six for each rail, 1.6 um wide and running the full height of the die at a
-50 um pitch. M8 straps 2.0 um wide cross the die at 12.5 um, and M7 reaches
-down to the partitions' M6 pins and the top's own grid. The strap and bump
-positions that the sign-off uses are listed in the following table, from
-the block's lower left corner, with ``i`` = 0 to 5 and ``j`` = 0 to 4.
+2.0 um wide and running the full height of the die, with the straps of the
+two rails alternating at 3.125 um. M8 straps of the same width and pitch
+cross the die, and M7 reaches down to the partitions' M6 pins and the top's
+own grid. The bumps form one array at a 50 um pitch over the whole die,
+shared by the two rails as a checkerboard. The bump in column ``i`` and row
+``j`` is on VDD when ``i + j`` is even and on VSS when it is odd. The
+positions that the sign-off uses are listed in the following table, from the
+block's lower left corner, with ``i`` = 0 to 5, ``j`` = 0 to 4 and ``k`` =
+0 to 46 (0 to 47 for VSS).
 
-====== ============================ ==========================================
-Rail   M9 strap centres, x (um)     Bump centres (um)
-====== ============================ ==========================================
-VDD    38.58 + 50i                  (38.58 + 50i, 38.58 + 50j), 30 bumps
-VSS    13.58 + 50i                  (13.58 + 50i, 13.58 + 50j), 30 bumps
-====== ============================ ==========================================
+====================== ========================================= ==========
+Item                   Position (um)                             Count
+====================== ========================================= ==========
+Bump centres           (25.984 + 50i, 25.82 + 50j)               30
+VDD M9 strap centres   x = 8.797 + 6.25k                         47
+VSS M9 strap centres   x = 5.672 + 6.25k                         48
+====================== ========================================= ==========
 
-The sign-off feeds each bump into its strap at five points over 16 um. The
-chip's bumps of each rail must stand over these points in every one of the
-eight placements. In an R0 placement at (X, Y) the chip's VDD bumps stand at
-(X + 38.58 + 50i, Y + 38.58 + 50j) and its VSS bumps 25 um below and to the
-left of them, so the placements lie whole multiples of 50 um apart in both
-directions. M8 and M9 carry only the block's grid, and the LEF obstructs
-every layer from M1 to M9 over the whole block, so no chip wire crosses it.
+Each bump covers two straps of its rail, 1.5625 um and 4.6875 um from its
+centre, and the sign-off feeds it into both at five points over 16 um. The
+chip's bumps must stand over these points in every one of the eight
+placements. In an R0 placement at (X, Y) the chip's bumps stand at
+(X + 25.984 + 50i, Y + 25.82 + 50j), so the placements lie whole multiples
+of 50 um apart in both directions. An MX placement keeps the rail of every
+bump, and an MY or R180 placement swaps them, so such a copy must stand an
+odd number of bump pitches (in x plus y) from an R0 copy. M8 and M9 carry
+only the block's grid, and the LEF obstructs every layer from M1 to M9 over
+the whole block, so no chip wire crosses it.
 
 The power figures are listed in the following table. The workload is the
 full-rate run of the top-level bench, and shift power is taken with an

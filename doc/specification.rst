@@ -628,9 +628,10 @@ within one phase is to be checked for hold by shift-mode STA (planned).
 9. Power Grid and IR Drop
 =========================
 
-Bumps stand on a 50 um grid for each rail over the whole die, the VSS grid
-offset from the VDD grid by 25 um in both directions. M9 and M8 straps lie
-under the bumps, and M7 straps connect down to the partitions' M6 pins and to
+Bumps stand on one 50 um grid over the whole die, shared by the two rails
+as a checkerboard, so each rail has 15 of the 30 bumps. M9 and M8 straps of
+the two rails alternate at 3.125 um, so that every pad covers two M9 straps
+of its rail, and M7 straps connect down to the partitions' M6 pins and to
 the top's own M5 and M6 straps. The partitions use M1 and M2 rails with M5
 and M6 straps. The IR analysis takes its sources as points along the M9
 straps under each bump.

@@ -77,6 +77,7 @@ the changes listed in the following table, each with its reason.
 | A table access while `test_mode` is high ends with ERROR from `ahb_slave` (review case R22) | Such an access was never answered, and the interface calls for ERROR |
 | `descriptor_table` and `schedule_table` folded into one wrapper, `table_ram` | The two wrappers differed only in width |
 | Fault injection of the three macro models moved into `rtl/macros/macro_fault.vh` | The three models repeated the same code |
+| A tile joins the digit on its slot only if its limb is below the claim's limb count, which `scoreboard` now brings to `ingress_distribute`; every other tile is range-checked against its own lookup | A schedule rewrite while its digit held the slot hung the ingress (count grown) or discarded the rest of the claimed digit (count shrunk) |
 
 The outlines are listed in the following table, with the utilization of
 the release-6 layouts (own checks of release-6).
@@ -141,8 +142,10 @@ The test command, which CI runs, is:
 
 It runs the bench with coverage and mutants under `signoff` at both
 levels, the model's tests, the
-partition's flow through placement with the constraint check, and the early
-sign-off of both levels. Other targets:
+partition's flow through placement with the constraint and floorplan
+checks, the check that the top's sign-off supply sources follow its bump
+array (`scripts/bump_sources.py --check`), and the early sign-off of both
+levels. Other targets:
 
 | Target | Result |
 |---|---|
@@ -155,7 +158,7 @@ sign-off of both levels. Other targets:
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, the hand-off views with their simulations, and the project's own checks |
 | `make views` | Hand-off views of both levels under `build/views/`, from the final databases, with each SDC read back |
 | `make views-sim` | Scan shift and BIST simulations on the hand-off netlists |
-| `make own-checks` | Flat timing in every mode at both corners, SLVT share, utilization, BIST on the gate netlists and shift IR drop of the final layouts |
+| `make own-checks` | Flat timing in every mode at both corners, SLVT share, utilization, BIST on the gate netlists, shift IR drop and the floorplan check (pin sides, channels, macro places) of the final layouts |
 | `make count-cells` | Placed cells of both levels by unit and class, and the paths that carry hold buffers |
 
 ## Documents
