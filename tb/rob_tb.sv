@@ -356,21 +356,26 @@ module rob_tb;
     cur_discard = 0;
     cur_blocked = 0;
     if (l != int'(t.limb)) bench_error($sformatf("tag %02h is limb %0d, tile data is limb %0d", t.tag, l, t.limb));
+    // A limb below the claimed count of the digit held on its slot joins
+    // it, whatever the limb count of the tile's own lookup
+    owner = slot_owner[s];
+    if (owner >= 0 && !inst_complete[owner] && inst_digit[owner] == d && l < inst_limbs[owner] &&
+        !((inst_mask[owner] >> l) & 1)) begin
+      if (owner != int'(t.inst)) bench_error("tile instance differs from the slot owner");
+      return;
+    end
     if (l >= limbs) begin
       cur_discard = 1;
       limb_errors++;
       return;
     end
-    owner = slot_owner[s];
     if (owner >= 0 && !inst_complete[owner]) begin
       if ((t.flags & OUT_OF_ORDER) && inst_digit[owner] != d) begin
         cur_blocked = 1;
         cur_blocked_slot = s;
         return;
       end
-      if (inst_digit[owner] != d || (inst_mask[owner] >> l) & 1)
-        bench_error($sformatf("tag %02h on slot %0d owned by digit %0d", t.tag, s, inst_digit[owner]));
-      if (owner != int'(t.inst)) bench_error("tile instance differs from the slot owner");
+      bench_error($sformatf("tag %02h on slot %0d owned by digit %0d, not complete", t.tag, s, inst_digit[owner]));
       return;
     end
     cur_reuse_owner = owner;
@@ -1242,6 +1247,8 @@ module rob_tb;
     vector_mode = 0;
     producer_order_broken();
     repeated_limb_every_slot();
+    count_grows_next_use();
+    count_shrinks_next_use();
   endtask
 
   // A limb of a later digit on a slot, sent before the earlier digit is
@@ -1343,6 +1350,170 @@ module rob_tb;
     if (reuse_stalls - stalls_before != 8)
       fail($sformatf("%0d of 8 repeated digits met a held slot", reuse_stalls - stalls_before));
     reg_check(REG_SLOTS, 32'h0, 32'hFFFF_FFFF, "SLOTS after the repeated digits");
+  endtask
+
+  // Waits as wait_drained does, and fails if in_ready stays low for more
+  // than ready_limit cycles while a tile waits to be sent
+  task automatic wait_drained_ready(int limit, int ready_limit, string what);
+    int n;
+    int low;
+    int longest;
+    n = 0;
+    low = 0;
+    longest = 0;
+    while ((tile_q.size() > 0 || cur_active || exp_q.size() > 0 || out_valid) && n < limit) begin
+      @(negedge core_clk);
+      n++;
+      low = cur_active && !in_ready ? low + 1 : 0;
+      if (low > longest) longest = low;
+    end
+    if (longest > ready_limit) fail($sformatf("%s: in_ready low for %0d cycles with a tile waiting", what, longest));
+    if (n >= limit)
+      fail($sformatf("%s: not drained after %0d cycles (%0d tiles queued, %0d digits due, beat %0d)", what, limit,
+                     tile_q.size(), exp_q.size(), out_beat));
+    core_cycles(4);
+  endtask
+
+  // Traffic or a claimed slot left behind by a failed case is cleared by a
+  // core reset, so that the next case is judged on its own
+  task automatic clear_stuck_traffic(string what);
+    logic [31:0] slots;
+    reg_read(REG_SLOTS, slots);
+    if (tile_q.size() == 0 && !cur_active && exp_q.size() == 0 && slots == 0) return;
+    $display("%s: traffic left behind, SLOTS %08h, cleared by a core reset", what, slots);
+    core_reset_pulse(16);
+    while (core_reset_window) @(negedge core_clk);
+    fabric_cycles(8);
+    enable_traffic();
+  endtask
+
+  // A schedule rewrite that raises a digit's limb count takes effect at the
+  // digit's next use. Limb 3 cannot join the use claimed with two limbs, so
+  // it waits for the slot and claims the next use, which leaves with four
+  // limbs and the new tag, and another digit on the slot follows.
+  task automatic count_grows_next_use();
+    localparam int D = 60;
+    localparam int F = 61;
+    localparam int S = 5;
+    localparam logic [15:0] E1 = 16'h60E1;
+    localparam logic [15:0] E2 = 16'h60E2;
+    int first;
+    int again;
+    int other;
+    int left;
+    int stall;
+    int n;
+    logic [63:0] entry;
+    program_digit(D, 2, S, E1);
+    program_digit(F, 4, S, 16'h61F0);
+    reg_write(REG_ERROR, 32'h1);
+    reg_check(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR before the count grows");
+    first = new_inst();
+    again = new_inst();
+    entry = schedule_value(E2, 4, shadow_sched[D]);
+    tile_q.push_back(make_tile(D, 0, first));
+    tile_q.push_back(make_tile(D, 1, first));
+
+    // the new entry's low word is staged after the claim by limb 0, and its
+    // high word written once limb 1 has passed the slot check, so that
+    // limb 3 comes while the first use still holds the slot
+    n = 0;
+    while (!cur_active && n < 200) begin
+      @(negedge core_clk);
+      n++;
+    end
+    core_cycles(LOOKUP_MARGIN);
+    reg_write(SCHEDULE_BASE + 16'(8 * D), entry[31:0]);
+    n = 0;
+    while ((tile_q.size() > 0 || (cur_active && cur_k == 0)) && n < 200) begin
+      @(negedge core_clk);
+      n++;
+    end
+    core_cycles(LOOKUP_MARGIN);
+    reg_write(SCHEDULE_BASE + 16'(8 * D + 4), entry[63:32]);
+    wait_tiles_sent(200);
+    if (shadow_sched[D] != entry) bench_error("count grows: schedule entry not written");
+    tile_q.push_back(make_tile(D, 3, again));
+    for (int l = 0; l < 3; l++) tile_q.push_back(make_tile(D, l, again));
+    other = send_digit(F);
+
+    // how far the first use has left when limb 3 is offered, and its stall
+    n = 0;
+    while (!(cur_active && int'(cur_tile.inst) == again) && n < 400) begin
+      @(negedge core_clk);
+      n++;
+    end
+    left = inst_beats_out[first];
+    stall = 0;
+    n = 0;
+    while (cur_active && int'(cur_tile.inst) == again && int'(cur_tile.limb) == 3 && n < 600) begin
+      stall = cur_stall_cycles;
+      @(negedge core_clk);
+      n++;
+    end
+    $display("count grows: limb 3 offered with %0d beats of the first use out, stalled %0d cycles", left, stall);
+    if (left >= 16)
+      fail($sformatf("count grows: limb 3 offered after %0d beats of the first use had left, too late to meet it on the slot",
+                     left));
+
+    wait_drained_ready(3000, 400, "count grows for the next use");
+    if (inst_beats_out[first] != 64 || inst_limbs[first] != 2 || inst_tag_out[first] != E1)
+      fail($sformatf("count grows: first use left %0d beats, %0d limbs, tag %04h, expected 64, 2, %04h",
+                     inst_beats_out[first], inst_limbs[first], inst_tag_out[first], E1));
+    if (inst_beats_out[again] != 64 || inst_limbs[again] != 4 || inst_tag_out[again] != E2)
+      fail($sformatf("count grows: next use left %0d beats, %0d limbs, tag %04h, expected 64, 4, %04h",
+                     inst_beats_out[again], inst_limbs[again], inst_tag_out[again], E2));
+    if (inst_beats_out[other] != 64) fail($sformatf("count grows: digit %0d after it left %0d beats", F, inst_beats_out[other]));
+    if (limb_errors != 0) bench_error("count grows: a tile counted as discarded");
+    reg_check(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR.LIMB_RANGE after the count grows");
+    reg_check(REG_SLOTS, 32'h0, 32'hFFFF_FFFF, "SLOTS after the count grows");
+    clear_stuck_traffic("count grows");
+  endtask
+
+  // A schedule rewrite that lowers a digit's limb count while the digit
+  // waits for limbs 2 and 3 leaves the claimed use at four limbs: both limbs
+  // join it, none is discarded, another digit on the slot then passes, and
+  // the digit's next use has two limbs and the new tag.
+  task automatic count_shrinks_next_use();
+    localparam int D = 62;
+    localparam int G = 63;
+    localparam int S = 2;
+    localparam logic [15:0] E1 = 16'h62E1;
+    localparam logic [15:0] E2 = 16'h62E2;
+    int first;
+    int other;
+    int again;
+    program_digit(D, 4, S, E1);
+    program_digit(G, 1, S, 16'h63F0);
+    reg_write(REG_ERROR, 32'h1);
+    reg_check(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR before the count shrinks");
+    first = new_inst();
+    tile_q.push_back(make_tile(D, 0, first));
+    tile_q.push_back(make_tile(D, 1, first));
+    wait_tiles_sent(200);
+    core_cycles(20);
+    reg_check(REG_SLOTS, 32'h1 << S, 32'hFFFF_FFFF, "SLOTS with two of four limbs");
+
+    write_schedule(D, schedule_value(E2, 2, shadow_sched[D]));
+    tile_q.push_back(make_tile(D, 2, first));
+    tile_q.push_back(make_tile(D, 3, first));
+    other = send_digit(G);
+    wait_drained_ready(3000, 400, "count shrinks for the next use");
+    if (inst_beats_out[first] != 64 || inst_limbs[first] != 4 || inst_tag_out[first] != E1)
+      fail($sformatf("count shrinks: claimed use left %0d beats, %0d limbs, tag %04h, expected 64, 4, %04h",
+                     inst_beats_out[first], inst_limbs[first], inst_tag_out[first], E1));
+    if (inst_beats_out[other] != 64) fail($sformatf("count shrinks: digit %0d after it left %0d beats", G, inst_beats_out[other]));
+    reg_check(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR.LIMB_RANGE after the count shrinks");
+    clear_stuck_traffic("count shrinks");
+
+    again = send_digit(D);
+    wait_drained_ready(2000, 400, "next use after the count shrinks");
+    if (inst_beats_out[again] != 64 || inst_limbs[again] != 2 || inst_tag_out[again] != E2)
+      fail($sformatf("count shrinks: next use left %0d beats, %0d limbs, tag %04h, expected 64, 2, %04h",
+                     inst_beats_out[again], inst_limbs[again], inst_tag_out[again], E2));
+    if (limb_errors != 0) bench_error("count shrinks: a tile counted as discarded");
+    reg_check(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR.LIMB_RANGE after the next use");
+    reg_check(REG_SLOTS, 32'h0, 32'hFFFF_FFFF, "SLOTS after the count shrinks");
   endtask
 
   // ------------------------------------------------------------------------

@@ -200,6 +200,72 @@ def test_tag_taken_at_claim():
     assert m.read_out().tag == 0x0BBB
 
 
+def rewrite_schedule(model, digit, tag, limbs):
+    entry = rm.schedule_entry(tag, limbs)
+    assert model.ahb(rm.SCHEDULE_BASE + 8 * digit, True, entry & rm.MASK32)[0] == rm.OKAY
+    assert model.ahb(rm.SCHEDULE_BASE + 8 * digit + 4, True, entry >> 32)[0] == rm.OKAY
+
+
+def check_digit(digit, owner, tag, limbs, inst):
+    assert (digit.owner, digit.tag, digit.limbs, digit.inst) == (owner, tag, limbs, inst)
+    assert sorted(digit.data) == list(range(limbs))
+    expected = {l: data(inst, l) for l in range(limbs)}
+    assert digit.beats() == rm.partition_egress(expected, limbs, slot=digit.slot)
+
+
+def test_count_grows_for_next_use():
+    # digit 5 on slot 6 with two limbs and tag 0x05E1, tags 20 to 23
+    m = rm.RobModel()
+    program(m, 5, 6, 2, 0x05E1)
+    program(m, 9, 6, 4, 0x09F0)
+    m.ahb(rm.REG_CONTROL, True, 1)
+    assert m.tile(20, data(1, 0), 1) == "claimed"
+    assert m.tile(21, data(1, 1), 1) == "accepted"
+    # four limbs and a new tag for the next use
+    rewrite_schedule(m, 5, 0x05E2, 4)
+    # limb 3 is not below the claimed count of 2, so it waits for the slot
+    assert m.tile(23, data(2, 3), 2) == "stall"
+    check_digit(m.read_out(), 5, 0x05E1, 2, 1)
+    assert m.slots_register() == 0
+    assert m.tile(23, data(2, 3), 2) == "claimed"
+    for limb in range(3):
+        assert m.tile(20 + limb, data(2, limb), 2) == "accepted"
+    for limb in range(4):
+        assert m.offer(36 + limb, data(3, limb), 3) in ("claimed", "accepted")
+    out = m.drain()
+    assert [d.inst for d in out] == [1, 2, 3]
+    check_digit(out[1], 5, 0x05E2, 4, 2)
+    check_digit(out[2], 9, 0x09F0, 4, 3)
+    assert m.limb_range == 0 and m.discarded == 0
+    assert m.slots_register() == 0 and m.idle()
+
+
+def test_count_shrinks_for_next_use():
+    # digit 6 on slot 1 with four limbs and tag 0x06E1, tags 24 to 27
+    m = rm.RobModel()
+    program(m, 6, 1, 4, 0x06E1)
+    program(m, 10, 1, 1, 0x0AF0)
+    m.ahb(rm.REG_CONTROL, True, 1)
+    assert m.tile(24, data(1, 0), 1) == "claimed"
+    assert m.tile(25, data(1, 1), 1) == "accepted"
+    # two limbs and a new tag for the next use
+    rewrite_schedule(m, 6, 0x06E2, 2)
+    # limbs 2 and 3 join the use that was claimed with four limbs
+    assert m.tile(26, data(1, 2), 1) == "accepted"
+    assert m.tile(27, data(1, 3), 1) == "accepted"
+    assert m.limb_range == 0 and m.discarded == 0
+    assert m.offer(40, data(2, 0), 2) == "claimed"
+    assert m.offer(24, data(3, 0), 3) == "claimed"
+    assert m.offer(25, data(3, 1), 3) == "accepted"
+    out = m.drain()
+    assert [d.inst for d in out] == [1, 2, 3]
+    check_digit(out[0], 6, 0x06E1, 4, 1)
+    check_digit(out[1], 10, 0x0AF0, 1, 2)
+    check_digit(out[2], 6, 0x06E2, 2, 3)
+    assert m.limb_range == 0 and m.discarded == 0
+    assert m.slots_register() == 0 and m.idle()
+
+
 # --------------------------------------------------------------------------
 # Register map and tables
 # --------------------------------------------------------------------------
