@@ -560,6 +560,13 @@ utl::info FLW 65 [format "8_eco: %d cells added, %d removed, %d resized or moved
 # detoured the changed nets around them: on the release top a register's
 # three-pin net of 9.9 fF came back at 91.9 fF, with 67 guides for 23, and
 # the repair buffers' nets read up to 4.3 ns of slew.
+#
+# Pin access comes first, as in the route stage, so that the guides reach
+# the partitions' edge pins on the layers that their access points use.
+# Without it, the routed top of b126510 ended its first detailed route with
+# shorts between the M4 pins' nets and the M6 pins beside them at a
+# partition edge.
+pin_access
 set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
 global_route -congestion_iterations $iterations -allow_congestion \
   -congestion_report_file $build_dir/8_eco_congestion.rpt -verbose
@@ -591,9 +598,15 @@ utl::info FLW 66 "8_eco: $markers routing markers"
 # Markers that the router's iterations leave get up to two more passes:
 # the wires of every net that a marker names are removed and detailed
 # routing runs again on the guides. A trial of this stage on the release-2
-# top ended its 40 iterations at 4 shorts on one partition pin's net.
+# top ended its 40 iterations at 4 shorts on one partition pin's net. A
+# marker at a block's pin edge also frees the nets of the block pins within
+# marker_reach of it, because a net routed again alone found the same
+# access beside its neighbour's pin (release-6 trial without mirroring, and
+# round 2 on the routed top of b126510).
+set marker_reach 1.5
 proc marker_nets {report} {
   set names {}
+  set boxes {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
@@ -603,15 +616,44 @@ proc marker_nets {report} {
         }
       }
     }
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
   }
   close $file
-  return [lsort -unique $names]
+  return [list [lsort -unique $names] $boxes]
+}
+
+# Nets on the pins of the hard blocks within reach of any marker box
+proc block_pin_nets {boxes reach} {
+  set block [ord::get_db_block]
+  set margin [um $reach]
+  set near {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set rect [$iterm getBBox]
+      foreach box $boxes {
+        lassign [lmap value $box {um $value}] x0 y0 x1 y1
+        if {[$rect xMin] <= $x1 + $margin && [$rect xMax] >= $x0 - $margin &&
+            [$rect yMin] <= $y1 + $margin && [$rect yMax] >= $y0 - $margin} {
+          dict set near [$net getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $near]
 }
 for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
-  if {[catch {marker_nets $build_dir/8_eco_drc.rpt} names]} {
-    utl::warn FLW 76 "8_eco: marker report unread: $names"
+  if {[catch {marker_nets $build_dir/8_eco_drc.rpt} found]} {
+    utl::warn FLW 76 "8_eco: marker report unread: $found"
     break
   }
+  lassign $found names boxes
+  set pin_nets [block_pin_nets $boxes $marker_reach]
+  set names [lsort -unique [concat $names $pin_nets]]
   set removed_wires 0
   foreach name $names {
     set net [$block findNet $name]
@@ -620,7 +662,7 @@ for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
       incr removed_wires
     }
   }
-  utl::info FLW 75 "8_eco: marker pass $pass after $markers markers, wires of $removed_wires of [llength $names] nets removed"
+  utl::info FLW 75 "8_eco: marker pass $pass after $markers markers, wires of $removed_wires of [llength $names] nets removed, [llength $pin_nets] of them on block pins within $marker_reach um"
   if {$removed_wires == 0} break
   if {[catch {
     detailed_route \
