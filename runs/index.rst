@@ -103,6 +103,12 @@ cts-gr-1                 top       route   +5.5     0.0      --     0         --
 mirror-probe-6           top       route   --       --       --     --        --     --           aee052f
 repeat-route-2           top       route   +5.3     0.0      +12.0  0         --     7,433        aee052f + no mirroring
 repeat-eco-2             top       eco     -22.4    -49.3    +1.6   0         1      7,433        aee052f + no mirroring
+ir-grid-probe-1          top       place   --       --       --     --        --     --           b126510 grids on one placement
+trial-10-top             top       route   -6.3     -63.0    +12.5  0         0      7,488        b126510, stopped in ECO
+release-7-partition      partition signoff +12.5    0.0      +5.0   0         0      4,330        f1fba01, 8bebae2
+release-7-top            top       signoff +8.2     0.0      +2.1   0         0      7,520        f1fba01, 8bebae2
+release-7-checks         both      checks  --       --       -2.4   --        --     --           8bebae2
+eco-marker-probe-1       top       eco     --       --       --     --        0      --           8bebae2 round 2 + seed 7
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -126,6 +132,9 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_7` (the seventh release build: the slot check after a
+  schedule rewrite, the shared 50 um bump array and its grid, the ECO's pin
+  access and marker passes, and the floorplan check of the top)
 * :doc:`release_6` (the sixth release build, both levels signed off in
   one pass from an empty folder, the top's ECO, and the clock estimate of
   the leaf balance against extraction)
