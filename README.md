@@ -11,53 +11,59 @@ descriptor table in `fakeram7_256x32` and the digit schedule in
 
 ![Routed top](runs/rob_top_final.png)
 
-The routed top of the sixth release build (release-6) is shown above:
-the four partitions in a 2 x 2 array, the spine with the tables, hub and
-egress FIFO between them, and the west and east arms to the ingress and
-egress pins, under the M8 straps and the M9 straps under the bumps.
+The routed top of the seventh release build (release-7) is shown above
+without its M8 and M9 straps (`scripts/top_picture.py`): the four
+partitions in a 2 x 2 array, the spine with the tables, hub and egress FIFO
+between them, and the west and east arms to the ingress and egress pins,
+under the M7 straps.
 
 ## Status
 
-Both levels are **signed off** in release-6, one `make signoff` from an
-empty folder on a clean clone of aee052f, in one pass with exit 0
-(runs/release_6.rst).
+The design is **not signed off** at the top in release-7, the build of the
+current design: one `make signoff` from an empty folder at f1fba01,
+carried on in the same folder at 8bebae2 from the top's ECO
+(runs/release_7.rst section 1).
 
 * `rob_partition`: `signoff run` gives SIGNOFF PASS (29 checks passed, 5
-  not applicable), with the same layout as release-3 to release-5 (setup
-  +12.5 ps, hold +5.0 ps, clock skew 27.9 ps).
-* `rob_top`: SIGNOFF PASS (30 passed, 4 not applicable). Setup passes at
-  SS by 1.0 ps, on the ingress port `in_data[45]`, and hold at FF by
-  1.8 ps.
-* `signoff run --release` gives SIGNOFF PASS at both levels on the same
-  build.
-* Every one of the project's own checks passes: flat timing in every
-  mode at SS and FF, the flat clock tree at both corners (skew 83.6 ps at
-  SS), threshold flavours, utilization, scan chains and lockup latches,
-  the shift simulation through every chain, the four-state reset
-  simulation, BIST of all 34 macros on the gate netlists and shift IR
-  drop at 1.25 times.
+  not applicable), with the same layout as release-3 to release-6.
+* `rob_top`: SIGNOFF FAIL, 29 checks passed and one failed, electrical.
+  One pin is over the slew limit at SS in every mode,
+  `u_egress_fifo/place3195/A` at 0.3247 ns against 0.32 ns, and it stands
+  in `signoff/pending`. Setup passes at SS by 8.2 ps and hold at FF by
+  2.1 ps, and the static IR drop with the shared 50 um bump array is
+  1.427% against the top's 2.0%.
+* Two of the project's own checks miss on release-7: flat timing at FF
+  (func hold -2.4 ps on 19 ingress skid registers) and the flat clock tree
+  at SS (latest sink 604.0 ps against 600 ps, skew 100.8 ps against
+  100 ps). Every other own check passes, the floorplan check of both
+  final layouts among them.
 
-Known weaknesses, listed in runs/release_6.rst section 6: the top's route
-stage is not repeatable at 8 threads, so another build of the same commit
-can route the top differently, and the top's ingress port paths pass
-setup by 1 to 5 ps (release-5, from the same clock tree, missed by
-13.8 ps there). The flat clock's latest sink at SS is 579.8 ps against
-600 ps, and release-5's route of the same tree reached 608.1 ps.
-`signoff/pending` holds no row.
+The top's ECO mended the slew pin in its second round, but that round left
+one router short at a partition's edge pins, so its first round was taken
+(runs/release_7.rst section 4). A probe cleared that short on round 2's
+database with another router seed, which the ECO's marker passes do not
+yet use. Known weaknesses besides these: the top's
+route stage is not repeatable in general at 8 threads (its mirroring
+follows the session's memory layout, runs/repeatability.rst section 7),
+although trial-10 and release-7 routed the same top byte for byte, and the
+ingress port paths pass setup by a few picoseconds. The reference model
+cannot show the raised-count case of the slot check (it passes there
+before and after the mend, because the model releases a slot at its last
+limb), and the slot lifecycle models give each digit one limb count.
 
-The cause of the top's route differences is known: the route stage's
-mirroring follows the session's memory layout. Without it the top repeats
-to its final files, but that layout's ECO leaves a router marker against
-a partition's obstruction and two setup misses, so the change was taken
-back out (runs/repeatability.rst section 7).
+Release-6 (aee052f, Release 1.2) was signed off at both levels, but it has
+the slot check fault and its IR sign-off assumed twice the bumps that a
+50 um pitch gives.
 
 ## Releases
 
-Release 1.2 is commit aee052f, built by run release-6: one `make signoff`
+Release-7 (runs/release_7.rst) is not a release: its top is not signed
+off. Release 1.2 is commit aee052f, built by run release-6: one `make signoff`
 from an empty folder on a clean clone, with the hand-off views, the
 hand-off SDC, both simulations on the hand-off netlists, and both levels
 signed off (runs/release_6.rst). `signoff run --release` passed on both
-levels after the make. The integration notes give that build's figures.
+levels after the make. The integration notes give release-7's figures,
+the grid and bump array of the current design among them.
 
 Release 1.1 is commit 0316815, built by run release-3 (runs/release_3.rst);
 its top is not signed off. Release-4 (runs/release_4.rst) and release-5
@@ -80,18 +86,19 @@ the changes listed in the following table, each with its reason.
 | A tile joins the digit on its slot only if its limb is below the claim's limb count, which `scoreboard` now brings to `ingress_distribute`; every other tile is range-checked against its own lookup | A schedule rewrite while its digit held the slot hung the ingress (count grown) or discarded the rest of the claimed digit (count shrunk) |
 
 The outlines are listed in the following table, with the utilization of
-the release-6 layouts (own checks of release-6).
+the release-7 layouts (own checks of release-7).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
-| `rob_top` | 301.968 | 251.64 | 75,987 | 31.4% of the free area |
+| `rob_top` | 301.968 | 251.64 | 75,987 | 31.7% of the free area |
 | `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.3% of the core |
 
 ## Targets and results
 
-Every figure below comes from run release-6 (aee052f,
-runs/release_6.rst): the sign-off runs release-6-partition and
-release-6-top, and the project's own checks of the same build. Runs are
+Every figure below comes from run release-7 (f1fba01 to the top's routed
+database, 8bebae2 from its ECO on, runs/release_7.rst): the sign-off runs
+release-7-partition and release-7-top, and the project's own checks of the
+same build. Runs are
 described in [runs/](runs/index.rst).
 
 | Target | Specification | Measured |
@@ -104,22 +111,23 @@ described in [runs/](runs/index.rst).
 | Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.7% |
 | Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% |
 | Partition size | about 22,000 instances | 20,373 at synthesis, 23,011 placed |
-| Top size of its own | 28,000 at synthesis at most | 25,829 at synthesis, 41,321 placed |
+| Top size of its own | 28,000 at synthesis at most | 26,011 at synthesis, 41,921 placed |
 | Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +12.5 ps (SS), hold +5.0 ps (FF) |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | setup +1.0 ps (SS, ingress port `in_data[45]`), hold +1.8 ps (FF, shift) |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | setup +8.2 ps (SS, ingress port `in_data[390]`), hold +2.1 ps (FF, func) |
 | Port budgets in the constraints | the specification's, half the period where none is given | partition and top pass |
-| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition and top pass |
-| Port register skew | 5% of the period (47 ps) | top 36.7 ps at SS, partition 11.6 ps |
+| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top **misses** by one pin at SS, `u_egress_fifo/place3195/A` 0.3247 ns against 0.32 ns (pending) |
+| Port register skew | 5% of the period (47 ps) | top 32.7 ps at SS, partition 11.6 ps |
 | Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition and top pass |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 496.2 to 579.8 ps, skew 83.6 ps; FF: 288.7 to 358.0 ps, skew 69.4 ps |
-| SLVT share | 25% of cells at most | 0% SLVT, 5.9% LVT of 133,365 cells |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 503.2 to 604.0 ps, skew 100.8 ps (**miss**); FF: 294.7 to 368.1 ps, skew 73.3 ps |
+| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 133,965 cells |
 | Scan chains | 48, balanced within 5% | 48 chains of 849 to 851 flops with 48 lockup latches, shift simulation of 979 shifts with no failure |
-| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.907% at 128.7 mW |
-| Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.446% (VSS) |
+| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.427% (VSS) at 128.8 mW, from one 50 um bump array shared by both rails |
+| Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.139% (VSS), 1.089% (VDD) |
 | DRC and LVS | clean | pass at both levels |
+| Floorplan: pin sides, channels, utilization | pins on their edges, plain channels 12 um at most | pass at both levels; 0 of 1,252 top pins off their edge, no plain channel (every gap holds top logic) |
 | Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
 | BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
-| Flat timing across the hierarchy | 0 ps or better | func: setup +2.6 ps (SS), hold +5.8 ps (FF); shift and capture: hold +1.8 ps (FF) |
+| Flat timing across the hierarchy | 0 ps or better | func: setup passes (SS), hold **-2.4 ps** (FF, 19 ingress skid registers); shift and capture pass |
 
 The partition's power and its share of the top's come from the traffic of
 its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
