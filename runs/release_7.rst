@@ -24,6 +24,13 @@ stamps it reran the partition's ECO, which passed its routed database on
 unchanged, and the top's ECO, and then finished both levels, signed them
 off and ran the own checks. So the layout up to the top's routed database
 is that of f1fba01, from an empty folder, and the rest is that of 8bebae2.
+The second pass ended at 06:36 with exit 2. Three targets failed: the
+top's sign-off (SIGNOFF FAIL, run before the pending row of section 6 was
+written), the flat timing at FF in func mode and the flat clock tree check
+at SS. Every other target passed, among them the hand-off views with their
+SDC read-back, the scan and BIST simulations on the hand-off netlists, the
+scan chain check, the reset-x simulation, the shift IR check and the
+floorplan check.
 
 Trial-10 ran the same stages in a second clone at 489c55d and b126510,
 whose layout inputs equal f1fba01's. Its top's ``6_cts.odb`` and
@@ -230,11 +237,12 @@ The own checks' figures are listed in the following table.
 =============================== ==========================================
 Check                           Result
 =============================== ==========================================
-Flat timing, func               setup passes at SS; hold -2.4 ps at FF on
+Flat timing, func               setup +12.5 ps (SS); hold -2.4 ps at FF on
                                 19 ingress skid registers (miss)
-Flat timing, shift and capture  pass at SS and FF
+Flat timing, shift and capture  hold +7.6 ps (FF), +34.3 ps (SS)
 Flat clock tree, SS             insertion 503.2 to 604.0 ps, skew
                                 100.8 ps (miss, limits 600 ps and 100 ps)
+Flat clock tree, FF             insertion 294.7 to 368.1 ps, skew 73.3 ps
 Scan chains                     48 chains of 849 to 851 flops, spread
                                 0.24%; 979 shifts of 48 chains, 0 failed
 BIST on the gate netlists       all 34 macros within 2,574 core cycles

@@ -127,7 +127,7 @@ described in [runs/](runs/index.rst).
 | Floorplan: pin sides, channels, utilization | pins on their edges, plain channels 12 um at most | pass at both levels; 0 of 1,252 top pins off their edge, no plain channel (every gap holds top logic) |
 | Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
 | BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
-| Flat timing across the hierarchy | 0 ps or better | func: setup passes (SS), hold **-2.4 ps** (FF, 19 ingress skid registers); shift and capture pass |
+| Flat timing across the hierarchy | 0 ps or better | func: setup +12.5 ps (SS), hold **-2.4 ps** (FF, 19 ingress skid registers); shift and capture: hold +7.6 ps (FF) |
 
 The partition's power and its share of the top's come from the traffic of
 its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
