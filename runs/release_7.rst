@@ -106,6 +106,14 @@ a slot at its last limb, so the window in which the design went wrong does
 not exist in the model. The slot lifecycle models (Rumur) give each digit
 one limb count and do not model a rewrite.
 
+The changed slot check feeds the stall registers and the hub's valid,
+claim and error registers. A timing run of release-7's final top at SS,
+with its SPEF, the partitions' slow views and the func constraints, read
+the worst of these 48 endpoints at +19.9 ps, from ``descriptor_data[8]_reg``
+through the slot check to ``u_ingress_distribute/port_stall[5]_reg``
+(probe slot-path-probe-1, not a script of the project). The top's worst
+setup path is an ingress port (+8.2 ps).
+
 3. Bump Array and Grid
 ======================
 
