@@ -109,6 +109,7 @@ release-7-partition      partition signoff +12.5    0.0      +5.0   0         0 
 release-7-top            top       signoff +8.2     0.0      +2.1   0         0      7,520        f1fba01, 8bebae2
 release-7-checks         both      checks  --       --       -2.4   --        --     --           8bebae2
 eco-marker-probe-1       top       eco     --       --       --     --        0      --           8bebae2 round 2 + seed 7
+eco-seed-1               top       eco     +8.4     0.0      +2.1   0         0      7,520        8bebae2 + seeded marker passes, not kept
 slot-path-probe-1        top       final   +19.9    --       --     --        --     --           8bebae2 slot check endpoints
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 

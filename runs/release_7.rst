@@ -205,9 +205,22 @@ pins without an access point (DRT-1231). With another router seed
 (``-or_seed 7``, 4 threads) it ended at 0 markers after four iterations
 (97, 9, 3, 0 violations). So a marker pass with another seed cleared the
 short on that database. Round 2 had read 0 setup, 0 hold and 0 slew misses
-before the probe, and the probe's rerouted database was not timed. That
-change was found too late to rerun the ECO in this
-session; the marker and the slew pin behind it stay open.
+before the probe, and the probe's rerouted database was not timed.
+
+Trial eco-seed-1 then ran the whole ECO stage of 8bebae2 on a copy of
+release-7's routed top (8 threads), with its marker passes given router
+seeds 7 and 14. Round 1 repeated release-7's, and round 2 again ended its
+first detailed route with the short on ``partition_out_data[1273]``. Both
+seeded passes left it, so round 1 was taken as in the release::
+
+    [INFO FLW-0067] 8_eco_r2: 0 setup, 0 hold and 0 slew misses left
+    [WARNING FLW-0068] 8_eco_r2: detailed routing left 1 markers
+    [INFO FLW-0079] 8_eco: 8_eco_r1 taken, round 2 of 2
+
+A seed alone therefore does not clear the marker inside the stage at 8
+threads, although the probe cleared it on the stored database at 4
+threads. The seed change was not committed. The marker and the slew pin
+behind it stay open.
 
 5. Floorplan Check of the Top
 =============================

@@ -41,8 +41,8 @@ carried on in the same folder at 8bebae2 from the top's ECO
 The top's ECO mended the slew pin in its second round, but that round left
 one router short at a partition's edge pins, so its first round was taken
 (runs/release_7.rst section 4). A probe cleared that short on round 2's
-database with another router seed, which the ECO's marker passes do not
-yet use. Known weaknesses besides these: the top's
+stored database with another router seed, but a trial of the whole ECO
+with seeded marker passes left it (runs/release_7.rst section 4). Known weaknesses besides these: the top's
 route stage is not repeatable in general at 8 threads (its mirroring
 follows the session's memory layout, runs/repeatability.rst section 7),
 although trial-10 and release-7 routed the same top byte for byte, and the
