@@ -586,6 +586,100 @@ if {$overflow > $limit} {
   utl::error FLW 72 "8_eco: global routing overflow $overflow is above $limit"
 }
 
+# Slew of the stage's own global route. The repairs above read each
+# untouched net's extracted wire from the route stage, but every signal
+# net is routed again here and some come back longer: in release-7's top
+# the 67 um net from u_egress_fifo/_09699_ (AND3x1) to a BUFx3, 13.4 fF
+# and 224 ps at SS when the stage started, came back at 19.8 fF and
+# 325 ps against the 320 ps limit, and the round that mended it left a
+# routing marker. So slew is repaired again on the new guides, to the
+# same margin, as the route stage does after its global route. Only the
+# cells that this repair adds or resizes may move in legalization, and a
+# kept clock wire beside one of them is routed again on its guides.
+proc cell_records {block} {
+  set records [dict create]
+  foreach inst [$block getInsts] {
+    dict set records [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $records
+}
+estimate_parasitics -global_routing
+set routed_records [cell_records $block]
+repair_design -slew_margin $eco_slew_margin -max_utilization [repair_limit]
+set late_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_records $name] ||
+      [lindex [dict get $routed_records $name] 0] ne [[$inst getMaster] getName]} {
+    lappend late_cells $inst
+  }
+}
+utl::info FLW 81 "8_eco: [llength $late_cells] cells added or resized for slew on the stage's global route"
+if {[llength $late_cells] > 0} {
+  set late_names [dict create]
+  foreach inst $late_cells {
+    dict set late_names [$inst getName] 1
+  }
+  set late_locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $late_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend late_locked $inst
+    }
+  }
+  set late_start [dict create]
+  foreach inst $late_cells {
+    dict set late_start [$inst getName] [$inst getLocation]
+  }
+  file delete -force $build_dir/8_eco_congestion.rpt
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/8_eco_congestion.rpt
+  foreach inst $late_locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set worst 0
+  set changed_boxes [dict create]
+  foreach inst $late_cells {
+    lassign [dict get $late_start [$inst getName]] x0 y0
+    lassign [$inst getLocation] x y
+    set worst [expr {max($worst, abs($x - $x0) + abs($y - $y0))}]
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bx [expr {[$box xMin] / $box_bucket}]} {$bx <= [$box xMax] / $box_bucket} {incr bx} {
+      for {set by [expr {[$box yMin] / $box_bucket}]} {$by <= [$box yMax] / $box_bucket} {incr by} {
+        dict lappend changed_boxes [list $bx $by] $entry
+      }
+    }
+  }
+  set late_clock 0
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || ![dict exists $clock_nets [$net getName]]} continue
+    if {[near_changed $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr late_clock
+    }
+  }
+  utl::info FLW 82 [format "8_eco: legalization moved them up to %.1f um; %d clock network nets beside them routed again" \
+    [expr {double($worst) / [$block getDbUnitsPerMicron]}] $late_clock]
+  set overflow 0
+  if {[file exists $build_dir/8_eco_congestion.rpt]} {
+    set report [open $build_dir/8_eco_congestion.rpt]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {overflow:(\d+)} $line -> count]} {
+        incr overflow $count
+      }
+    }
+    close $report
+  }
+  utl::info FLW 83 "8_eco: global routing overflow $overflow after the slew repair (limit $limit)"
+  if {$overflow > $limit} {
+    utl::error FLW 72 "8_eco: global routing overflow $overflow is above $limit"
+  }
+}
+
 detailed_route \
   -output_drc $build_dir/8_eco_drc.rpt \
   -output_maze $build_dir/8_eco_maze.log \
