@@ -14,19 +14,19 @@ the ingress stream on the west edge, basis extension takes the egress stream
 on the east edge, the AHB-Lite fabric connects on the north edge and the test
 pins lie on the south edge. Ports, registers and behaviour are given in the
 Beaminster-ROB Interface document. A figure below is measured where the run
-that gave it is named, and planned otherwise. Figures come from the seventh
-release build (run release-7), which was built at commit f1fba01 and carried
-on at commit 8bebae2 from the top's ECO stage, unless another build is named.
+that gave it is named, and planned otherwise. Figures come from the eighth
+release build (run release-8), which was built at commit 7a9a700 from an
+empty folder, unless another build is named.
 
-The partition of release-7 is signed off, but the top is not. The top's
-sign-off fails only its electrical check, because one pin
-(``u_egress_fifo/place3195/A``) has a slew of 0.3247 ns at SS in every mode
-against the limit of 0.32 ns. Two of the project's own checks also miss on
-this build. The flat timing of the functional mode at FF has a hold slack of
--2.4 ps on 19 endpoints, the ingress skid registers behind the ``in_data``
-ports (for example ``in_data[235]`` into
-``u_ingress_port/g_skid_slice[3].skid_slice[43]_reg``), and the flat clock
-tree check misses its limits at SS (section 1.1).
+The partition of release-8 is signed off. The top's sign-off failed only on
+a pending row left from the previous build, under which nothing failed any
+more: every timing, slew, capacitance, routing, DRC, LVS and IR item of the
+top passed, and its electrical check, run alone once the row was removed,
+passed. Two of the project's own checks miss on this build. The flat timing
+of the functional mode at FF has a hold slack of -2.1 ps on 14 endpoints,
+the ingress skid registers behind the ``in_data`` ports (for example
+``in_data[219]`` into ``u_ingress_port/g_skid_slice[3].skid_slice[27]_reg``),
+and the flat clock tree check misses its limits at SS (section 1.1).
 
 1. Clocks
 =========
@@ -57,7 +57,7 @@ within 100 ps of the others.
 1.1 Core clock insertion
 ------------------------
 
-The insertion of ``core_clk`` was measured on release-7 in the hand-off view
+The insertion of ``core_clk`` was measured on release-8 in the hand-off view
 sessions, one for each corner. The pin is driven by a BUFx4, as in the
 constraints, and every figure counts from the input of the port buffer
 behind the pin and lies midway between the early and late arrival with the
@@ -68,35 +68,35 @@ The figures are listed in the following table, in ps.
 Corner  Mean of the top  Ingress port     Egress port      Partition
         registers        registers        registers        ``clk`` pins
 ======= ================ ================ ================ ================
-SS      524.9            492.2 to 529.8   519.6 to 543.3   209.1 to 232.4
-TT      392.6            367.9 to 396.2   388.8 to 410.7   159.3 to 179.7
-FF      316.5            295.6 to 319.1   313.8 to 334.0   130.2 to 148.7
+SS      525.3            492.3 to 529.6   522.4 to 544.1   209.2 to 232.7
+TT      392.8            368.5 to 396.0   391.0 to 411.3   159.4 to 179.9
+FF      316.7            296.1 to 319.3   315.6 to 334.5   130.3 to 148.9
 ======= ================ ================ ================ ================
 
 The port budgets of section 3 count from the mean of the top's registers.
 The NTT and basis-extension units therefore balance their own interface
-registers to 524.9 ps at SS and 316.5 ps at FF after the ``core_clk`` pin of
+registers to 525.3 ps at SS and 316.7 ps at FF after the ``core_clk`` pin of
 each block. The tree aims the 1,062 registers that the ingress inputs reach
 (port and skid registers) 25 ps ahead of the rest, and at SS they stand
-23.2 ps ahead of the mean on average. The 529 egress registers stand up to
-18.4 ps after it.
+23.7 ps ahead of the mean on average. The 529 egress registers stand up to
+18.8 ps after it.
 
 Inside a partition the clock takes a further 299.1 ps at SS from its ``clk``
 pin to the mean of its sinks. The flat clock tree check of the same build
-reads the latest arrival at the 40,678 flop and 66 macro clock pins as 503.2
-to 604.0 ps at SS, a skew of 100.8 ps. The block therefore misses both the
+reads the latest arrival at the 40,678 flop and 66 macro clock pins as 503.4
+to 607.6 ps at SS, a skew of 104.2 ps. The block therefore misses both the
 600 ps insertion limit and the 100 ps skew limit of the specification, by
-4.0 ps and 0.8 ps. The earliest sinks are bank clock pins of
+7.6 ps and 4.2 ps. The earliest sinks are bank clock pins of
 ``u_partition3`` and the latest are the top's egress merge registers
 (``u_egress_merge/merge_high_data[395]_reg``). The top's own sinks arrive
-526.1 to 604.0 ps, and the partitions' sinks 503.2 ps (``u_partition3``) to
-565.5 ps (``u_partition0``). At FF the same check reads 294.7 to 368.1 ps,
-a skew of 73.3 ps, which passes.
+526.2 to 607.6 ps, and the partitions' sinks 503.4 ps (``u_partition3``) to
+565.7 ps (``u_partition0``). At FF the same check reads 294.9 to 370.0 ps,
+a skew of 75.1 ps, which passes.
 
 The Liberty views of the top give the insertion as clock tree paths without
-derate. In the views of release-7, at SS the maximum is 569.3 ps on the
-rising edge and 620.8 ps on the falling edge. The minimum on the rising
-edge, 201.9 ps at SS, 154.6 ps at TT and 126.7 ps at FF, stops at the
+derate. In the views of release-8, at SS the maximum is 572.7 ps on the
+rising edge and 623.8 ps on the falling edge. The minimum on the rising
+edge, 202.0 ps at SS, 154.7 ps at TT and 126.8 ps at FF, stops at the
 partitions' ``clk`` pins and leaves out the partitions' own trees, so it is
 not the earliest sink of the block.
 
@@ -143,7 +143,7 @@ programs the descriptor and schedule tables and sets ``CONTROL.ENABLE``, and
 Every input is captured by a register beside its pin, and every output is
 driven by one, with no combinational path through the block. The pins lie on
 the edges and layers listed in the following table, as read from the top's
-final layout of release-7. Positions are measured along the edge from the
+final layout of release-8. Positions are measured along the edge from the
 die's lower left corner, and every signal pin is 0.24 um deep.
 
 ====== ===== ============= =================== ===============================
@@ -331,8 +331,8 @@ reaches the top's first flop at the next rising edge of ``shift_clk0``.
 The constraints of shift and capture differ only in ``scan_en``, so the
 timing of every pin in the following table holds in both modes. Each delay
 counts from the mean arrival of the reference clock at the registers. For
-``shift_clk0`` that arrival, counted from ``test_clk``, was 793.2 ps at SS,
-573.7 ps at TT and 450.1 ps at FF in release-7-top.
+``shift_clk0`` that arrival, counted from ``test_clk``, was 793.7 ps at SS,
+574.0 ps at TT and 450.3 ps at FF in release-8-top.
 
 ================================ ============================= =================================
 Pin                              Reference                     Timing in shift and capture
@@ -368,15 +368,15 @@ arrives about 0.6 ns after the phase leaves the divider.
 ``scan_en`` changes only while ``test_clk`` is stopped, at least 10 ns
 before ``test_clk`` restarts. It is held by case analysis in every mode, so
 the constraints do not time its change between shift and capture. In the
-final layout of release-7, ``scan_en`` reaches the last of its 41,072 scan
-enable pins 3.05 ns after the pin at SS and the first 44.7 ps after it
+final layout of release-8, ``scan_en`` reaches the last of its 41,072 scan
+enable pins 3.03 ns after the pin at SS and the first 44.7 ps after it
 (``scripts/report_scan_en.tcl``), so the 10 ns covers it.
 
 6.4 Scan chains
 ---------------
 
 Chain ``c`` runs through the elements listed in the following table, in
-shift order. The lengths are those of the chain records of the release-7
+shift order. The lengths are those of the chain records of the release-8
 build (``5_scan_chains.tsv`` of both levels).
 
 ===== ========================================= ======================= ===============
@@ -432,7 +432,7 @@ The test is run as follows.
    ENABLE.
 
 A core reset during the test ends it, and ``BIST_DONE`` then reads 0. The
-results of the BIST simulation on the hand-off netlists of release-7
+results of the BIST simulation on the hand-off netlists of release-8
 (``make views-bist-sim``) are listed in the following table.
 
 ============================== ============ ============ =============
@@ -488,17 +488,17 @@ Item                        Value           Limit         Run
 =========================== =============== ============= =====================
 Die                         301.968 x       --            --
                             251.64 um
-Workload power, block       128.8 mW        --            release-7-top
-Workload power, partition   23.9 mW         --            release-7-partition
-Static IR drop at the       1.427% (VSS)    2.0%          release-7-top
+Workload power, block       128.8 mW        --            release-8-top
+Workload power, partition   23.9 mW         --            release-8-partition
+Static IR drop at the       1.427% (VSS)    2.0%          release-8-top
 workload, top
-Static IR drop at the       0.258% (VDD)    0.4%          release-7-partition
+Static IR drop at the       0.258% (VDD)    0.4%          release-8-partition
 workload, partition
-Shift power, block          82.4 mW         --            release-7 own checks
-Shift power, partition      15.3 mW         --            release-7 own checks
-Static IR drop at 1.25      1.139% (VSS)    2.5%          release-7 own checks
+Shift power, block          82.4 mW         --            release-8 own checks
+Shift power, partition      15.3 mW         --            release-8 own checks
+Static IR drop at 1.25      1.139% (VSS)    2.5%          release-8 own checks
 times shift power, top
-Static IR drop at 1.25      0.238% (VSS)    0.5%          release-7 own checks
+Static IR drop at 1.25      0.238% (VSS)    0.5%          release-8 own checks
 times shift power,
 partition
 =========================== =============== ============= =====================
@@ -560,8 +560,8 @@ mode.
 
 The kit has one extraction corner. The finish stage extracts every level
 once with the kit's rules, and the sign-off reads that one file at every
-corner (128.67 pF of wire at SS, TT and FF for the top in
-release-7-top). The single SPEF of each level therefore serves SS, TT
+corner (128.64 pF of wire at SS, TT and FF for the top in
+release-8-top). The single SPEF of each level therefore serves SS, TT
 and FF, and no corner has a file of its own.
 
 9.2 Constraints

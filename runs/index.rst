@@ -111,6 +111,11 @@ release-7-checks         both      checks  --       --       -2.4   --        --
 eco-marker-probe-1       top       eco     --       --       --     --        0      --           8bebae2 round 2 + seed 7
 eco-seed-1               top       eco     +8.4     0.0      +2.1   0         0      7,520        8bebae2 + seeded marker passes, not kept
 slot-path-probe-1        top       final   +19.9    --       --     --        --     --           8bebae2 slot check endpoints
+eco-slew-1               top       eco     +9.2     0.0      +4.7   0         0      7,521        7a9a700 ECO on release-7's route
+release-8-partition      partition signoff +12.5    0.0      +5.0   0         0      4,330        7a9a700
+release-8-top            top       signoff +9.2     0.0      +4.7   0         0      7,521        7a9a700
+electrical-rel8          top       signoff --       --       --     --        --     7,521        10a1c80 on release-8's build
+release-8-checks         both      checks  +12.5    --       -2.1   --        --     --           7a9a700
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -134,6 +139,8 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_8` (the eighth release build: the ECO's slew repair on
+  its own global route, and the top's stale pending row)
 * :doc:`release_7` (the seventh release build: the slot check after a
   schedule rewrite, the shared 50 um bump array and its grid, the ECO's pin
   access and marker passes, and the floorplan check of the top)

@@ -19,37 +19,41 @@ under the M7 straps.
 
 ## Status
 
-The design is **not signed off** at the top in release-7, the build of the
-current design: one `make signoff` from an empty folder at f1fba01,
-carried on in the same folder at 8bebae2 from the top's ECO
-(runs/release_7.rst section 1).
+The design is **not signed off** at the top in one whole sign-off run of
+the current design yet. Release-8, one `make signoff` from an empty
+folder at 7a9a700 (runs/release_8.rst section 1), gave:
 
-* `rob_partition`: `signoff run` gives SIGNOFF PASS (29 checks passed, 5
-  not applicable), with the same layout as release-3 to release-6.
-* `rob_top`: SIGNOFF FAIL, 29 checks passed and one failed, electrical.
-  One pin is over the slew limit at SS in every mode,
-  `u_egress_fifo/place3195/A` at 0.3247 ns against 0.32 ns, and it stands
-  in `signoff/pending`. Setup passes at SS by 8.2 ps and hold at FF by
-  2.1 ps, and the static IR drop with the shared 50 um bump array is
-  1.427% against the top's 2.0%.
-* Two of the project's own checks miss on release-7: flat timing at FF
-  (func hold -2.4 ps on 19 ingress skid registers) and the flat clock tree
-  at SS (latest sink 604.0 ps against 600 ps, skew 100.8 ps against
+* `rob_partition`: SIGNOFF PASS (29 checks passed, 5 not applicable),
+  with the same layout as release-3 to release-7.
+* `rob_top`: SIGNOFF FAIL, 29 checks passed and one failed, electrical,
+  on the pending row of release-7 alone, under which nothing failed any
+  more. Every slew, capacitance and port-buffer item passed (worst slew
+  0.313 ns at SS against 0.32 ns), setup passes at SS by 9.2 ps and hold
+  at FF by 4.7 ps, and the static IR drop with the shared 50 um bump array
+  is 1.427% against the top's 2.0%. The row was removed at 10a1c80, and
+  the electrical check alone then passed on release-8's build (run
+  electrical-rel8). That is not a sign-off of the top.
+* Two of the project's own checks miss on release-8: flat timing at FF
+  (func hold -2.1 ps on 14 ingress skid registers) and the flat clock tree
+  at SS (latest sink 607.6 ps against 600 ps, skew 104.2 ps against
   100 ps). Every other own check passes, the floorplan check of both
   final layouts among them.
 
-The top's ECO mended the slew pin in its second round, but that round left
-one router short at a partition's edge pins, so its first round was taken
-(runs/release_7.rst section 4). A probe cleared that short on round 2's
-stored database with another router seed, but a trial of the whole ECO
-with seeded marker passes left it (runs/release_7.rst section 4). Known weaknesses besides these: the top's
-route stage is not repeatable in general at 8 threads (its mirroring
-follows the session's memory layout, runs/repeatability.rst section 7),
-although trial-10 and release-7 routed the same top byte for byte, and the
-ingress port paths pass setup by a few picoseconds. The reference model
-cannot show the raised-count case of the slot check (it passes there
-before and after the mend, because the model releases a slot at its last
-limb), and the slot lifecycle models give each digit one limb count.
+The top's ECO now repairs slew again on its own global route before
+detailed routing (runs/release_8.rst section 2), so its first round left
+no slew pin and no routing marker, and the second round, which in
+release-7 left a short at a partition's edge pins, did not run. Known
+weaknesses besides the two own-check misses: the top's route stage is not
+repeatable in general at 8 threads (its mirroring follows the session's
+memory layout, runs/repeatability.rst section 7), although trial-10,
+release-7 and release-8 routed the same top, and the ingress port paths
+pass setup by a few picoseconds. The flat hold miss comes from the
+ingress port's input delay counting from a register inside a partition
+whose early clock in the flat netlist is earlier than the skid registers'
+late clock (runs/release_7.rst section 6). The reference model cannot show
+the raised-count case of the slot check (it passes there before and after
+the mend, because the model releases a slot at its last limb), and the
+slot lifecycle models give each digit one limb count.
 
 Release-6 (aee052f, Release 1.2) was signed off at both levels, but it has
 the slot check fault and its IR sign-off assumed twice the bumps that a
@@ -57,12 +61,12 @@ the slot check fault and its IR sign-off assumed twice the bumps that a
 
 ## Releases
 
-Release-7 (runs/release_7.rst) is not a release: its top is not signed
-off. Release 1.2 is commit aee052f, built by run release-6: one `make signoff`
+Release-8 (runs/release_8.rst) and release-7 (runs/release_7.rst) are not
+releases: their tops are not signed off. Release 1.2 is commit aee052f, built by run release-6: one `make signoff`
 from an empty folder on a clean clone, with the hand-off views, the
 hand-off SDC, both simulations on the hand-off netlists, and both levels
 signed off (runs/release_6.rst). `signoff run --release` passed on both
-levels after the make. The integration notes give release-7's figures,
+levels after the make. The integration notes give release-8's figures,
 the grid and bump array of the current design among them.
 
 Release 1.1 is commit 0316815, built by run release-3 (runs/release_3.rst);
@@ -86,7 +90,7 @@ the changes listed in the following table, each with its reason.
 | A tile joins the digit on its slot only if its limb is below the claim's limb count, which `scoreboard` now brings to `ingress_distribute`; every other tile is range-checked against its own lookup | A schedule rewrite while its digit held the slot hung the ingress (count grown) or discarded the rest of the claimed digit (count shrunk) |
 
 The outlines are listed in the following table, with the utilization of
-the release-7 layouts (own checks of release-7).
+the release-8 layouts (own checks of release-8).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
@@ -95,11 +99,9 @@ the release-7 layouts (own checks of release-7).
 
 ## Targets and results
 
-Every figure below comes from run release-7 (f1fba01 to the top's routed
-database, 8bebae2 from its ECO on, runs/release_7.rst): the sign-off runs
-release-7-partition and release-7-top, and the project's own checks of the
-same build. Runs are
-described in [runs/](runs/index.rst).
+Every figure below comes from run release-8 (7a9a700, runs/release_8.rst):
+the sign-off runs release-8-partition and release-8-top, and the project's
+own checks of the same build. Runs are described in [runs/](runs/index.rst).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -111,15 +113,15 @@ described in [runs/](runs/index.rst).
 | Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.7% |
 | Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% |
 | Partition size | about 22,000 instances | 20,373 at synthesis, 23,011 placed |
-| Top size of its own | 28,000 at synthesis at most | 26,011 at synthesis, 41,921 placed |
+| Top size of its own | 28,000 at synthesis at most | 26,011 at synthesis, 41,925 placed |
 | Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +12.5 ps (SS), hold +5.0 ps (FF) |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | setup +8.2 ps (SS, ingress port `in_data[390]`), hold +2.1 ps (FF, func) |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | setup +9.2 ps (SS, ingress port `in_data[390]`), hold +4.7 ps (FF, func) |
 | Port budgets in the constraints | the specification's, half the period where none is given | partition and top pass |
-| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top **misses** by one pin at SS, `u_egress_fifo/place3195/A` 0.3247 ns against 0.32 ns (pending) |
-| Port register skew | 5% of the period (47 ps) | top 32.7 ps at SS, partition 11.6 ps |
+| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top passes, worst slew 0.313 ns at SS (`u_egress_merge/merge_low_data[390]_reg/SI`) against 0.32 ns |
+| Port register skew | 5% of the period (47 ps) | top 33.0 ps at SS, partition 11.6 ps |
 | Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition and top pass |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 503.2 to 604.0 ps, skew 100.8 ps (**miss**); FF: 294.7 to 368.1 ps, skew 73.3 ps |
-| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 133,965 cells |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 503.4 to 607.6 ps, skew 104.2 ps (**miss**); FF: 294.9 to 370.0 ps, skew 75.1 ps |
+| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 133,969 cells |
 | Scan chains | 48, balanced within 5% | 48 chains of 849 to 851 flops with 48 lockup latches, shift simulation of 979 shifts with no failure |
 | Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.427% (VSS) at 128.8 mW, from one 50 um bump array shared by both rails |
 | Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.139% (VSS), 1.089% (VDD) |
@@ -127,7 +129,7 @@ described in [runs/](runs/index.rst).
 | Floorplan: pin sides, channels, utilization | pins on their edges, plain channels 12 um at most | pass at both levels; 0 of 1,252 top pins off their edge, no plain channel (every gap holds top logic) |
 | Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
 | BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
-| Flat timing across the hierarchy | 0 ps or better | func: setup +12.5 ps (SS), hold **-2.4 ps** (FF, 19 ingress skid registers); shift and capture: hold +7.6 ps (FF) |
+| Flat timing across the hierarchy | 0 ps or better | func: setup +12.5 ps (SS), hold **-2.1 ps** (FF, 14 ingress skid registers); shift and capture: hold +7.6 ps (FF) |
 
 The partition's power and its share of the top's come from the traffic of
 its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
@@ -162,7 +164,7 @@ levels. Other targets:
 | `make model` | The slot lifecycle models (outside CI, needs Rumur) |
 | `make function` | The bench under `signoff` at both levels |
 | `make final-views-rob_partition` | The routed partition, its GDS and hand-off views |
-| `make eco-rob_partition`, `make eco-rob_top` | The ECO stage on the routed database, `8_eco.odb`, which the finish stage takes only if it leaves no worse miss, no more slew misses and no routing marker |
+| `make eco-rob_partition`, `make eco-rob_top` | The ECO stage on the routed database, `8_eco.odb`, which repairs slew again on its own global route before detailed routing; the finish stage takes it only if it leaves no worse miss, no more slew misses and no routing marker |
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, the hand-off views with their simulations, and the project's own checks |
 | `make views` | Hand-off views of both levels under `build/views/`, from the final databases, with each SDC read back |
 | `make views-sim` | Scan shift and BIST simulations on the hand-off netlists |
