@@ -14,19 +14,16 @@ the ingress stream on the west edge, basis extension takes the egress stream
 on the east edge, the AHB-Lite fabric connects on the north edge and the test
 pins lie on the south edge. Ports, registers and behaviour are given in the
 Beaminster-ROB Interface document. A figure below is measured where the run
-that gave it is named, and planned otherwise. Figures come from the eighth
-release build (run release-8), which was built at commit 7a9a700 from an
-empty folder, unless another build is named.
+that gave it is named, and planned otherwise. Figures come from the ninth
+release build (run release-9, Release 1.3), which was built at commit
+10a1c80 from an empty folder, unless another build is named.
 
-The partition of release-8 is signed off. The top's sign-off failed only on
-a pending row left from the previous build, under which nothing failed any
-more: every timing, slew, capacitance, routing, DRC, LVS and IR item of the
-top passed, and its electrical check, run alone once the row was removed,
-passed. Two of the project's own checks miss on this build. The flat timing
-of the functional mode at FF has a hold slack of -2.1 ps on 14 endpoints,
-the ingress skid registers behind the ``in_data`` ports (for example
-``in_data[219]`` into ``u_ingress_port/g_skid_slice[3].skid_slice[27]_reg``),
-and the flat clock tree check misses its limits at SS (section 1.1).
+Both levels of release-9 are signed off. Two of the project's own checks
+miss on this build. The flat timing of the functional mode at FF has a hold
+slack of -2.1 ps on 14 endpoints, the ingress skid registers behind the
+``in_data`` ports (for example ``in_data[219]`` into
+``u_ingress_port/g_skid_slice[3].skid_slice[27]_reg``), and the flat clock
+tree check misses its limits at SS (section 1.1).
 
 1. Clocks
 =========
@@ -57,7 +54,7 @@ within 100 ps of the others.
 1.1 Core clock insertion
 ------------------------
 
-The insertion of ``core_clk`` was measured on release-8 in the hand-off view
+The insertion of ``core_clk`` was measured on release-9 in the hand-off view
 sessions, one for each corner. The pin is driven by a BUFx4, as in the
 constraints, and every figure counts from the input of the port buffer
 behind the pin and lies midway between the early and late arrival with the
@@ -94,7 +91,7 @@ to 607.6 ps at SS, a skew of 104.2 ps. The block therefore misses both the
 a skew of 75.1 ps, which passes.
 
 The Liberty views of the top give the insertion as clock tree paths without
-derate. In the views of release-8, at SS the maximum is 572.7 ps on the
+derate. In the views of release-9, at SS the maximum is 572.7 ps on the
 rising edge and 623.8 ps on the falling edge. The minimum on the rising
 edge, 202.0 ps at SS, 154.7 ps at TT and 126.8 ps at FF, stops at the
 partitions' ``clk`` pins and leaves out the partitions' own trees, so it is
@@ -143,7 +140,7 @@ programs the descriptor and schedule tables and sets ``CONTROL.ENABLE``, and
 Every input is captured by a register beside its pin, and every output is
 driven by one, with no combinational path through the block. The pins lie on
 the edges and layers listed in the following table, as read from the top's
-final layout of release-8. Positions are measured along the edge from the
+final layout of release-9. Positions are measured along the edge from the
 die's lower left corner, and every signal pin is 0.24 um deep.
 
 ====== ===== ============= =================== ===============================
@@ -332,7 +329,7 @@ The constraints of shift and capture differ only in ``scan_en``, so the
 timing of every pin in the following table holds in both modes. Each delay
 counts from the mean arrival of the reference clock at the registers. For
 ``shift_clk0`` that arrival, counted from ``test_clk``, was 793.7 ps at SS,
-574.0 ps at TT and 450.3 ps at FF in release-8-top.
+574.0 ps at TT and 450.3 ps at FF in release-9-top.
 
 ================================ ============================= =================================
 Pin                              Reference                     Timing in shift and capture
@@ -368,7 +365,7 @@ arrives about 0.6 ns after the phase leaves the divider.
 ``scan_en`` changes only while ``test_clk`` is stopped, at least 10 ns
 before ``test_clk`` restarts. It is held by case analysis in every mode, so
 the constraints do not time its change between shift and capture. In the
-final layout of release-8, ``scan_en`` reaches the last of its 41,072 scan
+final layout of release-9, ``scan_en`` reaches the last of its 41,072 scan
 enable pins 3.03 ns after the pin at SS and the first 44.7 ps after it
 (``scripts/report_scan_en.tcl``), so the 10 ns covers it.
 
@@ -376,7 +373,7 @@ enable pins 3.03 ns after the pin at SS and the first 44.7 ps after it
 ---------------
 
 Chain ``c`` runs through the elements listed in the following table, in
-shift order. The lengths are those of the chain records of the release-8
+shift order. The lengths are those of the chain records of the release-9
 build (``5_scan_chains.tsv`` of both levels).
 
 ===== ========================================= ======================= ===============
@@ -432,7 +429,7 @@ The test is run as follows.
    ENABLE.
 
 A core reset during the test ends it, and ``BIST_DONE`` then reads 0. The
-results of the BIST simulation on the hand-off netlists of release-8
+results of the BIST simulation on the hand-off netlists of release-9
 (``make views-bist-sim``) are listed in the following table.
 
 ============================== ============ ============ =============
@@ -488,17 +485,17 @@ Item                        Value           Limit         Run
 =========================== =============== ============= =====================
 Die                         301.968 x       --            --
                             251.64 um
-Workload power, block       128.8 mW        --            release-8-top
-Workload power, partition   23.9 mW         --            release-8-partition
-Static IR drop at the       1.427% (VSS)    2.0%          release-8-top
+Workload power, block       128.8 mW        --            release-9-top
+Workload power, partition   23.9 mW         --            release-9-partition
+Static IR drop at the       1.427% (VSS)    2.0%          release-9-top
 workload, top
-Static IR drop at the       0.258% (VDD)    0.4%          release-8-partition
+Static IR drop at the       0.258% (VDD)    0.4%          release-9-partition
 workload, partition
-Shift power, block          82.4 mW         --            release-8 own checks
-Shift power, partition      15.3 mW         --            release-8 own checks
-Static IR drop at 1.25      1.139% (VSS)    2.5%          release-8 own checks
+Shift power, block          82.4 mW         --            release-9 own checks
+Shift power, partition      15.3 mW         --            release-9 own checks
+Static IR drop at 1.25      1.139% (VSS)    2.5%          release-9 own checks
 times shift power, top
-Static IR drop at 1.25      0.238% (VSS)    0.5%          release-8 own checks
+Static IR drop at 1.25      0.238% (VSS)    0.5%          release-9 own checks
 times shift power,
 partition
 =========================== =============== ============= =====================
@@ -561,7 +558,7 @@ mode.
 The kit has one extraction corner. The finish stage extracts every level
 once with the kit's rules, and the sign-off reads that one file at every
 corner (128.64 pF of wire at SS, TT and FF for the top in
-release-8-top). The single SPEF of each level therefore serves SS, TT
+release-9-top). The single SPEF of each level therefore serves SS, TT
 and FF, and no corner has a file of its own.
 
 9.2 Constraints

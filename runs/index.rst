@@ -116,6 +116,11 @@ release-8-partition      partition signoff +12.5    0.0      +5.0   0         0 
 release-8-top            top       signoff +9.2     0.0      +4.7   0         0      7,521        7a9a700
 electrical-rel8          top       signoff --       --       --     --        --     7,521        10a1c80 on release-8's build
 release-8-checks         both      checks  +12.5    --       -2.1   --        --     --           7a9a700
+release-9-partition      partition signoff +12.5    0.0      +5.0   0         0      4,330        10a1c80
+release-9-top            top       signoff +9.2     0.0      +4.7   0         0      7,521        10a1c80
+release-9-part-release   partition signoff +12.5    0.0      +5.0   0         0      4,330        10a1c80
+release-9-top-release    top       signoff +9.2     0.0      +4.7   0         0      7,521        10a1c80
+release-9-checks         both      checks  +12.5    --       -2.1   --        --     --           10a1c80
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -139,6 +144,8 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_9` (the ninth release build, both levels signed off,
+  Release 1.3)
 * :doc:`release_8` (the eighth release build: the ECO's slew repair on
   its own global route, and the top's stale pending row)
 * :doc:`release_7` (the seventh release build: the slot check after a

@@ -11,7 +11,7 @@ descriptor table in `fakeram7_256x32` and the digit schedule in
 
 ![Routed top](runs/rob_top_final.png)
 
-The routed top of the seventh release build (release-7) is shown above
+The routed top of the ninth release build (release-9) is shown above
 without its M8 and M9 straps (`scripts/top_picture.py`): the four
 partitions in a 2 x 2 array, the spine with the tables, hub and egress FIFO
 between them, and the west and east arms to the ingress and egress pins,
@@ -19,55 +19,54 @@ under the M7 straps.
 
 ## Status
 
-The design is **not signed off** at the top in one whole sign-off run of
-the current design yet. Release-8, one `make signoff` from an empty
-folder at 7a9a700 (runs/release_8.rst section 1), gave:
+The design is **signed off at both levels** in release-9, one `make
+signoff` from an empty folder on a clean clone at 10a1c80
+(runs/release_9.rst section 1), and `signoff run --release` passed on both
+levels after the make:
 
 * `rob_partition`: SIGNOFF PASS (29 checks passed, 5 not applicable),
-  with the same layout as release-3 to release-7.
-* `rob_top`: SIGNOFF FAIL, 29 checks passed and one failed, electrical,
-  on the pending row of release-7 alone, under which nothing failed any
-  more. Every slew, capacitance and port-buffer item passed (worst slew
-  0.313 ns at SS against 0.32 ns), setup passes at SS by 9.2 ps and hold
-  at FF by 4.7 ps, and the static IR drop with the shared 50 um bump array
-  is 1.427% against the top's 2.0%. The row was removed at 10a1c80, and
-  the electrical check alone then passed on release-8's build (run
-  electrical-rel8). That is not a sign-off of the top.
-* Two of the project's own checks miss on release-8: flat timing at FF
-  (func hold -2.1 ps on 14 ingress skid registers) and the flat clock tree
-  at SS (latest sink 607.6 ps against 600 ps, skew 104.2 ps against
-  100 ps). Every other own check passes, the floorplan check of both
-  final layouts among them.
+  with the same layout as release-3 to release-8.
+* `rob_top`: SIGNOFF PASS (30 checks passed, 4 not applicable). Setup
+  passes at SS by 9.2 ps and hold at FF by 4.7 ps in every mode, the worst
+  slew at SS is 0.313 ns against 0.32 ns, and the static IR drop with the
+  shared 50 um bump array is 1.427% against the top's 2.0%.
+* Two of the project's own checks **miss** on release-9, and the make
+  therefore ended with exit 2: flat timing at FF (func hold -2.1 ps on 14
+  ingress skid registers) and the flat clock tree at SS (latest sink
+  607.6 ps against 600 ps, skew 104.2 ps against 100 ps). Every other own
+  check passes, the floorplan check of both final layouts among them.
 
-The top's ECO now repairs slew again on its own global route before
-detailed routing (runs/release_8.rst section 2), so its first round left
-no slew pin and no routing marker, and the second round, which in
-release-7 left a short at a partition's edge pins, did not run. Known
-weaknesses besides the two own-check misses: the top's route stage is not
-repeatable in general at 8 threads (its mirroring follows the session's
-memory layout, runs/repeatability.rst section 7), although trial-10,
-release-7 and release-8 routed the same top, and the ingress port paths
-pass setup by a few picoseconds. The flat hold miss comes from the
-ingress port's input delay counting from a register inside a partition
-whose early clock in the flat netlist is earlier than the skid registers'
-late clock (runs/release_7.rst section 6). The reference model cannot show
-the raised-count case of the slot check (it passes there before and after
-the mend, because the model releases a slot at its last limb), and the
-slot lifecycle models give each digit one limb count.
-
-Release-6 (aee052f, Release 1.2) was signed off at both levels, but it has
-the slot check fault and its IR sign-off assumed twice the bumps that a
-50 um pitch gives.
+Release-9 repeated release-8 (7a9a700, runs/release_8.rst), whose top
+failed only on a pending row of release-7 under which nothing failed any
+more; 10a1c80 removed that row and changes nothing else. The top's ECO
+repairs slew again on its own global route before detailed routing
+(runs/release_8.rst section 2), so its first round left no slew pin and
+no routing marker. Known weaknesses besides the two own-check misses: the
+top's route stage is not repeatable in general at 8 threads (its mirroring
+follows the session's memory layout, runs/repeatability.rst section 7),
+although trial-10 and release-7 to release-9 routed the same top, and the
+ingress port paths pass setup by a few picoseconds. The flat hold miss
+comes from the ingress port's input delay counting from a register inside
+a partition whose early clock in the flat netlist is earlier than the
+skid registers' late clock (runs/release_7.rst section 6). The reference
+model cannot show the raised-count case of the slot check (it passes
+there before and after the mend, because the model releases a slot at its
+last limb), and the slot lifecycle models give each digit one limb count.
 
 ## Releases
 
-Release-8 (runs/release_8.rst) and release-7 (runs/release_7.rst) are not
-releases: their tops are not signed off. Release 1.2 is commit aee052f, built by run release-6: one `make signoff`
+Release 1.3 is commit 10a1c80, built by run release-9: one `make signoff`
 from an empty folder on a clean clone, with the hand-off views, the
 hand-off SDC, both simulations on the hand-off netlists, and both levels
-signed off (runs/release_6.rst). `signoff run --release` passed on both
-levels after the make. The integration notes give release-8's figures,
-the grid and bump array of the current design among them.
+signed off (runs/release_9.rst); `signoff run --release` passed on both
+levels after the make. Its two own-check misses are listed above. The
+integration notes give release-9's figures. Release-8 (runs/release_8.rst)
+and release-7 (runs/release_7.rst) are not releases: their tops are not
+signed off.
+
+Release 1.2 is commit aee052f, built by run release-6 (runs/release_6.rst)
+and signed off at both levels, but it has the slot check fault and its IR
+sign-off assumed twice the bumps that a 50 um pitch gives.
 
 Release 1.1 is commit 0316815, built by run release-3 (runs/release_3.rst);
 its top is not signed off. Release-4 (runs/release_4.rst) and release-5
@@ -90,7 +89,7 @@ the changes listed in the following table, each with its reason.
 | A tile joins the digit on its slot only if its limb is below the claim's limb count, which `scoreboard` now brings to `ingress_distribute`; every other tile is range-checked against its own lookup | A schedule rewrite while its digit held the slot hung the ingress (count grown) or discarded the rest of the claimed digit (count shrunk) |
 
 The outlines are listed in the following table, with the utilization of
-the release-8 layouts (own checks of release-8).
+the release-9 layouts (own checks of release-9).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
@@ -99,8 +98,8 @@ the release-8 layouts (own checks of release-8).
 
 ## Targets and results
 
-Every figure below comes from run release-8 (7a9a700, runs/release_8.rst):
-the sign-off runs release-8-partition and release-8-top, and the project's
+Every figure below comes from run release-9 (10a1c80, runs/release_9.rst):
+the sign-off runs release-9-partition and release-9-top, and the project's
 own checks of the same build. Runs are described in [runs/](runs/index.rst).
 
 | Target | Specification | Measured |
