@@ -119,7 +119,9 @@ Reset            Minimum length                               Domain cleared
 
 The two resets may be asserted and released in any order, and each may be
 asserted alone. A fabric reset alone does not disturb ingress or egress
-traffic, and holds ``hreadyout`` low while it lasts. A core reset alone ends
+traffic, and holds ``hreadyout`` low from the third ``fabric_clk`` edge after
+``fabric_rst_n`` falls until one cycle after the fabric domain leaves reset.
+A core reset alone ends
 every AHB-Lite transfer to the block with ERROR while it lasts and ends a
 running BIST. The macros keep their contents through both resets. In test
 mode each reset bypasses its synchronizer and is timed like a data input on
@@ -127,8 +129,11 @@ mode each reset bypasses its synchronizer and is timed like a data input on
 
 The following sequence brings the block up. Both clocks run while both resets
 are asserted for at least their minimum lengths, and the resets are then
-released. An AHB-Lite transfer may start in the first cycle after
-``fabric_rst_n`` rises and will wait until the slave is ready. A transfer
+released. The AHB-Lite master is reset by ``fabric_rst_n`` with the block.
+The first address phase to the block after ``fabric_rst_n`` rises must not
+end before the third rising edge of ``fabric_clk`` after the rise, unless the
+bus routes the block's ``hreadyout`` to its ``hready``, which then holds the
+transfer until that edge. A transfer
 started within 2 ``core_clk`` and 4 ``fabric_clk`` cycles of the rise of
 ``core_rst_n`` may end with ERROR, and software then repeats it. Software
 programs the descriptor and schedule tables and sets ``CONTROL.ENABLE``, and
@@ -211,8 +216,12 @@ from the AMBA AHB-Lite protocol are listed in the following table.
 ======================== ======================================================
 Item                     Behaviour of this slave
 ======================== ======================================================
-``hreadyout`` in reset   Low while the fabric domain is in reset, and for one
-                         cycle after, so a transfer started then waits
+``hreadyout`` in reset   Low from the third ``fabric_clk`` edge after
+                         ``fabric_rst_n`` falls until one cycle after the
+                         fabric domain leaves reset. It holds a transfer off
+                         only where the bus routes it to ``hready``; otherwise
+                         the first address phase after the rise must not end
+                         before the third ``fabric_clk`` edge (section 2)
 Bursts                   Not supported as bursts. Each beat is taken as a
                          single transfer with its own wait states, and
                          ``hburst`` and ``hprot`` are not read

@@ -93,9 +93,9 @@ and ``in_data`` and ``in_tag`` change, before an offered beat is accepted.
 ``in_ready`` depends only on the block's state and never on ``in_valid`` in
 the same cycle.
 
-``in_ready`` is low while ``CONTROL.ENABLE`` is 0, while the core is in reset
-and while the ingress pipeline is stalled. The pipeline stalls when the first
-beat of a tile fails the slot check (section 4.2).
+``in_ready`` is low while ``CONTROL.ENABLE`` is 0, through a core reset as
+section 2.3 gives it, and while the ingress pipeline is stalled. The pipeline
+stalls when the first beat of a tile fails the slot check (section 4.2).
 
 2.2 Egress handshake
 --------------------
@@ -133,16 +133,21 @@ it. It also lets the fabric domain see the core reset, so that a bridge
 transfer in flight ends. Both clocks must run during either reset. The macros
 are not cleared by either reset.
 
-While the core is in reset, ``in_ready`` and ``out_valid`` are low, and every
-AHB-Lite access ends with an ERROR response (section 3.1). After the core
-reset, ``CONTROL.ENABLE`` is 0, so ``in_ready`` stays low until software sets
-it.
+``in_ready`` and ``out_valid`` are low from the third rising edge of
+``core_clk`` after ``core_rst_n`` falls until the core leaves reset. While the
+core is in reset, every AHB-Lite access ends with an ERROR response (section
+3.1). After the core reset, ``CONTROL.ENABLE`` is 0, so ``in_ready`` stays low
+until software sets it.
 
-A fabric reset alone does not disturb ingress or egress traffic. While the
-fabric domain is in reset, ``hreadyout`` is low and no transfer is accepted.
-``hreadyout`` rises one cycle after the fabric domain leaves reset, so a
-transfer started in the first cycle after ``fabric_rst_n`` rises waits and
-then completes.
+A fabric reset alone does not disturb ingress or egress traffic.
+``fabric_rst_n`` must reset the AHB-Lite master with the block, as the
+AHB-Lite reset does, so the block is not addressed while it is low and a
+transfer in flight when it falls ends with the reset. ``hreadyout`` is low
+from the third rising edge of ``fabric_clk`` after ``fabric_rst_n`` falls
+until one cycle after the fabric domain leaves reset. The first address phase
+to the block after ``fabric_rst_n`` rises must not end before the third
+rising edge of ``fabric_clk`` after the rise, unless ``hready`` is the block's
+own ``hreadyout``, which holds the transfer until then.
 
 The core reset is seen in the fabric domain between 2 and 4 ``fabric_clk``
 cycles after the core domain enters or leaves reset. A transfer whose address
