@@ -121,6 +121,7 @@ release-9-top            top       signoff +9.2     0.0      +4.7   0         0 
 release-9-part-release   partition signoff +12.5    0.0      +5.0   0         0      4,330        10a1c80
 release-9-top-release    top       signoff +9.2     0.0      +4.7   0         0      7,521        10a1c80
 release-9-checks         both      checks  +12.5    --       -2.1   --        --     --           10a1c80
+release-9-top-release2   top       signoff +9.2     0.0      +4.7   0         0      7,521        c611974
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,

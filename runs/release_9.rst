@@ -63,6 +63,12 @@ into a folder of its own (``build/signoff_release/``), and gave the same
 verdict lines: SIGNOFF PASS for ``rob_partition`` (29 passed) and for
 ``rob_top`` (30 passed). The top's release run ended at 18:56.
 
+Run release-9-top-release2 repeated the top's ``--release`` run on the same
+build at c611974, whose ``signoff/pending`` lists the two own-check misses
+of section 3 under the keys ``flat_timing`` and ``clock_tree``. It gave the
+same verdict line, SIGNOFF PASS for ``rob_top`` (30 passed), and ended at
+20:10 (``build/signoff_release2/rob_top``).
+
 2. Sign-off Figures
 ===================
 

@@ -33,15 +33,16 @@ levels after the make:
 * Two of the project's own checks **miss** on release-9, and the make
   therefore ended with exit 2: flat timing at FF (func hold -2.1 ps on 14
   ingress skid registers) and the flat clock tree at SS (latest sink
-  607.6 ps against 600 ps, skew 104.2 ps against 100 ps). Every other own
-  check passes, the floorplan check of both final layouts among them.
+  607.6 ps against 600 ps, skew 104.2 ps against 100 ps). Both stand in
+  `signoff/pending` with their figures, under the keys `flat_timing` and
+  `clock_tree`. Every other own check passes, the floorplan check of both
+  final layouts among them.
 
-Release-9 repeated release-8 (7a9a700, runs/release_8.rst), whose top
-failed only on a pending row of release-7 under which nothing failed any
-more; 10a1c80 removed that row and changes nothing else. The top's ECO
-repairs slew again on its own global route before detailed routing
-(runs/release_8.rst section 2), so its first round left no slew pin and
-no routing marker. Known weaknesses besides the two own-check misses: the
+Release-9 built the same layout as release-8 (7a9a700,
+runs/release_8.rst). The top's ECO repairs slew again on its own global
+route before detailed routing (runs/release_8.rst section 2), so its first
+round left no slew pin and no routing marker. Known weaknesses besides the
+two own-check misses: the
 top's route stage is not repeatable in general at 8 threads (its mirroring
 follows the session's memory layout, runs/repeatability.rst section 7),
 although trial-10 and release-7 to release-9 routed the same top, and the
