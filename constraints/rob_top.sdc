@@ -178,9 +178,12 @@ if {$test} {
   set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
   # The synchronizer takes the pin at any time, so no hold check applies
   set_false_path -hold -from [get_ports core_rst_n]
-  # Asynchronous like core_rst_n, bounded to one fabric_clk period
-  set_max_delay 2500 -ignore_clock_latency -from [get_ports fabric_rst_n]
-  # The synchronizer takes the pin at any time, so no hold check applies
+  # fabric_rst_n also resets the fabric domain at its fall, ahead of the
+  # synchronizer, because the AHB-Lite master falls with it. The bound makes
+  # a fall act at the first fabric_clk edge at least 1 ns after it.
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports fabric_rst_n]
+  # The fall may come at any time, and the rise acts only through the
+  # synchronizer, so no hold check applies
   set_false_path -hold -from [get_ports fabric_rst_n]
 }
 

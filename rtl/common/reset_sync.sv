@@ -3,7 +3,9 @@
 // Reset synchronizer with test-mode bypass
 // ==========================================================================
 
-module reset_sync (
+module reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_pin,
   input  logic test_mode,
@@ -20,7 +22,16 @@ module reset_sync (
     .q   (rst_n_synchronized)
   );
 
-  // Test mode takes the reset straight from the pin so that ATPG controls it
-  assign rst_n = test_mode ? rst_n_pin : rst_n_synchronized;
+  // Test mode takes the reset straight from the pin so that ATPG controls
+  // it. With ASYNC_ASSERT the pin's fall reaches the domain at its next edge,
+  // while the release still waits for the synchronized copy. The path from
+  // the pin is timed by a maximum delay in the constraints.
+  generate
+    if (ASYNC_ASSERT) begin : g_async_assert
+      assign rst_n = test_mode ? rst_n_pin : (rst_n_pin && rst_n_synchronized);
+    end else begin : g_sync_assert
+      assign rst_n = test_mode ? rst_n_pin : rst_n_synchronized;
+    end
+  endgenerate
 
 endmodule

@@ -131,7 +131,11 @@ module test_clocking (
     .rst_n     (core_reset_n)
   );
 
-  reset_sync u_fabric_reset_sync (
+  // The AHB-Lite master is reset by the same pin, so the slave must stop
+  // taking the bus at the fall rather than two edges later
+  reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_fabric_reset_sync (
     .clk       (top_fabric_clk),
     .rst_n_pin (fabric_rst_n),
     .test_mode (test_mode),
