@@ -18,8 +18,8 @@ that gave it is named, and planned otherwise. Figures come from the ninth
 release build (run release-9, Release 1.3), which was built at commit
 10a1c80 from an empty folder, unless another build is named.
 
-Both levels of release-9 are signed off. Two of the project's own checks
-miss on this build. The flat timing of the functional mode at FF has a hold
+Release-9 is not signed off. Both levels read SIGNOFF PASS, but two of the
+project's own checks miss on this build. The flat timing of the functional mode at FF has a hold
 slack of -2.1 ps on 14 endpoints, the ingress skid registers behind the
 ``in_data`` ports (for example ``in_data[219]`` into
 ``u_ingress_port/g_skid_slice[3].skid_slice[27]_reg``), and the flat clock

@@ -145,8 +145,8 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
-* :doc:`release_9` (the ninth release build, both levels signed off,
-  Release 1.3)
+* :doc:`release_9` (the ninth release build, Release 1.3, SIGNOFF PASS at
+  both levels with two own checks missing, so not signed off)
 * :doc:`release_8` (the eighth release build: the ECO's slew repair on
   its own global route, and the top's stale pending row)
 * :doc:`release_7` (the seventh release build: the slot check after a

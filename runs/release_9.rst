@@ -1,6 +1,6 @@
 .. ==========================================================================
 .. release_9.rst
-.. Ninth release build, both levels signed off
+.. Ninth release build, not signed off
 .. ==========================================================================
 
 =======================

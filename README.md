@@ -19,10 +19,10 @@ under the M7 straps.
 
 ## Status
 
-The design is **signed off at both levels** in release-9, one `make
-signoff` from an empty folder on a clean clone at 10a1c80
-(runs/release_9.rst section 1), and `signoff run --release` passed on both
-levels after the make:
+The design is **not signed off**, because two of the project's own checks
+miss. Both levels read SIGNOFF PASS in release-9, one `make signoff` from
+an empty folder on a clean clone at 10a1c80 (runs/release_9.rst section 1),
+and `signoff run --release` passed on both levels after the make:
 
 * `rob_partition`: SIGNOFF PASS (29 checks passed, 5 not applicable),
   with the same layout as release-3 to release-8.
@@ -31,7 +31,7 @@ levels after the make:
   slew at SS is 0.313 ns against 0.32 ns, and the static IR drop with the
   shared 50 um bump array is 1.427% against the top's 2.0%.
 * Two of the project's own checks **miss** on release-9, and the make
-  therefore ended with exit 2: flat timing at FF (func hold -2.1 ps on 14
+  therefore ended with exit 2, so the design is not signed off: flat timing at FF (func hold -2.1 ps on 14
   ingress skid registers) and the flat clock tree at SS (latest sink
   607.6 ps against 600 ps, skew 104.2 ps against 100 ps). Both stand in
   `signoff/pending` with their figures, under the keys `flat_timing` and
@@ -58,9 +58,10 @@ last limb), and the slot lifecycle models give each digit one limb count.
 
 Release 1.3 is commit 10a1c80, built by run release-9: one `make signoff`
 from an empty folder on a clean clone, with the hand-off views, the
-hand-off SDC, both simulations on the hand-off netlists, and both levels
-signed off (runs/release_9.rst); `signoff run --release` passed on both
-levels after the make. Its two own-check misses are listed above. The
+hand-off SDC and both simulations on the hand-off netlists
+(runs/release_9.rst). It is not signed off. Both levels read SIGNOFF PASS,
+also with `signoff run --release` after the make, but two of the project's
+own checks miss, as listed above. The
 integration notes give release-9's figures. Release-8 (runs/release_8.rst)
 and release-7 (runs/release_7.rst) are not releases: their tops are not
 signed off.
