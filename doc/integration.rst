@@ -119,9 +119,11 @@ Reset            Minimum length                               Domain cleared
 
 The two resets may be asserted and released in any order, and each may be
 asserted alone. A fabric reset alone does not disturb ingress or egress
-traffic, and holds ``hreadyout`` low from the third ``fabric_clk`` edge after
-``fabric_rst_n`` falls until one cycle after the fabric domain leaves reset.
-A core reset alone ends
+traffic. Its fall resets the fabric registers at a ``fabric_clk`` edge no
+later than the first one that comes 1 ns or more after it, and ``hreadyout``
+is low from that edge until one cycle after the fabric domain leaves reset.
+A write whose data phase is cut by the fall is either not performed or
+performed with the data driven before the fall. A core reset alone ends
 every AHB-Lite transfer to the block with ERROR while it lasts and ends a
 running BIST. The macros keep their contents through both resets. In test
 mode each reset bypasses its synchronizer and is timed like a data input on
@@ -196,10 +198,11 @@ AHB-Lite          North  ``fabric_clk`` 0, 1.1 ns      0, 1.1 ns     1.325 ns
 Scan, functional  South  ``core_clk``   0, 470 ps      0, 470 ps     441 ps
 ================= ====== ============== ============== ============= ==========
 
-``core_rst_n`` is bounded to 941 ps and ``fabric_rst_n`` to 2.5 ns from the
-pin to the first stage of its synchronizer, without clock latency and
-without a hold check. ``test_mode`` and ``scan_en`` are held by case
-analysis in every mode and carry no timing. The test mode budgets and the
+``core_rst_n`` is bounded to 941 ps from the pin to the first stage of its
+synchronizer. ``fabric_rst_n`` is bounded to 1 ns from the pin to the first
+stage of its synchronizer and to every fabric register that it resets. Both
+bounds exclude clock latency and carry no hold check. ``test_mode`` and
+``scan_en`` are held by case analysis in every mode and carry no timing. The test mode budgets and the
 rule for changing ``scan_en`` are given in section 6.3.
 
 The input ``out_ready`` drives the enable of the egress register and the pop
@@ -216,12 +219,14 @@ from the AMBA AHB-Lite protocol are listed in the following table.
 ======================== ======================================================
 Item                     Behaviour of this slave
 ======================== ======================================================
-``hreadyout`` in reset   Low from the third ``fabric_clk`` edge after
-                         ``fabric_rst_n`` falls until one cycle after the
-                         fabric domain leaves reset. It holds a transfer off
-                         only where the bus routes it to ``hready``; otherwise
-                         the first address phase after the rise must not end
-                         before the third ``fabric_clk`` edge (section 2)
+``hreadyout`` in reset   Low from the ``fabric_clk`` edge at which the fall
+                         of ``fabric_rst_n`` resets the fabric registers, no
+                         later than the first edge 1 ns or more after the
+                         fall, until one cycle after the fabric domain leaves
+                         reset. It holds a transfer off only where the bus
+                         routes it to ``hready``; otherwise the first address
+                         phase after the rise must not end before the third
+                         ``fabric_clk`` edge (section 2)
 Bursts                   Not supported as bursts. Each beat is taken as a
                          single transfer with its own wait states, and
                          ``hburst`` and ``hprot`` are not read

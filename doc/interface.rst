@@ -112,10 +112,13 @@ of one digit leave in order, ``j`` = 0 to 63, and digits never interleave.
 ---------
 
 Both resets are asynchronous at the pins and are synchronized inside the
-block by two flip-flops in their own clock domain. Each domain enters reset
-two of its own clock cycles after its pin falls, and leaves it two cycles
-after its pin rises. The resets and their minimum lengths are listed in the
-following table.
+block by two flip-flops in their own clock domain. The core domain enters
+reset two ``core_clk`` cycles after ``core_rst_n`` falls. The fall of
+``fabric_rst_n`` also reaches the fabric domain directly, so its registers
+are reset at a rising edge of ``fabric_clk`` no later than the first one that
+comes 1 ns or more after the fall. Each domain leaves reset two of its own
+clock cycles after its pin rises. The resets and their minimum lengths are
+listed in the following table.
 
 ================ ============================================ ===========================================
 Reset            Minimum length                               Clears
@@ -142,9 +145,11 @@ until software sets it.
 A fabric reset alone does not disturb ingress or egress traffic.
 ``fabric_rst_n`` must reset the AHB-Lite master with the block, as the
 AHB-Lite reset does, so the block is not addressed while it is low and a
-transfer in flight when it falls ends with the reset. ``hreadyout`` is low
-from the third rising edge of ``fabric_clk`` after ``fabric_rst_n`` falls
-until one cycle after the fabric domain leaves reset. The first address phase
+transfer in flight when it falls ends with the reset. A write whose data
+phase is cut by the fall is either not performed or performed with the data
+driven before the fall. ``hreadyout`` is low from the edge at which the
+fabric registers are reset until one cycle after the fabric domain leaves
+reset. The first address phase
 to the block after ``fabric_rst_n`` rises must not end before the third
 rising edge of ``fabric_clk`` after the rise, unless ``hready`` is the block's
 own ``hreadyout``, which holds the transfer until then.

@@ -382,7 +382,11 @@ Mode        ``test_mode`` ``scan_en`` Clocks
 
 The resets ``core_rst_n`` and ``fabric_rst_n`` are synchronized in their own
 domains by `reset_sync` and used synchronously, because no ASAP7 scan flop
-has an asynchronous reset. Wide data registers have no reset. The partition
+has an asynchronous reset. The fabric reset is asserted at the pin's fall,
+since its `reset_sync` ANDs the pin with the synchronized copy. The AHB-Lite
+master is reset by the same pin, and the slave must not take its write data
+or raise a bridge request after the fall. Its release is synchronized like
+the core reset's. Wide data registers have no reset. The partition
 input ``rst_n`` is a registered copy of the synchronized core reset, one
 register per partition. The synchronized core reset is also carried into the
 fabric domain, where it answers core-side accesses with ERROR and ends a
