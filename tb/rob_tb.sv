@@ -47,8 +47,11 @@ module rob_tb;
   localparam int OUT_OF_ORDER = 8;
 
   // Cycles after a reset pin falls within which its outputs must be quiet
-  localparam int CORE_RESET_ENTRY   = 6;
-  localparam int FABRIC_RESET_ENTRY = 4;
+  localparam int CORE_RESET_ENTRY = 6;
+
+  // fabric_clk edges after fabric_rst_n rises that still find the fabric
+  // domain in reset
+  localparam int FABRIC_RELEASE_EDGES = 2;
 
   // A transfer driven up to this many core cycles after the core pin falls
   // can still be accepted before the synchronized reset takes the core
@@ -1037,15 +1040,27 @@ module rob_tb;
     fabric_reset_release();
   endtask
 
-  // hreadyout low from a few cycles after the pin falls until it rises
+  // hreadyout low from the first fabric_clk edge after the pin falls until
+  // the domain has been out of reset for a cycle
   initial begin : fabric_reset_monitor
-    int low_cycles;
-    wait (armed);
+    int edges_low;
+    int edges_high;
+    edges_low = 0;
+    edges_high = FABRIC_RELEASE_EDGES + 1;
     forever begin
-      @(negedge fabric_clk);
-      if (!fabric_rst_n) low_cycles++;
-      else low_cycles = 0;
-      if (armed && low_cycles > FABRIC_RESET_ENTRY && hreadyout) fail("hreadyout high while the fabric domain is in reset");
+      @(posedge fabric_clk);
+      if (!fabric_rst_n) begin
+        edges_low++;
+        edges_high = 0;
+      end else begin
+        if (edges_high <= FABRIC_RELEASE_EDGES) edges_high++;
+        if (edges_high > FABRIC_RELEASE_EDGES) edges_low = 0;
+      end
+      #(fabric_high_ns * 0.5);
+      if (armed && edges_low > 0 && hreadyout) begin
+        if (edges_high == 0) fail($sformatf("hreadyout high after fabric_clk edge %0d of the fabric reset", edges_low));
+        else fail($sformatf("hreadyout high after fabric_clk edge %0d since fabric_rst_n rose", edges_high));
+      end
     end
   end
 
@@ -1933,6 +1948,225 @@ module rob_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Run: writes cut by a fabric reset
+  // ------------------------------------------------------------------------
+
+  localparam int CUT_FIRST_ENTRY = 200;
+  localparam int CUT_ENTRIES     = 16;
+  localparam int CUT_LAST_CYCLE  = 5;
+
+  int cut_entry;
+  int cut_runs [2][2];
+  int cut_met [2][2];
+  int cut_met_cycle [2][CUT_LAST_CYCLE + 1];
+  int cut_kept;
+  int cut_performed;
+  bit in_ready_watch;
+  int in_ready_low_cycles;
+
+  always @(negedge core_clk) if (in_ready_watch && !in_ready) in_ready_low_cycles++;
+
+  // The AHB-Lite reset takes the master with the block. From the fall it
+  // drives IDLE with hsel low, and its write data moves at once.
+  task automatic fabric_reset_with_master(int cycles, logic [31:0] wdata);
+    fabric_rst_n = 1'b0;
+    fabric_reset_window = 1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 16'($urandom);
+    hwrite = 1'($urandom);
+    hwdata = wdata;
+    #(cycles * fabric_period_ns);
+    fabric_rst_n = 1'b1;
+    fork
+      begin
+        repeat (6) @(negedge fabric_clk);
+        if (fabric_rst_n) fabric_reset_window = 0;
+      end
+    join_none
+  endtask
+
+  // Edge 1 is the fabric_clk edge that ends the write's address phase, and
+  // cycle k runs from edge k to edge k+1. The pin falls offset_ns into
+  // cycle k. met tells whether the data phase was still waiting then.
+  task automatic cut_write(logic [15:0] addr, logic [31:0] data, logic [31:0] cut_data, bit behind_read, int cycle,
+                           real offset_ns, int low_cycles, output bit met);
+    int write_index;
+    bit waiting;
+    bit found;
+    write_index = behind_read ? 1 : 0;
+    if (behind_read) set_xfer(0, REG_ID, 0, 32'h0);
+    set_xfer(write_index, addr, 1, data);
+    met = 0;
+    found = 0;
+
+    // The bridge takes a few cycles to close its previous handshake, so the
+    // bus idles first and nothing is ahead of the first transfer
+    fabric_cycles(10);
+
+    fork
+      ahb_run(write_index + 1, 1);
+      begin
+        for (int n = 0; n < AHB_LIMIT && !found; n++) begin
+          @(negedge fabric_clk);
+          #(fabric_low_ns * 0.5);
+          found = hsel && hready && htrans[1] && hwrite && hsize == 3'd2 && haddr == addr;
+        end
+        if (found) begin
+          @(posedge fabric_clk);
+          waiting = 1;
+          for (int k = 1; k <= cycle; k++) begin
+            if (k > 1) @(posedge fabric_clk);
+            #(0.05);
+            if (hreadyout) waiting = 0;
+          end
+          #(offset_ns - 0.05);
+          met = waiting && x_status[write_index] == AHB_PENDING;
+          fabric_reset_with_master(low_cycles, cut_data);
+        end
+      end
+    join
+    if (!found) fail($sformatf("write of %08h to %04h: address phase not seen", data, addr));
+    if (behind_read && (x_status[0] != AHB_OKAY || x_rdata[0] != ID_VALUE))
+      fail($sformatf("read of ID ahead of the cut write: %s %08h", status_name(x_status[0]), x_rdata[0]));
+  endtask
+
+  task automatic cut_case(bit behind_read, bit control, int cycle);
+    string       what;
+    int          t;
+    logic [15:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] cut_value;
+    logic [31:0] data;
+    real         offset_ns;
+    int          low_cycles;
+    bit          met;
+
+    offset_ns = 0.1 * $urandom_range(23, 1) + 0.03;
+    low_cycles = $urandom_range(6, 4);
+    if (control) begin
+      addr = REG_CONTROL;
+      old_value = 32'h1;
+      new_value = {31'($urandom), 1'b1};
+      case ($urandom_range(2, 0))
+        0:       cut_value = 32'h0;
+        1:       cut_value = 32'h2;
+        default: cut_value = {31'($urandom), 1'b0};
+      endcase
+      what = "CONTROL";
+    end else begin
+      t = CUT_FIRST_ENTRY + cut_entry % CUT_ENTRIES;
+      cut_entry++;
+      addr = DESCRIPTOR_BASE + 16'(4 * t);
+      old_value = $urandom;
+      do new_value = $urandom; while (new_value == old_value);
+      do cut_value = $urandom; while (cut_value == old_value || cut_value == new_value);
+      write_descriptor(t, old_value);
+      what = $sformatf("descriptor %0d", t);
+    end
+    what = $sformatf("case %s %s, fall %0.2f ns into cycle %0d, low %0d cycles", behind_read ? "B" : "A", what, offset_ns,
+                     cycle, low_cycles);
+
+    if (control) begin
+      if (!in_ready) fail($sformatf("%s: in_ready low before the write", what));
+      in_ready_low_cycles = 0;
+      in_ready_watch = 1;
+    end
+    cut_write(addr, new_value, cut_value, behind_read, cycle, offset_ns, low_cycles, met);
+    cut_runs[behind_read][control]++;
+    if (met) begin
+      cut_met[behind_read][control]++;
+      cut_met_cycle[control][cycle]++;
+    end else if (!behind_read) begin
+      fail($sformatf("%s: the write was no longer waiting when the reset fell", what));
+    end
+
+    // the first address phase after the rise may not end before its third edge
+    repeat (3) @(posedge fabric_clk);
+    reg_read(addr, data);
+    if (control) begin
+      if (data !== 32'h1)
+        fail($sformatf("%s: CONTROL reads %08h after a write of %08h, so the %08h driven after the fall was written",
+                       what, data, new_value, cut_value));
+      core_cycles(20);
+      in_ready_watch = 0;
+      if (in_ready_low_cycles > 0)
+        fail($sformatf("%s: in_ready low for %0d core cycles over a fabric reset alone, %s at the end", what,
+                       in_ready_low_cycles, in_ready ? "high" : "still low"));
+      if (data !== 32'h1) begin
+        reg_write(REG_CONTROL, 32'h1);
+        core_cycles(20);
+      end
+    end else begin
+      if (data === cut_value)
+        fail($sformatf("%s: entry reads %08h, the data driven after the fall, expected %08h or %08h", what, data,
+                       old_value, new_value));
+      else if (data !== old_value && data !== new_value)
+        fail($sformatf("%s: entry reads %08h, expected %08h or %08h", what, data, old_value, new_value));
+      if (met && data === old_value) cut_kept++;
+      if (met && data === new_value) cut_performed++;
+      shadow_desc[t] = data;
+    end
+  endtask
+
+  task automatic run_reset_fabric_cut();
+    for (int d = 0; d < 8; d++) program_digit(d, 4);
+    enable_traffic();
+
+    // descriptor entries, with traffic running
+    out_mode = 3;
+    out_ready_percent = 70;
+    in_gap_percent = 30;
+    for (int n = 0; n < 6; n++) begin
+      if (tile_q.size() < 8) start_stream(0, 8, 2);
+      cut_case(0, 0, 1);
+    end
+    for (int cycle = 2; cycle <= CUT_LAST_CYCLE; cycle++)
+      for (int n = 0; n < 3; n++) begin
+        if (tile_q.size() < 8) start_stream(0, 8, 2);
+        cut_case(1, 0, cycle);
+      end
+    wait_drained(8000, "traffic over cut writes");
+    in_gap_percent = 0;
+    out_mode = 0;
+
+    // CONTROL with the ingress idle, so that in_ready must stay high
+    reg_check(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL before the cut writes");
+    for (int n = 0; n < 6; n++) cut_case(0, 1, 1);
+    for (int cycle = 2; cycle <= CUT_LAST_CYCLE; cycle++)
+      for (int n = 0; n < 3; n++) cut_case(1, 1, cycle);
+
+    // falls with the bus idle, anywhere in the cycle
+    for (int n = 0; n < 4; n++) begin
+      fabric_cycles(10);
+      #(0.1 * $urandom_range(23, 1) + 0.03);
+      fabric_reset_with_master($urandom_range(6, 4), $urandom);
+      repeat (3) @(posedge fabric_clk);
+      reg_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after an idle fabric reset");
+    end
+
+    // cut cycles reached
+    $display("cut writes: case A met %0d of %0d (descriptor), %0d of %0d (CONTROL)", cut_met[0][0], cut_runs[0][0],
+             cut_met[0][1], cut_runs[0][1]);
+    $display("cut writes: case B met %0d of %0d (descriptor), %0d of %0d (CONTROL)", cut_met[1][0], cut_runs[1][0],
+             cut_met[1][1], cut_runs[1][1]);
+    for (int cycle = 2; cycle <= CUT_LAST_CYCLE; cycle++)
+      $display("cut writes: case B cycle %0d met %0d times (descriptor), %0d times (CONTROL)", cycle,
+               cut_met_cycle[0][cycle], cut_met_cycle[1][cycle]);
+    $display("cut writes: descriptor writes met in flight kept the old value %0d times, took the new %0d times", cut_kept,
+             cut_performed);
+    for (int control = 0; control < 2; control++)
+      for (int cycle = 2; cycle <= 4; cycle++)
+        if (cut_met_cycle[control][cycle] == 0)
+          fail($sformatf("case B %s: no reset in cycle %0d met the write still waiting", control ? "CONTROL" : "descriptor",
+                         cycle));
+
+    reg_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the cut writes");
+    reg_check(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after the cut writes");
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run: random start state, then reset
   // ------------------------------------------------------------------------
 
@@ -2780,6 +3014,18 @@ module rob_tb;
     hprot = '0;
     hwdata = '0;
     ahb_data_phase = 0;
+    in_ready_watch = 0;
+    in_ready_low_cycles = 0;
+    cut_entry = 0;
+    cut_kept = 0;
+    cut_performed = 0;
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        cut_runs[i][j] = 0;
+        cut_met[i][j] = 0;
+      end
+      for (int k = 0; k <= CUT_LAST_CYCLE; k++) cut_met_cycle[i][k] = 0;
+    end
     prev_hreadyout = 1;
     prev_hresp = 0;
     prev_out_valid = 0;
@@ -2865,6 +3111,7 @@ module rob_tb;
       "tables":           run_tables();
       "reset_core":       run_reset_core();
       "reset_fabric":     run_reset_fabric();
+      "reset_fabric_cut": run_reset_fabric_cut();
       "reset_random":     run_reset_random();
       "bist":             run_bist();
       "bist_fault":       run_bist_fault();
