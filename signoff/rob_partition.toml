@@ -173,10 +173,9 @@ load_ff = 5.0
 # Benches
 # ==========================================================================
 
-# The partition inside rob_top, with the top's twelve runs and the run of
-# writes cut by a fabric reset. It never fills the ingress buffer, because
-# the top starts BIST only when idle, so the partition's own bench is the
-# one in designs/rob_partition.json.
+# The partition inside rob_top, with the top's twelve runs. It never fills
+# the ingress buffer, because the top starts BIST only when idle, so the
+# partition's own bench is the one in designs/rob_partition.json.
 [[extra_bench]]
 top      = "rob_tb"
 files    = ["rtl/common/rob_pkg.sv",
@@ -218,7 +217,6 @@ plusargs = ["+test=workload",
             "+test=tables",
             "+test=reset_core",
             "+test=reset_fabric",
-            "+test=reset_fabric_cut",
             "+test=reset_random",
             "+test=bist",
             "+test=bist_fault +macro_fault=partition0.*gen_bank5:33:1:40,partition1.*gen_bank2:0:0:0,partition2.*gen_bank7:63:1,partition3.*gen_bank0:62:0:127,descriptor:31:1:255,descriptor:4:0:17",

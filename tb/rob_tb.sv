@@ -3110,7 +3110,10 @@ module rob_tb;
       "slots":            run_slots();
       "tables":           run_tables();
       "reset_core":       run_reset_core();
-      "reset_fabric":     run_reset_fabric();
+      "reset_fabric":     begin
+                            run_reset_fabric();
+                            run_reset_fabric_cut();
+                          end
       "reset_fabric_cut": run_reset_fabric_cut();
       "reset_random":     run_reset_random();
       "bist":             run_bist();
