@@ -13,8 +13,9 @@ case in the table below failed the plan as it then stood, and the current
 specification holds its fix or the reason for none. Cases R12 to R17 come
 from a second reading of the plan after the first fixes, cases R18 and
 R19 from the bench and the first placement of the RTL, cases R20 and R21
-from the global routing of the top, and case R22 from the survivor round
-of the top's mutants.
+from the global routing of the top, case R22 from the survivor round
+of the top's mutants, and case R23 from a bench case of a write cut by a
+fabric reset.
 
 1. Findings
 ===========
@@ -186,4 +187,14 @@ R22  A host access to the descriptor or   low      `ahb_slave` decodes a table a
      it, and no bench run makes such an            core domain. ``test_mode`` is
      access. Found by reading the RTL,             static, so it enters the decode
      not simulated.                                without a synchronizer.
+R23  A write's data phase is cut by a     high     The fabric reset is asserted at the  ``+test=reset_fabric``, with
+     fabric reset, which also resets the           pin's fall, since `reset_sync` ANDs  cut writes behind nothing
+     AHB-Lite master, so the master                the pin with its synchronized copy,  and behind a read, on
+     drives IDLE and new ``hwdata``. The           and released through the             descriptor entries and on
+     slave saw the reset only after its            synchronizer. The pin's path to the  ``CONTROL``
+     synchronizer, kept loading                    fabric registers is bounded to 1 ns.
+     ``hwdata`` for two cycles and raised
+     the bridge request, so the write
+     was performed with data driven after
+     the fall.
 ==== ==================================== ======== ==================================== ============================

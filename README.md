@@ -89,7 +89,7 @@ the changes listed in the following table, each with its reason.
 | `descriptor_table` and `schedule_table` folded into one wrapper, `table_ram` | The two wrappers differed only in width |
 | Fault injection of the three macro models moved into `rtl/macros/macro_fault.vh` | The three models repeated the same code |
 | A tile joins the digit on its slot only if its limb is below the claim's limb count, which `scoreboard` now brings to `ingress_distribute`; every other tile is range-checked against its own lookup | A schedule rewrite while its digit held the slot hung the ingress (count grown) or discarded the rest of the claimed digit (count shrunk) |
-| The fabric domain's reset is asserted at the fall of `fabric_rst_n` (the pin ANDed with its synchronized copy in `reset_sync`) and released through the synchronizer | The slave took write data and raised a bridge request for two cycles after the fall, so a write cut by a fabric reset could be performed with data driven by the master in reset |
+| The fabric domain's reset is asserted at the fall of `fabric_rst_n` (the pin ANDed with its synchronized copy in `reset_sync`) and released through the synchronizer (review case R23) | The slave took write data and raised a bridge request for two cycles after the fall, so a write cut by a fabric reset could be performed with data driven by the master in reset |
 
 The outlines are listed in the following table, with the utilization of
 the release-9 layouts (own checks of release-9).
