@@ -31,7 +31,7 @@ and `signoff run --release` passed on both levels after the make:
   slew at SS is 0.313 ns against 0.32 ns, and the static IR drop with the
   shared 50 um bump array is 1.427% against the top's 2.0%.
 * Two of the project's own checks **miss** on release-9, and the make
-  therefore ended with exit 2, so the design is not signed off: flat timing at FF (func hold -2.1 ps on 14
+  therefore ended with exit 2: flat timing at FF (func hold -2.1 ps on 14
   ingress skid registers) and the flat clock tree at SS (latest sink
   607.6 ps against 600 ps, skew 104.2 ps against 100 ps). Both stand in
   `signoff/pending` with their figures, under the keys `flat_timing` and
