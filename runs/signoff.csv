@@ -21,10 +21,10 @@ rob_top,bench_slot_reuse_stall_cycles,61
 rob_top,cell_area_um2,7464.58
 rob_top,core_area_um2,74796.1
 rob_top,die_area_um2,75987.2
-rob_top,excepted_endpoints,198
+rob_top,excepted_endpoints,292
 rob_top,exceptions,13
 rob_top,hold_slack_ns,0.000911
-rob_top,max_delays_ns,3.441
+rob_top,max_delays_ns,1.941
 rob_top,period_ns,0.941
 rob_top,power_mw,128.569
 rob_top,setup_slack_ns,-0.015284
