@@ -122,6 +122,9 @@ release-9-part-release   partition signoff +12.5    0.0      +5.0   0         0 
 release-9-top-release    top       signoff +9.2     0.0      +4.7   0         0      7,521        10a1c80
 release-9-checks         both      checks  +12.5    --       -2.1   --        --     --           10a1c80
 release-9-top-release2   top       signoff +9.2     0.0      +4.7   0         0      7,521        c611974
+release-10-partition     partition signoff +12.5    0.0      +5.0   0         0      4,330        754c1f8
+release-10-top           top       signoff -0.6     -1.7     +0.2   0         0      7,530        754c1f8
+release-10-checks        both      checks  +12.5    --       -1.9   --        --     --           754c1f8
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -145,6 +148,9 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_10` (the tenth release build, the fabric reset asserted at
+  the pin's fall, the top's setup miss of 0.6 ps that the ECO's second
+  round left, and the crossing and record entries that followed)
 * :doc:`release_9` (the ninth release build, Release 1.3, SIGNOFF PASS at
   both levels with two own checks missing, so not signed off)
 * :doc:`release_8` (the eighth release build: the ECO's slew repair on

@@ -11,7 +11,7 @@ descriptor table in `fakeram7_256x32` and the digit schedule in
 
 ![Routed top](runs/rob_top_final.png)
 
-The routed top of the ninth release build (release-9) is shown above
+The routed top of the tenth release build (release-10) is shown above
 without its M8 and M9 straps (`scripts/top_picture.py`): the four
 partitions in a 2 x 2 array, the spine with the tables, hub and egress FIFO
 between them, and the west and east arms to the ingress and egress pins,
@@ -19,42 +19,48 @@ under the M7 straps.
 
 ## Status
 
-The design is **not signed off**, because two of the project's own checks
-miss. Both levels read SIGNOFF PASS in release-9, one `make signoff` from
-an empty folder on a clean clone at 10a1c80 (runs/release_9.rst section 1),
-and `signoff run --release` passed on both levels after the make:
+The design is **not signed off**. The current build is release-10, one
+`make signoff` from an empty folder on a clean clone at 754c1f8
+(runs/release_10.rst), the first with the fabric reset asserted at the fall
+of `fabric_rst_n`:
 
 * `rob_partition`: SIGNOFF PASS (29 checks passed, 5 not applicable),
-  with the same layout as release-3 to release-8.
-* `rob_top`: SIGNOFF PASS (30 checks passed, 4 not applicable). Setup
-  passes at SS by 9.2 ps and hold at FF by 4.7 ps in every mode, the worst
-  slew at SS is 0.313 ns against 0.32 ns, and the static IR drop with the
-  shared 50 um bump array is 1.427% against the top's 2.0%.
-* Two of the project's own checks **miss** on release-9, and the make
-  therefore ended with exit 2: flat timing at FF (func hold -2.1 ps on 14
-  ingress skid registers) and the flat clock tree at SS (latest sink
-  607.6 ps against 600 ps, skew 104.2 ps against 100 ps). Both stand in
-  `signoff/pending` with their figures, under the keys `flat_timing` and
-  `clock_tree`. Every other own check passes, the floorplan check of both
-  final layouts among them.
+  with the same layout as release-3 to release-9.
+* `rob_top`: SIGNOFF FAIL (27 checks passed). Setup misses at SS by
+  0.6 ps on three ingress registers (TNS -1.7 ps), which the ECO's second
+  round left, and stands in `signoff/pending` under `rob_top:slack`. The
+  crossing and record checks failed on two faults of the project's files
+  that are mended since (2cce72b, cb86abe; runs/release_10.rst section 2).
+  Hold passes at FF by 0.2 ps in every mode, the worst slew at SS is
+  0.292 ns against 0.32 ns, and the static IR drop is 1.427% against 2.0%.
+* One of the project's own checks **misses**: flat timing at FF, func hold
+  -1.9 ps on one ingress skid register, listed under `flat_timing`. The
+  flat clock tree check passes (SS 503.1 to 584.5 ps, skew 81.4 ps). Every
+  other own check passes.
 
-Release-9 built the same layout as release-8 (7a9a700,
-runs/release_8.rst). The top's ECO repairs slew again on its own global
-route before detailed routing (runs/release_8.rst section 2), so its first
-round left no slew pin and no routing marker. Known weaknesses besides the
-two own-check misses: the
-top's route stage is not repeatable in general at 8 threads (its mirroring
-follows the session's memory layout, runs/repeatability.rst section 7),
-although trial-10 and release-7 to release-9 routed the same top, and the
-ingress port paths pass setup by a few picoseconds. The flat hold miss
-comes from the ingress port's input delay counting from a register inside
-a partition whose early clock in the flat netlist is earlier than the
-skid registers' late clock (runs/release_7.rst section 6). The reference
-model cannot show the raised-count case of the slot check (it passes
-there before and after the mend, because the model releases a slot at its
-last limb), and the slot lifecycle models give each digit one limb count.
+The ECO of ebdb30f allows a third round where the second leaves only setup
+misses within the setup margin; no build at that commit has been signed
+off yet. Known weaknesses: the top's route stage is not repeatable across
+build folders (its mirroring follows the session's memory layout,
+runs/repeatability.rst section 7), and the ingress port paths pass or miss
+setup by a few picoseconds, so the result of a build depends on its route.
+The flat hold miss comes from the ingress port's input delay counting from
+a register inside a partition whose early clock in the flat netlist is
+earlier than the skid registers' late clock (runs/release_7.rst section 6).
+The crossing check takes the fabric reset's assertion into the AHB slave
+and the bridge's fabric half on its written reason, without verifying
+it. The bench has no gate delays, so it cannot reach a fall in the last
+1 ns before a `fabric_clk` edge, which may act one edge later, and for
+`CONTROL` it cannot tell a cut write performed from one dropped. The
+reference model cannot show the raised-count case of the slot check (it
+passes there before and after the mend, because the model releases a slot
+at its last limb), and the slot lifecycle models give each digit one limb
+count.
 
 ## Releases
+
+Release-10 (754c1f8, runs/release_10.rst) is not a release: its top is not
+signed off.
 
 Release 1.3 is commit 10a1c80, built by run release-9: one `make signoff`
 from an empty folder on a clean clone, with the hand-off views, the
@@ -92,7 +98,7 @@ the changes listed in the following table, each with its reason.
 | The fabric domain's reset is asserted at the fall of `fabric_rst_n` (the pin ANDed with its synchronized copy in `reset_sync`) and released through the synchronizer (review case R23) | The slave took write data and raised a bridge request for two cycles after the fall, so a write cut by a fabric reset could be performed with data driven by the master in reset |
 
 The outlines are listed in the following table, with the utilization of
-the release-9 layouts (own checks of release-9).
+the release-10 layouts (own checks of release-10).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
@@ -101,9 +107,9 @@ the release-9 layouts (own checks of release-9).
 
 ## Targets and results
 
-Every figure below comes from run release-9 (10a1c80, runs/release_9.rst):
-the sign-off runs release-9-partition and release-9-top, and the project's
-own checks of the same build. Runs are described in [runs/](runs/index.rst).
+Every figure below comes from run release-10 (754c1f8,
+runs/release_10.rst): the sign-off runs release-10-partition and
+release-10-top, and the project's own checks of the same build. Runs are described in [runs/](runs/index.rst).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -112,26 +118,26 @@ own checks of the same build. Runs are described in [runs/](runs/index.rst).
 | Release latency without contention | 20 cycles or fewer | 18 |
 | Mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 |
 | Mutants, partition (all, control) | 26 of 30 and 14 of 20, 85% of all at a release | 27 of 30, 19 of 20, by its own bench |
-| Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.7% |
+| Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.9% |
 | Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% |
 | Partition size | about 22,000 instances | 20,373 at synthesis, 23,011 placed |
-| Top size of its own | 28,000 at synthesis at most | 26,011 at synthesis, 41,925 placed |
+| Top size of its own | 28,000 at synthesis at most | 26,011 at synthesis, 41,910 placed |
 | Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +12.5 ps (SS), hold +5.0 ps (FF) |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | setup +9.2 ps (SS, ingress port `in_data[390]`), hold +4.7 ps (FF, func) |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | setup **-0.6 ps** (SS, three ingress registers, worst `in_valid` into `u_ingress_port/skid_copy[5]_reg`), hold +0.2 ps (FF, shift and capture) |
 | Port budgets in the constraints | the specification's, half the period where none is given | partition and top pass |
-| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top passes, worst slew 0.313 ns at SS (`u_egress_merge/merge_low_data[390]_reg/SI`) against 0.32 ns |
-| Port register skew | 5% of the period (47 ps) | top 33.0 ps at SS, partition 11.6 ps |
+| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top passes, worst slew 0.292 ns at SS (`u_egress_port/_0984_/Y`) against 0.32 ns |
+| Port register skew | 5% of the period (47 ps) | top 35.3 ps at SS, partition 11.6 ps |
 | Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition and top pass |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 503.4 to 607.6 ps, skew 104.2 ps (**miss**); FF: 294.9 to 370.0 ps, skew 75.1 ps |
-| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 133,969 cells |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 503.1 to 584.5 ps, skew 81.4 ps; FF: 294.6 to 360.7 ps, skew 66.1 ps |
+| SLVT share | 25% of cells at most | 0% SLVT, 6.1% LVT of 133,954 cells |
 | Scan chains | 48, balanced within 5% | 48 chains of 849 to 851 flops with 48 lockup latches, shift simulation of 979 shifts with no failure |
-| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.427% (VSS) at 128.8 mW, from one 50 um bump array shared by both rails |
+| Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.427% (VSS) at 128.9 mW, from one 50 um bump array shared by both rails |
 | Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.139% (VSS), 1.089% (VDD) |
 | DRC and LVS | clean | pass at both levels |
 | Floorplan: pin sides, channels, utilization | pins on their edges, plain channels 12 um at most | pass at both levels; 0 of 1,252 top pins off their edge, no plain channel (every gap holds top logic) |
 | Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
 | BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
-| Flat timing across the hierarchy | 0 ps or better | func: setup +12.5 ps (SS), hold **-2.1 ps** (FF, 14 ingress skid registers); shift and capture: hold +7.6 ps (FF) |
+| Flat timing across the hierarchy | 0 ps or better | func: setup +12.5 ps (SS), hold **-1.9 ps** (FF, one ingress skid register); shift and capture: hold +5.4 ps (FF) |
 
 The partition's power and its share of the top's come from the traffic of
 its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
