@@ -19,7 +19,10 @@ release build (run release-9, Release 1.3), which was built at commit
 10a1c80 from an empty folder, unless another build is named.
 
 Release-9 is not signed off. Both levels read SIGNOFF PASS, but two of the
-project's own checks miss on this build. The flat timing of the functional mode at FF has a hold
+project's own checks miss on this build. Release-9 predates the fabric reset
+that is asserted at the fall of ``fabric_rst_n`` (section 2); the first
+build with it, release-10, is not signed off either, and its figures are
+given in its run record. The flat timing of the functional mode at FF has a hold
 slack of -2.1 ps on 14 endpoints, the ingress skid registers behind the
 ``in_data`` ports (for example ``in_data[219]`` into
 ``u_ingress_port/g_skid_slice[3].skid_slice[27]_reg``), and the flat clock
