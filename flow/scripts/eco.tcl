@@ -796,26 +796,8 @@ if {$markers > 0} {
   utl::warn FLW 68 "$end_tag: detailed routing left $markers markers"
 }
 
-proc worst_miss {misses} {
-  set worst 0.0
-  foreach check {setup hold} {
-    foreach miss [dict get $misses $check] {
-      set worst [expr {min($worst, [lindex $miss 3])}]
-    }
-  }
-  return $worst
-}
-
-# A last round that leaves only setup misses within the setup margin gets
-# one round more, since such a round has repaired nearly everything and
-# the next starts from small misses. In release-10 the second round left
-# two ingress port registers at -0.6 ps, after the first round's
-# legalization had pushed one of them from passing to -26.3 ps.
-set near [expr {[llength [dict get $misses hold]] == 0 && $slew_left == 0 && \
-  [worst_miss $misses] > -$eco_setup_margin}]
-set round_limit [expr {$near ? $rounds + 1 : $rounds}]
-if {$left && $markers == 0 && $round < $round_limit} {
-  utl::info FLW 78 "8_eco: round [expr {$round + 1}] of $round_limit on $end_tag"
+if {$left && $markers == 0 && $round < $rounds} {
+  utl::info FLW 78 "8_eco: round [expr {$round + 1}] of $rounds on $end_tag"
   exec -ignorestderr env ECO_ROUND=[expr {$round + 1}] \
     [info nameofexecutable] -no_init -no_splash -exit -threads $threads \
     [info script] >@ stdout 2>@ stderr
@@ -825,6 +807,15 @@ if {$left && $markers == 0 && $round < $round_limit} {
 # The last round's results become the stage's own. A later round that
 # left routing markers, a worse worst miss or more slew misses than the
 # round before gives way to that round.
+proc worst_miss {misses} {
+  set worst 0.0
+  foreach check {setup hold} {
+    foreach miss [dict get $misses $check] {
+      set worst [expr {min($worst, [lindex $miss 3])}]
+    }
+  }
+  return $worst
+}
 set start_misses [read_misses $start_tag]
 set worse [expr {[worst_miss $misses] < [worst_miss $start_misses] || \
   [dict get $misses slew] > [dict get $start_misses slew]}]
