@@ -65,9 +65,9 @@ The three failed checks and their causes:
 
 * slack: ``setup/func/SS: -0.000564 ns (at least 0), in_valid to
   u_ingress_port/skid_copy[5]_reg/D; 3 of 24667 endpoints miss, by
-  0.001657 ns in all``. The ECO's second round left these. ebdb30f's ECO
-  allows one round more when a last round leaves only setup misses within
-  the 10 ps setup margin.
+  0.001657 ns in all``. The ECO's second round left these three
+  registers, ``skid_copy[5]``, ``[6]`` and ``[3]`` behind ``in_valid``, at
+  -0.56 to -0.53 ps. A third ECO round did not mend them (section 4).
 * crossings: ``other/fabric_rst_n: hreadyout_reg, hresp_reg,
   hrdata[*]_reg: matches no crossing``. The entry for the fabric reset's
   asynchronous assertion named three registers by top-level names that the
@@ -101,3 +101,28 @@ skew (release-9: 607.6 ps and 104.2 ps) and at FF with 294.6 to 360.7 ps
 and 66.1 ps. The scan chain check, the shift simulation of the hand-off
 netlists, BIST on the gate netlists, the reset-x simulation, the shift IR
 check, the views' SDC and the floorplan check pass.
+
+4. Third ECO Round (release-10b)
+================================
+
+ebdb30f let the ECO run one round beyond its two when the last round left
+only setup misses within the 10 ps setup margin. Run release-10b took a
+copy of release-10's ``rob_partition`` and ``rob_top`` folders at 00:07,
+after the top's finish, and ran ``make -k -j3 signoff`` on a clone at
+ebdb30f, pulled to 2cce72b and then cb86abe before its sign-off step. The
+content stamps reran the ECO of both levels. The partition's ECO found
+nothing to repair. The top's first two rounds gave byte-identical
+databases to release-10's, and the third round ran::
+
+    [INFO FLW-0065] 8_eco: 9 cells added, 4 removed, 43 resized or moved, 132 nets changed
+    [INFO FLW-0067] 8_eco_r3: 1 setup, 0 hold and 0 slew misses left
+    [WARNING FLW-0080] 8_eco_r3: 0 markers, worst miss -0.9 ps against -0.6 ps, 0 slew misses against 0, 8_eco_r2 taken instead
+
+The round mended the three ``skid_copy`` registers and left
+``port_data[150]`` at -0.93 ps, after routing every signal net again, so
+the stage took the second round and ``8_eco.odb`` was byte-identical to
+release-10's. The rule cost half an hour and changed nothing, and b0ce5a8
+reverts it. The open cause is the ingress port paths, which pass or miss
+setup at SS by about a picosecond after each reroute, with two tree-stage
+hold cells on the ``in_data`` paths and the input delay counted from a
+reference register's late clock.

@@ -38,9 +38,10 @@ of `fabric_rst_n`:
   flat clock tree check passes (SS 503.1 to 584.5 ps, skew 81.4 ps). Every
   other own check passes.
 
-The ECO of ebdb30f allows a third round where the second leaves only setup
-misses within the setup margin; no build at that commit has been signed
-off yet. Known weaknesses: the top's route stage is not repeatable across
+A third ECO round on release-10's routed top (run release-10b, ebdb30f)
+mended those three registers but left another ingress register at -0.9 ps,
+so the second round was kept and the rule was reverted
+(runs/release_10.rst section 4). Known weaknesses: the top's route stage is not repeatable across
 build folders (its mirroring follows the session's memory layout,
 runs/repeatability.rst section 7), and the ingress port paths pass or miss
 setup by a few picoseconds, so the result of a build depends on its route.
