@@ -125,7 +125,7 @@ release-9-top-release2   top       signoff +9.2     0.0      +4.7   0         0 
 release-10-partition     partition signoff +12.5    0.0      +5.0   0         0      4,330        754c1f8
 release-10-top           top       signoff -0.6     -1.7     +0.2   0         0      7,530        754c1f8
 release-10-checks        both      checks  +12.5    --       -1.9   --        --     --           754c1f8
-release-10b-eco          top       eco     -0.9     -0.9     +1.1   0         0      7,530        ebdb30f
+release-10b-eco          top       eco     -0.9     -0.9     +0.0   0         0      --           ebdb30f
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
