@@ -68,8 +68,10 @@ from an empty folder on a clean clone, with the hand-off views, the
 hand-off SDC and both simulations on the hand-off netlists
 (runs/release_9.rst). It is not signed off. Both levels read SIGNOFF PASS,
 also with `signoff run --release` after the make, but two of the project's
-own checks miss, as listed above. The
-integration notes give release-9's figures. Release-8 (runs/release_8.rst)
+own checks miss: flat func hold at FF (-2.1 ps on 14 ingress skid
+registers) and the flat clock tree at SS (607.6 ps, skew 104.2 ps). It also
+has the fabric reset fault of review case R23. The integration notes give
+release-9's figures. Release-8 (runs/release_8.rst)
 and release-7 (runs/release_7.rst) are not releases: their tops are not
 signed off.
 
