@@ -122,7 +122,13 @@ The round mended the three ``skid_copy`` registers and left
 ``port_data[150]`` at -0.93 ps, after routing every signal net again, so
 the stage took the second round and ``8_eco.odb`` was byte-identical to
 release-10's. The rule cost half an hour and changed nothing, and b0ce5a8
-reverts it. The open cause is the ingress port paths, which pass or miss
+reverts it. Release-10b's sign-off of the same layout, with the crossing
+entry of 2cce72b and the record of cb86abe, failed only the slack check::
+
+    SIGNOFF PASS rob_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rob_top (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+
+The open cause is the ingress port paths, which pass or miss
 setup at SS by about a picosecond after each reroute, with two tree-stage
 hold cells on the ``in_data`` paths and the input delay counted from a
 reference register's late clock.

@@ -29,8 +29,10 @@ of `fabric_rst_n`:
 * `rob_top`: SIGNOFF FAIL (27 checks passed). Setup misses at SS by
   0.6 ps on three ingress registers (TNS -1.7 ps), which the ECO's second
   round left, and stands in `signoff/pending` under `rob_top:slack`. The
-  crossing and record checks failed on two faults of the project's files
-  that are mended since (2cce72b, cb86abe; runs/release_10.rst section 2).
+  crossing and record checks failed on two faults of the project's files,
+  mended in 2cce72b and cb86abe, and pass on the same layout in run
+  release-10b, whose top fails only the slack check (runs/release_10.rst
+  sections 2 and 4).
   Hold passes at FF by 0.2 ps in every mode, the worst slew at SS is
   0.292 ns against 0.32 ns, and the static IR drop is 1.427% against 2.0%.
 * One of the project's own checks **misses**: flat timing at FF, func hold
