@@ -147,6 +147,15 @@ set hold_margin           13
 # 78 ps to spare at FF.
 set hold_setup_margin     30
 
+# Each ingress data and tag pin feeds its skid register straight and its
+# port register through an AO21. The skid register wants about 50 ps of
+# hold delay at FF, the port register little, but repair put the delay on
+# the pin's net for both and the route stage's top-up a second HB4xp67 on
+# the same net: in release-10, 250 pins carried two, and port_data[377]
+# had 1.6 ps of setup left at SS while its hold had 108 ps to spare at FF.
+# The pins are split ahead of the tree stage's hold repair (cts.tcl).
+set hold_split            {{in_data* in_tag*} {*skid_slice*_reg *skid_tag*_reg} HB4xp67}
+
 # Hold repair alone may use the kit's delay cells, which the platform bars.
 # One HB4xp67 mends a path that takes two or three buffers, so the arm's
 # end holds a third fewer cells.
@@ -200,10 +209,15 @@ set leaf_gate_cell        ICGx4
 
 # Input and output delays count from the reference register's early
 # arrival, so the ingress skid registers, clocked late, needed 60 to 94 ps
-# of hold delay at the west arm's end. Registers that the ingress ports
-# reach aim 25 ps ahead of the rest, which with the balance's half step
-# keeps them within the 47 ps that port registers may stand from the mean.
-set leaf_port_offsets     {{in_valid in_data* in_tag*} -25.0}
+# of hold delay at the west arm's end. Registers that the ingress data and
+# tag ports reach aim 25 ps ahead of the rest, which with the balance's
+# half step keeps them within the 47 ps that port registers may stand from
+# the mean. in_valid is not among them: it reaches its registers (the skid
+# copies, the beat count, skid_valid, port_valid, in_ready) through four
+# gates and a buffer tree, needs no hold delay, and its registers' own
+# paths had 147 ps to spare at SS. Aimed early with the data, the skid
+# copies missed setup by 0.6 ps at SS in release-10.
+set leaf_port_offsets     {{in_data* in_tag*} -25.0}
 
 # ==========================================================================
 # ECO on the routed database

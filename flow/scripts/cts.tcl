@@ -649,6 +649,87 @@ if {$unstitched == 0} {
 } else {
   utl::warn FLW 42 "$unstitched scan inputs are not stitched, shift paths get no hold repair"
 }
+# ==========================================================================
+# Port loads split by their need of hold delay
+# ==========================================================================
+# A port whose net feeds a register straight and logic beside it has two
+# needs: the register wants hold delay and the logic's path wants none.
+# Hold repair puts its delay on the first driver of a path, the port, and
+# on every load there that then misses hold, so a delay for the register
+# lands on the logic's path too and stays there through later repairs. A
+# level that sets hold_split {PORTS LOADS CELL} gives each port matching
+# PORTS two branches ahead of hold repair: a CELL for the register loads
+# matching LOADS, and the port buffer for the rest. Each repair then
+# delays only the branch that misses hold.
+proc split_hold_loads {} {
+  global block hold_split port_buffer vt_suffix
+  lassign $hold_split port_patterns load_patterns delay_cell
+  set delay_master [[ord::get_db] findMaster ${delay_cell}_ASAP7_75t_$vt_suffix]
+  set buffer_master [[ord::get_db] findMaster ${port_buffer}_ASAP7_75t_$vt_suffix]
+  if {$delay_master eq "NULL" || $buffer_master eq "NULL"} {
+    utl::error FLW 54 "hold_split: no cell $delay_cell or $port_buffer"
+  }
+  set split_ports 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $port_patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+        break
+      }
+    }
+    set net [$bterm getNet]
+    if {!$matched || $net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+    set registers {}
+    set others {}
+    foreach iterm [loads_of $net] {
+      set inst_name [[$iterm getInst] getName]
+      set is_register 0
+      foreach pattern $load_patterns {
+        if {[string match $pattern $inst_name] && [[$iterm getMTerm] getName] eq "D"} {
+          set is_register 1
+          break
+        }
+      }
+      if {$is_register} {
+        lappend registers $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {[llength $registers] == 0 || [llength $others] == 0} continue
+
+    regsub -all {[^A-Za-z0-9]+} $name _ label
+    set label [string trim $label _]
+    foreach {kind master loads} [list hold_split $delay_master $registers port_buffer $buffer_master $others] {
+      set inst [odb::dbInst_create $block $master ${kind}_$label]
+      set inner [odb::dbNet_create $block ${kind}_net_$label]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+      # Beside its first load, where the west arm's end has room
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr split_ports
+  }
+  if {$split_ports == 0} {
+    utl::error FLW 56 "hold_split: no port of $port_patterns feeds both $load_patterns and other loads"
+  }
+  utl::info FLW 55 "hold_split: $split_ports ports split into a $delay_cell branch and a $port_buffer branch"
+}
+
+if {[info exists hold_split]} {
+  split_hold_loads
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # The stitched chains need a hold buffer on about two thirds of the scan
 # inputs, more than the repair's default limit of 20% of the instances.
 if {[info exists hold_cells]} {
