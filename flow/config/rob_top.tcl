@@ -153,8 +153,11 @@ set hold_setup_margin     30
 # the pin's net for both and the route stage's top-up a second HB4xp67 on
 # the same net: in release-10, 250 pins carried two, and port_data[377]
 # had 1.6 ps of setup left at SS while its hold had 108 ps to spare at FF.
-# The pins are split ahead of the tree stage's hold repair (cts.tcl).
-set hold_split            {{in_data* in_tag*} {*skid_slice*_reg *skid_tag*_reg} HB4xp67}
+# The pins are split ahead of the tree stage's hold repair (cts.tcl), the
+# skid registers behind two HB4xp67. With one, trial t32 left 102 of the
+# 512 skid branches short at the tree stage together with their port
+# branches, and repair put the delay on the pin for both again.
+set hold_split            {{in_data* in_tag*} {*skid_slice*_reg *skid_tag*_reg} {HB4xp67 HB4xp67}}
 
 # Hold repair alone may use the kit's delay cells, which the platform bars.
 # One HB4xp67 mends a path that takes two or three buffers, so the arm's
@@ -217,7 +220,14 @@ set leaf_gate_cell        ICGx4
 # gates and a buffer tree, needs no hold delay, and its registers' own
 # paths had 147 ps to spare at SS. Aimed early with the data, the skid
 # copies missed setup by 0.6 ps at SS in release-10.
-set leaf_port_offsets     {{in_data* in_tag*} -25.0}
+#
+# out_ready has the longest budget outside (470 ps) and reaches the 80
+# read select and entry registers of the egress FIFO and the out_valid
+# copies through a buffer tree along the FIFO: +1.8 ps at SS in release-10
+# after the ECO. Their own paths had 97 ps to spare and the out_data
+# outputs 142 ps, and the out_valid copies stood 24 ps after the mean at
+# FF, so they aim 10 ps late and stay within the 47 ps.
+set leaf_port_offsets     {{in_data* in_tag*} -25.0 {out_ready} 10.0}
 
 # ==========================================================================
 # ECO on the routed database

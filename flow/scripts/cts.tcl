@@ -657,17 +657,22 @@ if {$unstitched == 0} {
 # Hold repair puts its delay on the first driver of a path, the port, and
 # on every load there that then misses hold, so a delay for the register
 # lands on the logic's path too and stays there through later repairs. A
-# level that sets hold_split {PORTS LOADS CELL} gives each port matching
-# PORTS two branches ahead of hold repair: a CELL for the register loads
-# matching LOADS, and the port buffer for the rest. Each repair then
-# delays only the branch that misses hold.
+# level that sets hold_split {PORTS LOADS CELLS} gives each port matching
+# PORTS two branches ahead of hold repair: the chain CELLS for the register
+# loads matching LOADS, and the port buffer for the rest. A repair then
+# delays only the branch that misses hold, as long as the chain leaves the
+# registers no short: where both branches miss, the delay goes on the port
+# again, ahead of both.
 proc split_hold_loads {} {
   global block hold_split port_buffer vt_suffix
-  lassign $hold_split port_patterns load_patterns delay_cell
-  set delay_master [[ord::get_db] findMaster ${delay_cell}_ASAP7_75t_$vt_suffix]
+  lassign $hold_split port_patterns load_patterns delay_cells
+  set delay_masters {}
+  foreach cell $delay_cells {
+    lappend delay_masters [[ord::get_db] findMaster ${cell}_ASAP7_75t_$vt_suffix]
+  }
   set buffer_master [[ord::get_db] findMaster ${port_buffer}_ASAP7_75t_$vt_suffix]
-  if {$delay_master eq "NULL" || $buffer_master eq "NULL"} {
-    utl::error FLW 54 "hold_split: no cell $delay_cell or $port_buffer"
+  if {"NULL" in $delay_masters || $buffer_master eq "NULL"} {
+    utl::error FLW 54 "hold_split: no cell among $delay_cells $port_buffer"
   }
   set split_ports 0
   foreach bterm [$block getBTerms] {
@@ -702,26 +707,36 @@ proc split_hold_loads {} {
 
     regsub -all {[^A-Za-z0-9]+} $name _ label
     set label [string trim $label _]
-    foreach {kind master loads} [list hold_split $delay_master $registers port_buffer $buffer_master $others] {
-      set inst [odb::dbInst_create $block $master ${kind}_$label]
-      set inner [odb::dbNet_create $block ${kind}_net_$label]
+    # Each branch stands beside its first load, where the west arm's end
+    # has room. The chain is built from the loads back to the port.
+    set loads $others
+    set steps [list port_buffer_$label $buffer_master]
+    for {set i [expr {[llength $delay_masters] - 1}]} {$i >= 0} {incr i -1} {
+      lappend steps hold_split_${label}_$i [lindex $delay_masters $i]
+    }
+    foreach {inst_name master} $steps {
+      if {[string match hold_split* $inst_name] && ![string match hold_split* [[[lindex $loads 0] getInst] getName]]} {
+        set loads $registers
+      }
+      set inst [odb::dbInst_create $block $master $inst_name]
+      set inner [odb::dbNet_create $block ${inst_name}_out]
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
       foreach iterm $loads {
         $iterm disconnect
         $iterm connect $inner
       }
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $inner
-      # Beside its first load, where the west arm's end has room
-      lassign [[[lindex $loads 0] getInst] getLocation] x y
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      set loads [list [$inst findITerm A]]
     }
     incr split_ports
   }
   if {$split_ports == 0} {
     utl::error FLW 56 "hold_split: no port of $port_patterns feeds both $load_patterns and other loads"
   }
-  utl::info FLW 55 "hold_split: $split_ports ports split into a $delay_cell branch and a $port_buffer branch"
+  utl::info FLW 55 "hold_split: $split_ports ports split into a branch of $delay_cells and one of $port_buffer"
 }
 
 if {[info exists hold_split]} {
