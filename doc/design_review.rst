@@ -172,13 +172,14 @@ R20  With the south partitions mirrored   high     The south copies are placed R
 R21  Input delays count from the          high     The top's register tree is balanced  Global routing of the top,
      reference register's early clock              leaf by leaf in place of the tree    no overflow
      arrival, and a capture register               builder's delay buffers, the         (runs/backend_top_5.rst),
-     takes its late one. With 5% derates           registers that the ingress ports     and hold in every mode at
-     on a clock path of about 500 ps, the          reach are clocked 25 ps ahead of     both corners in the
-     ingress skid registers needed 60 to           the mean, and hold repair may use    sign-off run
-     94 ps of hold delay on each of 512            the HB delay cells.
-     data bits, and their buffers
-     overflowed global routing at the
-     west arm's end 2,375 times.
+     takes its late one. With 5% derates           registers that the ingress data and  and hold in every mode at
+     on a clock path of about 500 ps, the          tag ports reach are clocked 25 ps    both corners in the
+     ingress skid registers needed 60 to           ahead of the mean, hold repair may   sign-off run
+     94 ps of hold delay on each of 512            use the HB delay cells, and each
+     data bits, and their buffers                  ingress data pin is split before
+     overflowed global routing at the              hold repair into two HB4xp67 to its
+     west arm's end 2,375 times.                   skid register and a BUFx4 to its
+                                                   port register's gate.
 R22  A host access to the descriptor or   low      `ahb_slave` decodes a table access   ``+test=test_mode_tables``,
      schedule table while ``test_mode``            while ``test_mode`` is high as an    an extra bench run (runs
      is high is never granted, so by the           error in the fabric domain and       with the coverage and

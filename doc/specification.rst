@@ -619,11 +619,21 @@ The top's register tree is balanced leaf by leaf once the tree builder has
 run. Its delay buffers are removed, and each node of the tree takes whole
 BUFx4 steps of about 28 ps at SS until the mean arrival of every leaf is
 within half a step of the latest leaf's. The registers that the ingress
-ports reach aim 25 ps ahead of the rest. Input delays count from the
-reference register's early arrival and a capture register takes its late
-one, so a late ingress register needs hold delay on every one of its 530
-ports (R21). Port registers must stand within 5% of the period (47 ps) of
-the mean.
+data and tag ports reach aim 25 ps ahead of the rest. Input delays count
+from the reference register's early arrival and a capture register takes
+its late one, so a late ingress register needs hold delay on every one of
+its 530 ports (R21). The registers that ``in_valid`` reaches through its
+gates aim at the mean, and those that ``out_ready`` reaches 10 ps after
+it, since their input paths are the longest and their own paths have time
+to spare. Port registers must stand within 5% of the period (47 ps) of the
+mean.
+
+Each ingress data pin feeds its skid register straight and its port
+register through a gate. Before hold repair the pin is given two branches:
+two HB4xp67 delay cells to the skid register, which needs about 50 ps of
+hold delay at FF, and a BUFx4 to the port register's gate. Hold repair then
+adds delay only to the branch that misses, and the port register's setup
+path carries none of the skid register's delay.
 
 In test mode the same muxes select the shift clocks, and the tree carries
 ``shift_clk<p>`` to partition ``p`` and ``shift_clk0`` to the top. The skew
