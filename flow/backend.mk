@@ -7,7 +7,7 @@
 # back-end scripts are stage scripts of their own, so that a change to one
 # of them reruns its own stage and not the floorplan.
 backend_scripts := $(addprefix $(FLOW_DIR)/scripts/,cts.tcl clock_trunk.tcl clock_balance.tcl test_hold.tcl route.tcl \
-                     eco.tcl eco_timing.tcl finish.tcl views.tcl corners.tcl)
+                     eco.tcl eco_timing.tcl mend.tcl finish.tcl views.tcl corners.tcl)
 stage_scripts   += $(backend_scripts)
 backend_common   = $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/config/$(1).tcl constraints/$(1).sdc
 
@@ -22,8 +22,9 @@ CTS_SOURCE ?= 4_place
 
 CORNER_VIEWS := slow fast typical
 
-# The ECO stage times each mode and corner in a session of its own.
-eco_scripts := $(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_timing.tcl)
+# The ECO and mend stages time each mode and corner in a session of its own.
+eco_scripts  := $(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_timing.tcl)
+mend_scripts := $(addprefix $(FLOW_DIR)/scripts/,mend.tcl eco_timing.tcl)
 
 # The top reads the routed partition's views and layout.
 backend_blocks_rob_partition :=
@@ -61,17 +62,26 @@ $$($(1)_dir)/8_eco.stamp: $$($(1)_dir)/7_route.odb force
 $$($(1)_dir)/8_eco.odb: $$($(1)_dir)/8_eco.stamp
 	$$($(1)_env) $$(OPENROAD_RUN) -log $$($(1)_dir)/8_eco.log $$(FLOW_DIR)/scripts/eco.tcl
 
+# Delay cells for the hold misses that the ECO leaves, with only their
+# nets routed again; passed on unchanged when there is no such miss
+$$($(1)_dir)/8_mend.stamp: $$($(1)_dir)/8_eco.odb force
+	$$(call write_stamp,$$($(1)_dir)/8_eco.odb $$(mend_scripts) $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT))
+
+$$($(1)_dir)/8_mend.odb: $$($(1)_dir)/8_mend.stamp
+	$$($(1)_env) $$(OPENROAD_RUN) -log $$($(1)_dir)/8_mend.log $$(FLOW_DIR)/scripts/mend.tcl
+
 # Fill, final database, netlist, parasitics and GDS
-$$($(1)_dir)/final.stamp: $$($(1)_dir)/8_eco.odb force
-	$$(call write_stamp,$$($(1)_dir)/8_eco.odb $$(FLOW_DIR)/scripts/finish.tcl $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT))
+$$($(1)_dir)/final.stamp: $$($(1)_dir)/8_mend.odb force
+	$$(call write_stamp,$$($(1)_dir)/8_mend.odb $$(FLOW_DIR)/scripts/finish.tcl $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT))
 
 $$($(1)_dir)/final.odb $$($(1)_dir)/final.def $$($(1)_dir)/final.v $$($(1)_dir)/final.spef $$($(1)_dir)/final.gds &: $$($(1)_dir)/final.stamp
 	$$($(1)_env) $$(OPENROAD_RUN) -log $$($(1)_dir)/final.log $$(FLOW_DIR)/scripts/finish.tcl
 
-.PHONY: cts-$(1) route-$(1) eco-$(1) finish-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) mend-$(1) finish-$(1)
 cts-$(1):    $$($(1)_dir)/6_cts.odb
 route-$(1):  $$($(1)_dir)/7_route.odb
 eco-$(1):    $$($(1)_dir)/8_eco.odb
+mend-$(1):   $$($(1)_dir)/8_mend.odb
 finish-$(1): $$($(1)_dir)/final.gds
 endef
 

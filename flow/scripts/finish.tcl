@@ -9,12 +9,12 @@ source [file dirname [info script]]/corners.tcl
 # ECO acceptance
 # ==========================================================================
 
-# The ECO's database is taken only if it leaves no miss worse than it
-# found, no more slew misses and no routing marker. Repair buffers that
-# legalization moved far from their nets once left the top 1.75 ns short
-# of setup, and a trial's second route of the top stopped at 4 shorts on a
-# partition pin. The ECO timed its result after writing its database, so
-# older tables are not its own.
+# The database of the ECO and its mend is taken only if it leaves no miss
+# worse than the ECO found, no more slew misses and no routing marker.
+# Repair buffers that legalization moved far from their nets once left the
+# top 1.75 ns short of setup, and a trial's second route of the top stopped
+# at 4 shorts on a partition pin. The mend stage writes its own tables and
+# marker count, also where it passes a database on.
 proc eco_misses {tag} {
   global build_dir eco_modes corners
   set worst 0.0
@@ -38,29 +38,20 @@ proc eco_misses {tag} {
   return [list $worst $slews]
 }
 
-set database 8_eco
-set eco_mtime [file mtime $build_dir/8_eco.odb]
-set own_tables 0
-foreach table [glob -nocomplain $build_dir/8_eco_{func,shift,capture}_{slow,fast}.tsv] {
-  if {[file mtime $table] >= $eco_mtime} {
-    incr own_tables
-  }
+set database 8_mend
+lassign [eco_misses 8_eco_start] start_worst start_slews
+lassign [eco_misses 8_mend] end_worst end_slews
+set marker_file [open $build_dir/8_mend_markers.txt]
+set markers [string trim [read $marker_file]]
+close $marker_file
+if {![string is integer -strict $markers]} {
+  utl::error FLW 92 "8_mend_markers.txt: unread count '$markers'"
 }
-if {$own_tables > 0} {
-  lassign [eco_misses 8_eco_start] start_worst start_slews
-  lassign [eco_misses 8_eco] end_worst end_slews
-  set marker_file [open $build_dir/8_eco_markers.txt]
-  set markers [string trim [read $marker_file]]
-  close $marker_file
-  if {![string is integer -strict $markers]} {
-    utl::error FLW 92 "8_eco_markers.txt: unread count '$markers'"
-  }
-  if {$end_worst < $start_worst || $end_slews > $start_slews || $markers > 0} {
-    set database 7_route
-  }
-  utl::info FLW 91 [format "ECO: worst miss %.1f to %.1f ps, slew misses %d to %d, %d markers, %s.odb taken" \
-    $start_worst $end_worst $start_slews $end_slews $markers $database]
+if {$end_worst < $start_worst || $end_slews > $start_slews || $markers > 0} {
+  set database 7_route
 }
+utl::info FLW 91 [format "ECO and mend: worst miss %.1f to %.1f ps, slew misses %d to %d, %d markers, %s.odb taken" \
+  $start_worst $end_worst $start_slews $end_slews $markers $database]
 read_db $build_dir/$database.odb
 set ::clock_tree_built 1
 load_constraints
