@@ -126,6 +126,12 @@ release-10-partition     partition signoff +12.5    0.0      +5.0   0         0 
 release-10-top           top       signoff -0.6     -1.7     +0.2   0         0      7,530        754c1f8
 release-10-checks        both      checks  +12.5    --       -1.9   --        --     --           754c1f8
 release-10b-eco          top       eco     -0.9     -0.9     +0.0   0         0      --           ebdb30f
+t32-top                  top       cts     --       --       --     --        --     7,386        edcf497, release-10 scan, stopped
+t33-top                  top       eco     +21.2    0.0      +4.5   0         0      --           96f5c6a, release-10 scan, 2 slew
+release-11-partition     partition signoff +12.5    0.0      +5.0   0         0      4,330        96f5c6a
+release-11-top-1         top       signoff +6.5     0.0      +0.8   0         0      7,593        96f5c6a, routed db, 35 slew
+release-11-checks-1      both      checks  --       --       --     --        --     --           96f5c6a
+mend-test-1              top       mend    +12.8    0.0      +1.0   --        0      --           4d4fbbb on release-11's ECO
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -149,6 +155,9 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_11` (the eleventh release build, the ingress port paths
+  given slack at their cause, and the mend stage for the ECO's last hold
+  misses)
 * :doc:`release_10` (the tenth release build, the fabric reset asserted at
   the pin's fall, the top's setup miss of 0.6 ps that the ECO's second
   round left, and the crossing and record entries that followed)
