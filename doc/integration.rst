@@ -14,19 +14,18 @@ the ingress stream on the west edge, basis extension takes the egress stream
 on the east edge, the AHB-Lite fabric connects on the north edge and the test
 pins lie on the south edge. Ports, registers and behaviour are given in the
 Beaminster-ROB Interface document. A figure below is measured where the run
-that gave it is named, and planned otherwise. Figures come from the ninth
-release build (run release-9, Release 1.3), which was built at commit
-10a1c80 from an empty folder, unless another build is named.
+that gave it is named, and planned otherwise.
 
-Release-9 is not signed off. Both levels read SIGNOFF PASS, but two of the
-project's own checks miss on this build. Release-9 predates the fabric reset
-that is asserted at the fall of ``fabric_rst_n`` (section 2); the first
-build with it, release-10, is not signed off either, and its figures are
-given in its run record. The flat timing of the functional mode at FF has a hold
-slack of -2.1 ps on 14 endpoints, the ingress skid registers behind the
-``in_data`` ports (for example ``in_data[219]`` into
-``u_ingress_port/g_skid_slice[3].skid_slice[27]_reg``), and the flat clock
-tree check misses its limits at SS (section 1.1).
+The block is signed off at commit 84f614c by the twelfth release build
+(run release-12, Release 1.4): one ``make signoff`` from an empty folder
+on a clean clone, in which both levels read SIGNOFF PASS in every mode and
+every one of the project's own checks passes. It is the first signed-off
+build with the fabric reset asserted at the fall of ``fabric_rst_n``
+(section 2). Figures come from release-12 where the run is named so;
+figures that name release-9 (Release 1.3, commit 10a1c80) were measured
+on that build and not again on release-12. Release-12 has the same
+floorplan and pins; its constraints differ only in the fabric reset's
+path (section 2), and its clock tree in the aims of section 1.1.
 
 1. Clocks
 =========

@@ -132,6 +132,9 @@ release-11-partition     partition signoff +12.5    0.0      +5.0   0         0 
 release-11-top-1         top       signoff +6.5     0.0      +0.8   0         0      7,593        96f5c6a, routed db, 35 slew
 release-11-checks-1      both      checks  --       --       --     --        --     --           96f5c6a
 mend-test-1              top       mend    +12.8    0.0      +1.0   --        0      --           4d4fbbb on release-11's ECO
+release-12-partition     partition signoff +12.5    0.0      +5.0   0         0      4,330        84f614c
+release-12-top           top       signoff +12.8    0.0      +1.0   0         0      7,597        84f614c
+release-12-checks        both      checks  +12.5    --       +2.4   --        --     --           84f614c
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -155,6 +158,8 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_12` (the twelfth release build, SIGNOFF PASS at both
+  levels with the fabric reset mend and the mend stage)
 * :doc:`release_11` (the eleventh release build, the ingress port paths
   given slack at their cause, and the mend stage for the ECO's last hold
   misses)

@@ -109,3 +109,15 @@ partition's new mend stage (nothing to mend), its finish, views and
 sign-off. The partition's finish writes a new GDS with the time in its
 header, and the GDS is an input of every top stage, so the top was built
 again from its clock tree stage.
+
+5. End of the Carried-On Run
+============================
+
+The carried-on run's log was last read at 07:10, while its top was in its
+last stages. Its build folder and log were no longer on the machine when
+work resumed, so its end and its verdicts were never read. It is not a
+finished run, and no figure of it is given anywhere. Release-11's first
+run (section 3) is its last finished one, and it was built at 96f5c6a,
+without the mend stage. The next release build, release-12, is one
+``make signoff`` from an empty folder at a commit that holds the mend
+stage (:doc:`release_12`).

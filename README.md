@@ -11,7 +11,7 @@ descriptor table in `fakeram7_256x32` and the digit schedule in
 
 ![Routed top](runs/rob_top_final.png)
 
-The routed top of the tenth release build (release-10) is shown above
+The routed top of the twelfth release build (release-12) is shown above
 without its M8 and M9 straps (`scripts/top_picture.py`): the four
 partitions in a 2 x 2 array, the spine with the tables, hub and egress FIFO
 between them, and the west and east arms to the ingress and egress pins,
@@ -19,50 +19,44 @@ under the M7 straps.
 
 ## Status
 
-The design is **not signed off**. The current build is release-10, one
-`make signoff` from an empty folder on a clean clone at 754c1f8
-(runs/release_10.rst), the first with the fabric reset asserted at the fall
-of `fabric_rst_n`:
+The design is **signed off** at commit 84f614c by run release-12: one
+`make signoff` from an empty folder on a clean clone, which ended with
+exit 0 (runs/release_12.rst). It is the first signed-off build with the
+fabric reset asserted at the fall of `fabric_rst_n` (review case R23) and
+with the mend stage.
 
-* `rob_partition`: SIGNOFF PASS (29 checks passed, 5 not applicable),
-  with the same layout as release-3 to release-9.
-* `rob_top`: SIGNOFF FAIL (27 checks passed). Setup misses at SS by
-  0.6 ps on three ingress registers (TNS -1.7 ps), which the ECO's second
-  round left, and stands in `signoff/pending` under `rob_top:slack`. The
-  crossing and record checks failed on two faults of the project's files,
-  mended in 2cce72b and cb86abe, and pass on the same layout in run
-  release-10b, whose top fails only the slack check (runs/release_10.rst
-  sections 2 and 4).
-  Hold passes at FF by 0.2 ps in every mode, the worst slew at SS is
-  0.292 ns against 0.32 ns, and the static IR drop is 1.427% against 2.0%.
-* One of the project's own checks **misses**: flat timing at FF, func hold
-  -1.9 ps on one ingress skid register, listed under `flat_timing`. The
-  flat clock tree check passes (SS 503.1 to 584.5 ps, skew 81.4 ps). Every
-  other own check passes.
+* `rob_partition`: SIGNOFF PASS (29 checks passed, 5 not applicable).
+* `rob_top`: SIGNOFF PASS (30 checks passed, 4 not applicable), in every
+  mode: setup +12.8 ps at SS, hold +1.0 ps at FF, worst slew 0.3023 ns at
+  SS against 0.32 ns, static IR drop 1.427% against 2.0%.
+* Every one of the project's own checks passes, flat timing (func hold
+  +2.4 ps at FF) and the flat clock tree (SS 500.5 to 594.3 ps, skew
+  93.7 ps) among them.
+* `signoff/pending` lists nothing.
 
-A third ECO round on release-10's routed top (run release-10b, ebdb30f)
-mended those three registers but left another ingress register at -0.9 ps,
-so the second round was kept and the rule was reverted
-(runs/release_10.rst section 4). Known weaknesses: the top's route stage is not repeatable across
-build folders (its mirroring follows the session's memory layout,
-runs/repeatability.rst section 7), and the ingress port paths pass or miss
-setup by a few picoseconds, so the result of a build depends on its route.
-The flat hold miss comes from the ingress port's input delay counting from
-a register inside a partition whose early clock in the flat netlist is
-earlier than the skid registers' late clock (runs/release_7.rst section 6).
-The crossing check takes the fabric reset's assertion into the AHB slave
-and the bridge's fabric half on its written reason, without verifying
-it. The bench has no gate delays, so it cannot reach a fall in the last
-1 ns before a `fabric_clk` edge, which may act one edge later, and for
-`CONTROL` it cannot tell a cut write performed from one dropped. The
-reference model cannot show the raised-count case of the slot check (it
-passes there before and after the mend, because the model releases a slot
-at its last limb), and the slot lifecycle models give each digit one limb
-count.
+Known weaknesses: each ECO round routes every signal net again, which
+moves slack on untouched paths by tenths of a picosecond, so a build's top
+margin depends on its route; the mend stage closes only hold misses, and
+passes a database with a setup or slew miss on unchanged. The top's route
+stage is not repeatable across build folders whose paths differ in length
+(its mirroring follows the session's memory layout,
+runs/repeatability.rst section 7). The partition's GDS carries the time in
+its header, so a rebuild of the partition in a used folder reruns every
+top stage. The crossing check takes the fabric reset's assertion into the
+AHB slave and the bridge's fabric half on its written reason, without
+verifying it. The bench has no gate delays, so it cannot reach a fall in
+the last 1 ns before a `fabric_clk` edge, which may act one edge later,
+and for `CONTROL` it cannot tell a cut write performed from one dropped.
+The reference model cannot show the raised-count case of the slot check
+(it passes there before and after the mend, because the model releases a
+slot at its last limb), and the slot lifecycle models give each digit one
+limb count.
 
 ## Releases
 
-Release-10 (754c1f8, runs/release_10.rst) is not a release: its top is not
+Release 1.4 is commit 84f614c, built by run release-12 and signed off at
+both levels (runs/release_12.rst). Release-11 (runs/release_11.rst) and
+release-10 (runs/release_10.rst) are not releases: their tops are not
 signed off.
 
 Release 1.3 is commit 10a1c80, built by run release-9: one `make signoff`
@@ -72,8 +66,7 @@ hand-off SDC and both simulations on the hand-off netlists
 also with `signoff run --release` after the make, but two of the project's
 own checks miss: flat func hold at FF (-2.1 ps on 14 ingress skid
 registers) and the flat clock tree at SS (607.6 ps, skew 104.2 ps). It also
-has the fabric reset fault of review case R23. The integration notes give
-release-9's figures. Release-8 (runs/release_8.rst)
+has the fabric reset fault of review case R23. Release-8 (runs/release_8.rst)
 and release-7 (runs/release_7.rst) are not releases: their tops are not
 signed off.
 
@@ -103,18 +96,18 @@ the changes listed in the following table, each with its reason.
 | The fabric domain's reset is asserted at the fall of `fabric_rst_n` (the pin ANDed with its synchronized copy in `reset_sync`) and released through the synchronizer (review case R23) | The slave took write data and raised a bridge request for two cycles after the fall, so a write cut by a fabric reset could be performed with data driven by the master in reset |
 
 The outlines are listed in the following table, with the utilization of
-the release-10 layouts (own checks of release-10).
+the release-12 layouts (own checks of release-12).
 
 | Level | Die width (um) | Die height (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|
-| `rob_top` | 301.968 | 251.64 | 75,987 | 31.7% of the free area |
+| `rob_top` | 301.968 | 251.64 | 75,987 | 32.0% of the free area |
 | `rob_partition` | 111.51 | 111.51 | 12,434.5 | 55.3% of the core |
 
 ## Targets and results
 
-Every figure below comes from run release-10 (754c1f8,
-runs/release_10.rst): the sign-off runs release-10-partition and
-release-10-top, and the project's own checks of the same build. Runs are described in [runs/](runs/index.rst).
+Every figure below comes from run release-12 (84f614c,
+runs/release_12.rst): the sign-off runs release-12-partition and
+release-12-top, and the project's own checks of the same build. Runs are described in [runs/](runs/index.rst).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -126,15 +119,15 @@ release-10-top, and the project's own checks of the same build. Runs are describ
 | Coverage, top (lines, branches) | 90%, 90% | 98.1%, 97.9% |
 | Coverage, partition (lines, branches) | 90%, 90% | 100%, 100% |
 | Partition size | about 22,000 instances | 20,373 at synthesis, 23,011 placed |
-| Top size of its own | 28,000 at synthesis at most | 26,011 at synthesis, 41,910 placed |
+| Top size of its own | 28,000 at synthesis at most | 26,011 at synthesis, 42,577 placed |
 | Partition setup and hold, every mode, SS and FF | 0 ps or better | setup +12.5 ps (SS), hold +5.0 ps (FF) |
-| Top setup and hold, every mode, SS and FF | 0 ps or better | setup **-0.6 ps** (SS, three ingress registers, worst `in_valid` into `u_ingress_port/skid_copy[5]_reg`), hold +0.2 ps (FF, shift and capture) |
+| Top setup and hold, every mode, SS and FF | 0 ps or better | setup +12.8 ps (SS, `descriptor_data[10]_reg` into `u_ingress_distribute/port_stall[5]_reg`), hold +1.0 ps (FF, func, `u_partition2/out_data[277]` into `u_egress_merge/merge_low_data[277]_reg`) |
 | Port budgets in the constraints | the specification's, half the period where none is given | partition and top pass |
-| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top passes, worst slew 0.292 ns at SS (`u_egress_port/_0984_/Y`) against 0.32 ns |
-| Port register skew | 5% of the period (47 ps) | top 35.3 ps at SS, partition 11.6 ps |
+| Slew, capacitance, fanout | Liberty's and the constraints' limits | partition passes; top passes, worst slew 0.3023 ns at SS (`u_egress_fifo/place3301/A`) against 0.32 ns |
+| Port register skew | 5% of the period (47 ps) | top 36.4 ps at SS, partition 11.6 ps |
 | Routing, LVS, parasitics | no overflow, no DRC marker, no open | partition and top pass |
-| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 503.1 to 584.5 ps, skew 81.4 ps; FF: 294.6 to 360.7 ps, skew 66.1 ps |
-| SLVT share | 25% of cells at most | 0% SLVT, 6.1% LVT of 133,954 cells |
+| Insertion delay and skew, flat | 600 ps, 100 ps | SS: 500.5 to 594.3 ps, skew 93.7 ps; FF: 292.2 to 370.7 ps, skew 78.5 ps |
+| SLVT share | 25% of cells at most | 0% SLVT, 6.0% LVT of 134,621 cells |
 | Scan chains | 48, balanced within 5% | 48 chains of 849 to 851 flops with 48 lockup latches, shift simulation of 979 shifts with no failure |
 | Static IR drop, workload | 0.4% partition, 2.0% top | partition 0.258% at 23.9 mW; top 1.427% (VSS) at 128.9 mW, from one 50 um bump array shared by both rails |
 | Static IR drop, 1.25 times shift power | 0.5% partition, 2.5% top | partition 0.238%; top 1.139% (VSS), 1.089% (VDD) |
@@ -142,7 +135,7 @@ release-10-top, and the project's own checks of the same build. Runs are describ
 | Floorplan: pin sides, channels, utilization | pins on their edges, plain channels 12 um at most | pass at both levels; 0 of 1,252 top pins off their edge, no plain channel (every gap holds top logic) |
 | Equivalence, RTL match, gate simulation | proved, passes | partition and top pass |
 | BIST of all 34 macros on the final netlist | passes | passes in 2,574 core cycles, and a stuck bit in one bank is reported |
-| Flat timing across the hierarchy | 0 ps or better | func: setup +12.5 ps (SS), hold **-1.9 ps** (FF, one ingress skid register); shift and capture: hold +5.4 ps (FF) |
+| Flat timing across the hierarchy | 0 ps or better | func: setup +12.5 ps (SS), hold +2.4 ps (FF); shift and capture: hold +3.5 ps (FF) |
 
 The partition's power and its share of the top's come from the traffic of
 its own bench (`tb/partition_tb.sv`), which is the bench that counts at a
