@@ -21,11 +21,7 @@ The block is signed off at commit 84f614c by the twelfth release build
 on a clean clone, in which both levels read SIGNOFF PASS in every mode and
 every one of the project's own checks passes. It is the first signed-off
 build with the fabric reset asserted at the fall of ``fabric_rst_n``
-(section 2). Figures come from release-12 where the run is named so;
-figures that name release-9 (Release 1.3, commit 10a1c80) were measured
-on that build and not again on release-12. Release-12 has the same
-floorplan and pins; its constraints differ only in the fabric reset's
-path (section 2), and its clock tree in the aims of section 1.1.
+(section 2). Every measured figure below comes from release-12.
 
 1. Clocks
 =========
@@ -56,46 +52,50 @@ within 100 ps of the others.
 1.1 Core clock insertion
 ------------------------
 
-The insertion of ``core_clk`` was measured on release-9 in the hand-off view
-sessions, one for each corner. The pin is driven by a BUFx4, as in the
-constraints, and every figure counts from the input of the port buffer
-behind the pin and lies midway between the early and late arrival with the
-5% derates, as the sign-off takes the mean.
-The figures are listed in the following table, in ps.
+The insertion of ``core_clk`` is listed below as release-12-top's
+sign-off reads it, one session for each corner. The pin is driven by a
+BUFx4, as in the constraints, and every figure counts from the pin and is
+the mean of the early and late arrival at a register's clock pin with the
+5% derates, as the sign-off takes it. The figures are listed in the
+following table, in ps, each group as its lowest to highest register and,
+in brackets, its average.
 
-======= ================ ================ ================ ================
-Corner  Mean of the top  Ingress port     Egress port      Partition
-        registers        registers        registers        ``clk`` pins
-======= ================ ================ ================ ================
-SS      525.3            492.3 to 529.6   522.4 to 544.1   209.2 to 232.7
-TT      392.8            368.5 to 396.0   391.0 to 411.3   159.4 to 179.9
-FF      316.7            296.1 to 319.3   315.6 to 334.5   130.3 to 148.9
-======= ================ ================ ================ ================
+======= ============== ==================== ================== ====================
+Corner  Mean of the    Ingress data         ``in_valid``       Egress port
+        11,002 top     registers (1,040)    registers (32)     registers (537)
+        sinks
+======= ============== ==================== ================== ====================
+SS      522.5          486.6 to 519.4       517.5 to 533.0     517.0 to 559.0
+                       (498.7)              (524.7)            (532.0)
+TT      391.1          366.0 to 388.9       386.9 to 401.6     389.0 to 426.4
+                       (374.6)              (393.8)            (400.2)
+FF      315.7          293.4 to 314.1       312.0 to 326.1     315.1 to 349.3
+                       (303.3)              (318.7)            (324.2)
+======= ============== ==================== ================== ====================
 
 The port budgets of section 3 count from the mean of the top's registers.
 The NTT and basis-extension units therefore balance their own interface
-registers to 525.3 ps at SS and 316.7 ps at FF after the ``core_clk`` pin of
-each block. The tree aims the 1,062 registers that the ingress inputs reach
-(port and skid registers) 25 ps ahead of the rest, and at SS they stand
-23.7 ps ahead of the mean on average. The 529 egress registers stand up to
-18.8 ps after it.
+registers to 522.5 ps at SS and 315.7 ps at FF after the ``core_clk`` pin of
+each block. The tree aims the port and skid registers that ``in_data`` and
+``in_tag`` reach 25 ps ahead of the rest, and at SS they stand 23.8 ps
+ahead of the mean on average. The registers that ``in_valid`` reaches are
+aimed at the mean, and those of the egress FIFO that ``out_ready`` reaches
+10 ps after it. The egress port registers stand 9.4 ps after the mean on
+average at SS, and up to 36.5 ps after it.
 
-Inside a partition the clock takes a further 299.1 ps at SS from its ``clk``
-pin to the mean of its sinks. The flat clock tree check of the same build
-reads the latest arrival at the 40,678 flop and 66 macro clock pins as 503.4
-to 607.6 ps at SS, a skew of 104.2 ps. The block therefore misses both the
-600 ps insertion limit and the 100 ps skew limit of the specification, by
-7.6 ps and 4.2 ps. The earliest sinks are bank clock pins of
-``u_partition3`` and the latest are the top's egress merge registers
-(``u_egress_merge/merge_high_data[395]_reg``). The top's own sinks arrive
-526.2 to 607.6 ps, and the partitions' sinks 503.4 ps (``u_partition3``) to
-565.7 ps (``u_partition0``). At FF the same check reads 294.9 to 370.0 ps,
-a skew of 75.1 ps, which passes.
+The flat clock tree check of the same build reads the latest arrival at
+the 40,678 flop and 66 macro clock pins as 500.5 to 594.3 ps at SS, a skew
+of 93.7 ps, within the specification's limits of 600 ps and 100 ps. The
+earliest sinks are bank clock pins of ``u_partition3`` and the latest is
+``u_egress_port/valid_copy[6]_reg``. The top's own sinks arrive 518.2 to
+594.3 ps, and the partitions' sinks 500.5 ps (``u_partition3``) to
+566.6 ps (``u_partition0``). At FF the same check reads 292.2 to 370.7 ps,
+a skew of 78.5 ps.
 
 The Liberty views of the top give the insertion as clock tree paths without
-derate. In the views of release-9, at SS the maximum is 572.7 ps on the
-rising edge and 623.8 ps on the falling edge. The minimum on the rising
-edge, 202.0 ps at SS, 154.7 ps at TT and 126.8 ps at FF, stops at the
+derate. In the views of release-12, at SS the maximum is 560.0 ps on the
+rising edge and 627.2 ps on the falling edge. The minimum on the rising
+edge, 199.4 ps at SS, 152.0 ps at TT and 124.4 ps at FF, stops at the
 partitions' ``clk`` pins and leaves out the partitions' own trees, so it is
 not the earliest sink of the block.
 
@@ -149,7 +149,7 @@ programs the descriptor and schedule tables and sets ``CONTROL.ENABLE``, and
 Every input is captured by a register beside its pin, and every output is
 driven by one, with no combinational path through the block. The pins lie on
 the edges and layers listed in the following table, as read from the top's
-final layout of release-9. Positions are measured along the edge from the
+final layout of release-12. Positions are measured along the edge from the
 die's lower left corner, and every signal pin is 0.24 um deep.
 
 ====== ===== ============= =================== ===============================
@@ -344,8 +344,8 @@ reaches the top's first flop at the next rising edge of ``shift_clk0``.
 The constraints of shift and capture differ only in ``scan_en``, so the
 timing of every pin in the following table holds in both modes. Each delay
 counts from the mean arrival of the reference clock at the registers. For
-``shift_clk0`` that arrival, counted from ``test_clk``, was 793.7 ps at SS,
-574.0 ps at TT and 450.3 ps at FF in release-9-top.
+``shift_clk0`` that arrival, counted from ``test_clk``, was 781.4 ps at SS,
+565.6 ps at TT and 444.1 ps at FF in release-12-top.
 
 ================================ ============================= =================================
 Pin                              Reference                     Timing in shift and capture
@@ -381,15 +381,15 @@ arrives about 0.6 ns after the phase leaves the divider.
 ``scan_en`` changes only while ``test_clk`` is stopped, at least 10 ns
 before ``test_clk`` restarts. It is held by case analysis in every mode, so
 the constraints do not time its change between shift and capture. In the
-final layout of release-9, ``scan_en`` reaches the last of its 41,072 scan
-enable pins 3.03 ns after the pin at SS and the first 44.7 ps after it
+final layout of release-12, ``scan_en`` reaches the last of its 41,072 scan
+enable pins 2.85 ns after the pin at SS and the first 90.1 ps after it
 (``scripts/report_scan_en.tcl``), so the 10 ns covers it.
 
 6.4 Scan chains
 ---------------
 
 Chain ``c`` runs through the elements listed in the following table, in
-shift order. The lengths are those of the chain records of the release-9
+shift order. The lengths are those of the chain records of the release-12
 build (``5_scan_chains.tsv`` of both levels).
 
 ===== ========================================= ======================= ===============
@@ -445,7 +445,7 @@ The test is run as follows.
    ENABLE.
 
 A core reset during the test ends it, and ``BIST_DONE`` then reads 0. The
-results of the BIST simulation on the hand-off netlists of release-9
+results of the BIST simulation on the hand-off netlists of release-12
 (``make views-bist-sim``) are listed in the following table.
 
 ============================== ============ ============ =============
@@ -501,17 +501,17 @@ Item                        Value           Limit         Run
 =========================== =============== ============= =====================
 Die                         301.968 x       --            --
                             251.64 um
-Workload power, block       128.8 mW        --            release-9-top
-Workload power, partition   23.9 mW         --            release-9-partition
-Static IR drop at the       1.427% (VSS)    2.0%          release-9-top
+Workload power, block       128.9 mW        --            release-12-top
+Workload power, partition   23.9 mW         --            release-12-partition
+Static IR drop at the       1.427% (VSS)    2.0%          release-12-top
 workload, top
-Static IR drop at the       0.258% (VDD)    0.4%          release-9-partition
+Static IR drop at the       0.258% (VDD)    0.4%          release-12-partition
 workload, partition
-Shift power, block          82.4 mW         --            release-9 own checks
-Shift power, partition      15.3 mW         --            release-9 own checks
-Static IR drop at 1.25      1.139% (VSS)    2.5%          release-9 own checks
+Shift power, block          82.4 mW         --            release-12 own checks
+Shift power, partition      15.3 mW         --            release-12 own checks
+Static IR drop at 1.25      1.139% (VSS)    2.5%          release-12 own checks
 times shift power, top
-Static IR drop at 1.25      0.238% (VSS)    0.5%          release-9 own checks
+Static IR drop at 1.25      0.238% (VSS)    0.5%          release-12 own checks
 times shift power,
 partition
 =========================== =============== ============= =====================
@@ -573,8 +573,8 @@ mode.
 
 The kit has one extraction corner. The finish stage extracts every level
 once with the kit's rules, and the sign-off reads that one file at every
-corner (128.64 pF of wire at SS, TT and FF for the top in
-release-9-top). The single SPEF of each level therefore serves SS, TT
+corner (128.83 pF of wire at SS, TT and FF for the top in
+release-12-top). The single SPEF of each level therefore serves SS, TT
 and FF, and no corner has a file of its own.
 
 9.2 Constraints
