@@ -135,6 +135,8 @@ mend-test-1              top       mend    +12.8    0.0      +1.0   --        0 
 release-12-partition     partition signoff +12.5    0.0      +5.0   0         0      4,330        84f614c
 release-12-top           top       signoff +12.8    0.0      +1.0   0         0      7,597        84f614c
 release-12-checks        both      checks  +12.5    --       +2.4   --        --     --           84f614c
+release-12-part-release  partition signoff +12.5    0.0      +5.0   0         0      4,330        84f614c
+release-12-top-release   top       signoff +12.8    0.0      +1.0   0         0      7,597        84f614c
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,

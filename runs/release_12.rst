@@ -81,6 +81,13 @@ Top figures of run release-12-top:
 * Bench 17 of 17, lines 98.1%, branches 97.9%, mutants 26 of 30 and 18 of
   20; 16.0 residues per cycle in and out, release latency 18 cycles.
 
+After the make, ``signoff run --release`` on the same build, each level
+with a folder of its own (runs release-12-part-release and
+release-12-top-release), read::
+
+    SIGNOFF PASS rob_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 5. Own Checks
 =============
 

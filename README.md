@@ -55,7 +55,8 @@ limb count.
 ## Releases
 
 Release 1.4 is commit 84f614c, built by run release-12 and signed off at
-both levels (runs/release_12.rst). Release-11 (runs/release_11.rst) and
+both levels, also with `signoff run --release` on the same build after the
+make (runs/release_12.rst). Release-11 (runs/release_11.rst) and
 release-10 (runs/release_10.rst) are not releases: their tops are not
 signed off.
 
