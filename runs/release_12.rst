@@ -117,8 +117,9 @@ Every own check in ``make signoff`` passed on this build:
 =============
 
 * The ECO's rounds route every signal net again, so a round can leave a
-  miss of a few tenths of a picosecond on a path that passed before it;
-  here the mend stage closed it. The mend stage passes on a database with
+  miss on a path that passed before it (here
+  ``u_egress_merge/merge_high_data[247]_reg``, +3.0 ps at hold before the
+  ECO and -0.1 ps after its first round); here the mend stage closed it. The mend stage passes on a database with
   a setup or slew miss unchanged, since delay cells mend neither.
 * The partition's finish stage writes a GDS with the time in its header, so
   its content differs at each run and every top stage runs again after it.

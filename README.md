@@ -35,7 +35,7 @@ with the mend stage.
 * `signoff/pending` lists nothing.
 
 Known weaknesses: each ECO round routes every signal net again, which
-moves slack on untouched paths by tenths of a picosecond, so a build's top
+moves slack on untouched paths by a few picoseconds, so a build's top
 margin depends on its route; the mend stage closes only hold misses, and
 passes a database with a setup or slew miss on unchanged. The top's route
 stage is not repeatable across build folders whose paths differ in length
