@@ -49,7 +49,7 @@ $$($(1)_dir)/6_cts.odb: $$($(1)_dir)/6_cts.stamp
 
 # Global routing, repair, antennas and detailed routing
 $$($(1)_dir)/7_route.stamp: $$($(1)_dir)/6_cts.odb force
-	$$(call write_stamp,$$($(1)_dir)/6_cts.odb $$(FLOW_DIR)/scripts/route.tcl $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT))
+	$$(call write_stamp,$$($(1)_dir)/6_cts.odb $$(FLOW_DIR)/scripts/route.tcl $$(FLOW_DIR)/scripts/mirror.tcl $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT))
 
 $$($(1)_dir)/7_route.odb: $$($(1)_dir)/7_route.stamp
 	$$($(1)_env) $$(OPENROAD_RUN) -log $$($(1)_dir)/7_route.log $$(FLOW_DIR)/scripts/route.tcl

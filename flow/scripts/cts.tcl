@@ -761,9 +761,8 @@ if {[info exists port_buffer] && [info exists port_buffers_after_hold] && $port_
   add_port_buffers
 }
 
-# Cells are mirrored by the route stage on the database as read. After the
-# tree and the repairs, optimize_mirroring in this session made different
-# choices from run to run on the same input.
+# Cells are mirrored by the route stage, first thing after it reads this
+# database (mirror.tcl), not here.
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -4,6 +4,7 @@
 # ==========================================================================
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/mirror.tcl
 
 read_db $build_dir/3_pdn.odb
 load_constraints
@@ -60,7 +61,7 @@ repair_timing -setup -max_utilization $repair_limit
 # Detailed placement
 # ==========================================================================
 detailed_placement
-optimize_mirroring
+mirror_cells 4_place
 check_placement -verbose
 
 # Tie, repair and resized cells join the supply nets

@@ -4,15 +4,15 @@
 # ==========================================================================
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/mirror.tcl
 
 # A run stopped after global routing is resumed from its database.
 set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)}]
 read_db $build_dir/[expr {$resume ? "7_groute" : "6_cts"}].odb
 
-# Mirroring of the clock tree stage's cells, first thing after the read,
-# where its result depends only on the database
+# Mirroring of the clock tree stage's cells, first thing after the read
 if {!$resume} {
-  optimize_mirroring
+  mirror_cells 7_route
 }
 set ::clock_tree_built 1
 load_constraints
