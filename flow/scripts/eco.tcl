@@ -603,7 +603,19 @@ proc cell_records {block} {
   }
   return $records
 }
-estimate_parasitics -global_routing
+# Where the repair's tree builder cannot read a net's new global route
+# (RSZ-0074: the route reaches fewer pins than the net has), the repair
+# runs on the parasitics of the first repair instead: placement estimates
+# for the nets that this stage changed and the extracted wires of the
+# others. In the top of f4687c4, the route of u_test_clocking/_00_, a kept
+# clock network net, reached 1 of its 2 pin positions.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  utl::warn FLW 114 "8_eco: parasitics of the stage's global route unread ($message); the slew repair reads placement estimates and extracted wires"
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/$start_tag.spef
+  }
+}
 set routed_records [cell_records $block]
 repair_design -slew_margin $eco_slew_margin -max_utilization [repair_limit]
 set late_cells {}
