@@ -608,8 +608,10 @@ proc cell_records {block} {
 # runs on the parasitics of the first repair instead: placement estimates
 # for the nets that this stage changed and the extracted wires of the
 # others. In the top of f4687c4, the route of u_test_clocking/_00_, a kept
-# clock network net, reached 1 of its 2 pin positions.
-if {[catch {estimate_parasitics -global_routing} message]} {
+# clock network net, reached 1 of its 2 pin positions. The trees are built
+# when timing is next updated, so the worst slack is reported inside the
+# test.
+if {[catch {estimate_parasitics -global_routing; report_worst_slack -max -digits 1} message]} {
   utl::warn FLW 114 "8_eco: parasitics of the stage's global route unread ($message); the slew repair reads placement estimates and extracted wires"
   estimate_parasitics -placement
   foreach corner $corners {
