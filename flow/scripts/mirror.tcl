@@ -10,12 +10,16 @@
 # follow that choice. The placement and route stages therefore mirror with
 # mirror_cells, whose order and choices depend on the database only.
 #
-# Each placed standard cell is visited once, those with the most nets
-# first and the rest in the database's order. The cell is mirrored about
-# its vertical axis (R0 and MY, MX and R180, so that it stays on the
-# orientation of its row and on its own sites) and keeps the mirror if that
-# shortens the summed x extent of its nets' pins, the only part of their
-# half-perimeter that a mirror changes. Nets of more than max_pins pins are
+# Each placed standard cell that has no pin on a clock net is visited
+# once, those with the most nets first and the rest in the database's
+# order. Cells on clock nets (registers, clock gates, tree buffers) keep
+# the orientation that the clock tree was built and balanced on: with
+# them mirrored too, the partition's route stage left 12 register clock
+# pins 64.5 ps of slew at TT against the 60 ps limit (release-13). A cell
+# is mirrored about its vertical axis (R0 and MY, MX and R180, so that it
+# stays on the orientation of its row and on its own sites) and keeps the
+# mirror if that shortens the summed x extent of its signal nets' pins,
+# the only part of their half-perimeter that a mirror changes. Nets of more than max_pins pins are
 # left out of the sum, since one pin moves them by a negligible share. The
 # sums are in database units, so a choice never rests on rounding.
 
@@ -47,13 +51,17 @@ proc mirror_cells {stage {max_pins 64}} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
     set nets [dict create]
+    set on_clock 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $max_pins} continue
       dict set nets [$net getId] $net
     }
-    if {[dict size $nets] == 0} continue
+    if {$on_clock || [dict size $nets] == 0} continue
     lappend order [list $inst [dict size $nets] [dict values $nets]]
   }
   # lsort is a stable merge sort, so ties keep the database order.
