@@ -160,6 +160,9 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_13` (the thirteenth release build: the flow's own
+  mirroring, the top's detailed routing that still differs between build
+  folders, and the ECO's stop on a net's global route)
 * :doc:`release_12` (the twelfth release build, SIGNOFF PASS at both
   levels with the fabric reset mend and the mend stage)
 * :doc:`release_11` (the eleventh release build, the ingress port paths
@@ -196,8 +199,9 @@ The records are:
   wire limit on repair buffers at the top)
 * :doc:`handoff` (the hand-off views of both levels, their SDC read back,
   and the shift and BIST simulations on the hand-off netlists)
-* :doc:`repeatability` (the partition's stages run twice on one input, and
-  the mirroring that made the clock tree stage differ)
+* :doc:`repeatability` (the partition's stages run twice on one input, the
+  mirroring that made the clock tree and route stages differ, and the
+  flow's own mirroring)
 * :doc:`added_cells` (the placed cells of both levels by unit and class,
   and the paths that hold the top's hold buffers)
 * :doc:`clock_partition` (the balance of the partition's clock tree and

@@ -238,3 +238,19 @@ it, whose top routes differently from build to build. The ECO's handling
 of a marker against a partition's obstruction is the open item before
 the mirroring can go. No sign-off run was made on either layout.
 
+
+
+8. The Flow's Own Mirroring
+===========================
+
+The placement and route stages of both levels now mirror cells with the
+flow's ``mirror_cells`` (``flow/scripts/mirror.tcl``), whose order and
+choices depend on the database only, in place of ``optimize_mirroring``.
+It leaves cells with a pin on a clock net as the clock tree placed them.
+Release-13 and release-13r, two builds of f4687c4 in folders whose paths
+differ by 64 characters, gave the same partition up to its final DEF, and
+the same top up to its global route and repairs; the top's detailed
+routing differed from its first optimization iteration on (sections 2 and
+3 of :doc:`release_13`). That cause, inside the kit's detailed router,
+was not traced, so the top's route is still not repeatable across build
+folders whose paths differ in length.

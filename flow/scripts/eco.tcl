@@ -605,21 +605,26 @@ proc cell_records {block} {
 }
 # Where the repair's tree builder cannot read a net's new global route
 # (RSZ-0074: the route reaches fewer pins than the net has), the repair
-# runs on the parasitics of the first repair instead: placement estimates
-# for the nets that this stage changed and the extracted wires of the
-# others. In the top of f4687c4, the route of u_test_clocking/_00_, a kept
-# clock network net, reached 1 of its 2 pin positions. The trees are built
-# when timing is next updated, so the worst slack is reported inside the
-# test.
-if {[catch {estimate_parasitics -global_routing; report_worst_slack -max -digits 1} message]} {
+# runs again on the parasitics of the first repair: placement estimates for
+# the nets that this stage changed and the extracted wires of the others.
+# In the top of release-13 (f4687c4), the route of u_test_clocking/_00_, a
+# kept clock network net, reached 1 of its 2 pin positions, and the error
+# was raised inside repair_design, where the trees are built.
+set routed_records [cell_records $block]
+if {[catch {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $eco_slew_margin -max_utilization [repair_limit]
+} message]} {
+  if {![string match "*RSZ-0074*" $message]} {
+    error $message
+  }
   utl::warn FLW 114 "8_eco: parasitics of the stage's global route unread ($message); the slew repair reads placement estimates and extracted wires"
   estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $build_dir/$start_tag.spef
   }
+  repair_design -slew_margin $eco_slew_margin -max_utilization [repair_limit]
 }
-set routed_records [cell_records $block]
-repair_design -slew_margin $eco_slew_margin -max_utilization [repair_limit]
 set late_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
