@@ -16,12 +16,17 @@ pins lie on the south edge. Ports, registers and behaviour are given in the
 Beaminster-ROB Interface document. A figure below is measured where the run
 that gave it is named, and planned otherwise.
 
-The block is signed off at commit 84f614c by the twelfth release build
-(run release-12, Release 1.4): one ``make signoff`` from an empty folder
-on a clean clone, in which both levels read SIGNOFF PASS in every mode and
-every one of the project's own checks passes. It is the first signed-off
-build with the fabric reset asserted at the fall of ``fabric_rst_n``
-(section 2). Every measured figure below comes from release-12.
+Every measured figure below comes from the twelfth release build (run
+release-12, Release 1.4, commit 84f614c): one ``make signoff`` from an
+empty folder on a clean clone, in which both levels read SIGNOFF PASS in
+every mode and every one of the project's own checks passes. That sign-off
+holds for release-12's build only. A build of a later commit with the
+same flow, in another folder, failed the top's slew at SS and its area
+record, because the top's route differs between build folders, and the
+current flow, which mirrors cells with its own procedure, has not taken
+the top through sign-off. The block is therefore not signed off at the
+current commit, and the figures below are release-12's, not those of a
+build of the current flow.
 
 1. Clocks
 =========

@@ -137,6 +137,11 @@ release-12-top           top       signoff +12.8    0.0      +1.0   0         0 
 release-12-checks        both      checks  +12.5    --       +2.4   --        --     --           84f614c
 release-12-part-release  partition signoff +12.5    0.0      +5.0   0         0      4,330        84f614c
 release-12-top-release   top       signoff +12.8    0.0      +1.0   0         0      7,597        84f614c
+release-13-partition     partition signoff +16.3    0.0      +4.9   0         0      4,331        f4687c4, clock slew TT
+release-13-top           top       eco     --       --       --     0         --     --           f4687c4 to 3c4f77a, RSZ-0074
+release-13r              both      route   --       --       --     0         0      --           f4687c4, longer folder
+partition-13b            partition signoff +16.4    0.0      +5.5   0         0      4,330        340fd31
+eco-test-13              top       eco     +14.2    0.0      -4.5   0         0      7,606        9fcdbbb, round 1 of 2, stopped
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,

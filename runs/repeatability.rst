@@ -246,7 +246,8 @@ the mirroring can go. No sign-off run was made on either layout.
 The placement and route stages of both levels now mirror cells with the
 flow's ``mirror_cells`` (``flow/scripts/mirror.tcl``), whose order and
 choices depend on the database only, in place of ``optimize_mirroring``.
-It leaves cells with a pin on a clock net as the clock tree placed them.
+Since 340fd31 it leaves cells with a pin on a clock net as the clock tree
+placed them.
 Release-13 and release-13r, two builds of f4687c4 in folders whose paths
 differ by 64 characters, gave the same partition up to its final DEF, and
 the same top up to its global route and repairs; the top's detailed

@@ -19,28 +19,41 @@ under the M7 straps.
 
 ## Status
 
-The design is **signed off** at commit 84f614c by run release-12: one
-`make signoff` from an empty folder on a clean clone, which ended with
-exit 0 (runs/release_12.rst). It is the first signed-off build with the
-fabric reset asserted at the fall of `fabric_rst_n` (review case R23) and
-with the mend stage.
+The design is **not signed off** at the current commit. Since f4687c4 the
+flow mirrors cells with its own procedure, `mirror_cells`, whose choices
+depend on the database only, and no build of the current flow has taken
+the top through sign-off (runs/release_13.rst).
 
-* `rob_partition`: SIGNOFF PASS (29 checks passed, 5 not applicable).
-* `rob_top`: SIGNOFF PASS (30 checks passed, 4 not applicable), in every
-  mode: setup +12.8 ps at SS, hold +1.0 ps at FF, worst slew 0.3023 ns at
-  SS against 0.32 ns, static IR drop 1.427% against 2.0%.
-* Every one of the project's own checks passes, flat timing (func hold
-  +2.4 ps at FF) and the flat clock tree (SS 500.5 to 594.3 ps, skew
-  93.7 ps) among them.
+* `rob_partition`: SIGNOFF PASS with the current flow (run
+  partition-13b at 340fd31: 29 checks passed, setup +16.4 ps at SS, hold
+  +5.5 ps at FF, clock slew 57.3 ps at TT against 60 ps).
+* `rob_top`: not built to sign-off with the current flow. On release-13's
+  routed top (f4687c4, cells on clock nets still mirrored), the ECO's
+  first round left setup +14.2 ps at SS, no slew miss and no routing
+  marker, and 22 hold misses at FF (worst -4.5 ps); the run was stopped in
+  its second round and was not judged (run eco-test-13).
+* Release-12 (84f614c, runs/release_12.rst) is the last build signed off
+  at both levels, here. A clean checkout of 57fc543, which has the same
+  flow, built in another folder on another machine failed the top's slew
+  at SS (2 pins, worst `u_egress_fifo/place3438/A` 0.3289 ns against
+  0.32 ns) and its record of cell area (7,632 against 7,464.6 um2, within
+  149 um2). The top's route differs between build folders (below), so
+  release-12's sign-off does not hold for every build of its commit.
+* The top's rows of runs/signoff.csv are older than release-12 (cell area
+  7,464.6 um2 against release-12's 7,597.0 um2); no build of the current
+  top has been finished to record them again.
 * `signoff/pending` lists nothing.
 
 Known weaknesses: each ECO round routes every signal net again, which
 moves slack on untouched paths by a few picoseconds, so a build's top
 margin depends on its route; the mend stage closes only hold misses, and
-passes a database with a setup or slew miss on unchanged. The top's route
-stage is not repeatable across build folders whose paths differ in length
-(its mirroring follows the session's memory layout,
-runs/repeatability.rst section 7). The partition's GDS carries the time in
+passes a database with a setup or slew miss on unchanged. The top's detailed
+routing is not repeatable across build folders whose paths differ in
+length: two builds of f4687c4 gave the same partition to its final layout
+and the same top to its global route, and then routed the top differently
+from the detailed router's first optimization iteration on
+(runs/release_13.rst section 3), so the top's slack and slew differ
+between such builds. The partition's GDS carries the time in
 its header, so a rebuild of the partition in a used folder reruns every
 top stage. The crossing check takes the fabric reset's assertion into the
 AHB slave and the bridge's fabric half on its written reason, without
@@ -56,7 +69,11 @@ limb count.
 
 Release 1.4 is commit 84f614c, built by run release-12 and signed off at
 both levels, also with `signoff run --release` on the same build after the
-make (runs/release_12.rst). Release-11 (runs/release_11.rst) and
+make (runs/release_12.rst). That sign-off holds for release-12's build
+only: a build of 57fc543, which has the same flow, in another folder
+failed the top's slew and area record (Status). Release-13
+(runs/release_13.rst) is not a release: its top stopped in the ECO.
+Release-11 (runs/release_11.rst) and
 release-10 (runs/release_10.rst) are not releases: their tops are not
 signed off.
 
@@ -108,7 +125,10 @@ the release-12 layouts (own checks of release-12).
 
 Every figure below comes from run release-12 (84f614c,
 runs/release_12.rst): the sign-off runs release-12-partition and
-release-12-top, and the project's own checks of the same build. Runs are described in [runs/](runs/index.rst).
+release-12-top, and the project's own checks of the same build. That is
+the last build signed off; none of the figures is of the current flow,
+whose changes (the flow's own mirroring and the ECO's handling of
+RSZ-0074) move the layout. Runs are described in [runs/](runs/index.rst).
 
 | Target | Specification | Measured |
 |---|---|---|
