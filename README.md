@@ -47,7 +47,10 @@ the top through sign-off (runs/release_13.rst).
 Known weaknesses: each ECO round routes every signal net again, which
 moves slack on untouched paths by a few picoseconds, so a build's top
 margin depends on its route; the mend stage closes only hold misses, and
-passes a database with a setup or slew miss on unchanged. The top's detailed
+passes a database with a setup or slew miss on unchanged. Where the ECO
+cannot read a net's new global route (RSZ-0074, met on
+`u_test_clocking/_00_` in release-13, cause not traced), its late slew
+repair reads placement estimates for the nets it changed (FLW-0114). The top's detailed
 routing is not repeatable across build folders whose paths differ in
 length: two builds of f4687c4 gave the same partition to its final layout
 and the same top to its global route, and then routed the top differently
