@@ -62,9 +62,8 @@ $$($(1)_dir)/8_eco.stamp: $$($(1)_dir)/7_route.odb force
 $$($(1)_dir)/8_eco.odb: $$($(1)_dir)/8_eco.stamp
 	$$($(1)_env) $$(OPENROAD_RUN) -log $$($(1)_dir)/8_eco.log $$(FLOW_DIR)/scripts/eco.tcl
 
-# Delay cells for the hold misses, and guarded reroutes for the routing
-# markers at hard block edges, that the ECO leaves, with only the nets
-# concerned routed again; passed on unchanged when there is no such miss
+# Delay cells for the hold misses that the ECO leaves, with only their
+# nets routed again; passed on unchanged when there is no such miss
 $$($(1)_dir)/8_mend.stamp: $$($(1)_dir)/8_eco.odb force
 	$$(call write_stamp,$$($(1)_dir)/8_eco.odb $$(mend_scripts) $$(call backend_common,$(1)) $$(backend_blocks_$(1)),$$(THREADS) $$(ASAP7_USE_VT))
 

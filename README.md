@@ -195,7 +195,7 @@ levels. Other targets:
 | `make function` | The bench under `signoff` at both levels |
 | `make final-views-rob_partition` | The routed partition, its GDS and hand-off views |
 | `make eco-rob_partition`, `make eco-rob_top` | The ECO stage on the routed database, `8_eco.odb`, which repairs slew again on its own global route before detailed routing |
-| `make mend-rob_partition`, `make mend-rob_top` | The mend stage on the ECO's database, `8_mend.odb`: delay cells for the hold misses that the ECO leaves and guarded reroutes for its routing markers at hard block edges, with only the nets concerned routed again, or the ECO's database passed on; the finish stage takes it only if it leaves no worse miss than the ECO found, no more slew misses and no routing marker |
+| `make mend-rob_partition`, `make mend-rob_top` | The mend stage on the ECO's database, `8_mend.odb`: delay cells for the hold misses that the ECO leaves, with only their nets routed again, or the ECO's database passed on; the finish stage takes it only if it leaves no worse miss than the ECO found, no more slew misses and no routing marker |
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, the hand-off views with their simulations, and the project's own checks |
 | `make views` | Hand-off views of both levels under `build/views/`, from the final databases, with each SDC read back |
 | `make views-sim` | Scan shift and BIST simulations on the hand-off netlists |
