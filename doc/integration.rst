@@ -22,11 +22,14 @@ empty folder on a clean clone, in which both levels read SIGNOFF PASS in
 every mode and every one of the project's own checks passes. That sign-off
 holds for release-12's build only. A build of a later commit with the
 same flow, in another folder, failed the top's slew at SS and its area
-record, because the top's route differs between build folders, and the
-current flow, which mirrors cells with its own procedure, has not taken
-the top through sign-off. The block is therefore not signed off at the
-current commit, and the figures below are release-12's, not those of a
-build of the current flow.
+record, because the top's route differs between build folders. The
+current flow, which mirrors cells with its own procedure, took the
+partition through sign-off (release-14) but not the top, whose sign-off
+failed on slack, slew and the record of hold slack, on the route stage's
+database, after the top's ECO left one router short at a partition edge.
+The block is therefore not signed off at the current commit, and the
+figures below are release-12's, not those of a build of the current
+flow.
 
 1. Clocks
 =========

@@ -142,6 +142,11 @@ release-13-top           top       eco     --       --       --     0         --
 release-13r              both      route   --       --       --     0         0      --           f4687c4, longer folder
 partition-13b            partition signoff +16.4    0.0      +5.5   0         0      4,330        340fd31
 eco-test-13              top       eco     +14.2    0.0      -4.5   0         0      7,606        9fcdbbb, round 1 of 2, stopped
+release-14-partition     partition signoff +16.4    0.0      +5.5   0         0      4,329        46cfcdd
+release-14-top           top       signoff -10.1    -144.3   -39.0  0         0      7,584        46cfcdd, route stage's db taken
+release-14-checks        both      checks  -10.1    --       -39.0  --        --     --           46cfcdd, FF clock tree not read
+release-14r              top       eco     --       --       --     0         --     --           46cfcdd, longer folder, stopped
+mend-test-14             top       mend    --       --       --     --        --     --           eb1bc8c, DRT-1231
 ======================== ========= ======= ======== ======== ====== ========= ====== ============ ==========
 
 Hold, overflow and DRC are not measured before the clock tree and routing,
@@ -165,6 +170,9 @@ The records are:
   trial of the M8 pitch and the fixes that followed)
 * :doc:`signoff_top_3` (the whole sign-off run of the top built from a
   clean checkout, and the own checks of both levels)
+* :doc:`release_14` (the fourteenth release build: the current flow from
+  an empty folder, the top repeated across two folders, and the router
+  short at a partition edge that left the top on its routed database)
 * :doc:`release_13` (the thirteenth release build: the flow's own
   mirroring, the top's detailed routing that still differs between build
   folders, and the ECO's stop on a net's global route)

@@ -19,30 +19,32 @@ under the M7 straps.
 
 ## Status
 
-The design is **not signed off** at the current commit. Since f4687c4 the
-flow mirrors cells with its own procedure, `mirror_cells`, whose choices
-depend on the database only, and no build of the current flow has taken
-the top through sign-off (runs/release_13.rst).
+The design is **not signed off** at the current commit. Release-14, one
+`make signoff` from an empty folder at 46cfcdd (runs/release_14.rst),
+built both levels with the flow and design of the current commit:
 
-* `rob_partition`: SIGNOFF PASS with the current flow (run
-  partition-13b at 340fd31: 29 checks passed, setup +16.4 ps at SS, hold
-  +5.5 ps at FF, clock slew 57.3 ps at TT against 60 ps).
-* `rob_top`: not built to sign-off with the current flow. On release-13's
-  routed top (f4687c4, cells on clock nets still mirrored), the ECO's
-  first round left setup +14.2 ps at SS, no slew miss and no routing
-  marker, and 22 hold misses at FF (worst -4.5 ps); the run was stopped in
-  its second round and was not judged (run eco-test-13).
+* `rob_partition`: SIGNOFF PASS (29 passed): setup +16.4 ps at SS, hold
+  +5.5 ps at FF, clock slew 57.3 ps at TT against 60 ps.
+* `rob_top`: SIGNOFF FAIL on slack, electrical and record. The ECO's
+  first round mended every timing and slew miss but left one router short
+  on M6 at `u_partition2`'s east edge (`partition_out_data[1270]`), so
+  the finish stage took the route stage's database, and the sign-off
+  judged that: setup -10.1 ps at SS on 17 ingress stall registers, hold
+  -39.0 ps at FF in shift and capture on one endpoint, one slew pin at
+  SS (`place3095/A`, 0.3335 ns against 0.32 ns), and the recorded hold
+  slack. `signoff/pending` lists these four items with their figures:
+  `rob_top:slack`, `rob_top:electrical:slew/*/SS`,
+  `rob_top:record:hold_slack_ns` and the own check `flat_timing`.
+* The build made elsewhere at 57fc543 failed the top's slew at SS on two
+  pins (worst `u_egress_fifo/place3438/A` 0.3289 ns) and its record of
+  cell area (7,632 against 7,464.6 um2). Release-14's layout does not
+  have those pins, so their fix is not shown; its cell area record passed
+  (7,583.6 against 7,464.6 um2).
 * Release-12 (84f614c, runs/release_12.rst) is the last build signed off
-  at both levels, here. A clean checkout of 57fc543, which has the same
-  flow, built in another folder on another machine failed the top's slew
-  at SS (2 pins, worst `u_egress_fifo/place3438/A` 0.3289 ns against
-  0.32 ns) and its record of cell area (7,632 against 7,464.6 um2, within
-  149 um2). The top's route differs between build folders (below), so
-  release-12's sign-off does not hold for every build of its commit.
+  at both levels, here; that sign-off holds for its own build only.
 * The top's rows of runs/signoff.csv are older than release-12 (cell area
-  7,464.6 um2 against release-12's 7,597.0 um2); no build of the current
-  top has been finished to record them again.
-* `signoff/pending` lists nothing.
+  7,464.6 um2); no build of the current top has passed to record them
+  again.
 
 Known weaknesses: each ECO round routes every signal net again, which
 moves slack on untouched paths by a few picoseconds, so a build's top
@@ -51,12 +53,15 @@ passes a database with a setup or slew miss on unchanged. Where the ECO
 cannot read a net's new global route (RSZ-0074, met on
 `u_test_clocking/_00_` in release-13, cause not traced), its late slew
 repair reads placement estimates for the nets it changed (FLW-0114). The top's detailed
-routing is not repeatable across build folders whose paths differ in
-length: two builds of f4687c4 gave the same partition to its final layout
-and the same top to its global route, and then routed the top differently
-from the detailed router's first optimization iteration on
-(runs/release_13.rst section 3), so the top's slack and slew differ
-between such builds. The partition's GDS carries the time in
+routing is not shown to repeat across build folders: two builds of
+f4687c4 in folders whose paths differ in length routed the top
+differently from the detailed router's first optimization iteration on
+(runs/release_13.rst section 3), while two builds of 46cfcdd wrote the
+same routed top (runs/release_14.rst section 2); the cause inside the
+router was not traced. The top's ECO can leave a router short where a
+net's M4 partition pin sits between M6 pins at the partition's edge
+(release-14, and release-7 before it); its marker passes do not clear
+it, and the finish stage then falls back to the route stage's database. The partition's GDS carries the time in
 its header, so a rebuild of the partition in a used folder reruns every
 top stage. The crossing check takes the fabric reset's assertion into the
 AHB slave and the bridge's fabric half on its written reason, without
@@ -74,8 +79,10 @@ Release 1.4 is commit 84f614c, built by run release-12 and signed off at
 both levels, also with `signoff run --release` on the same build after the
 make (runs/release_12.rst). That sign-off holds for release-12's build
 only: a build of 57fc543, which has the same flow, in another folder
-failed the top's slew and area record (Status). Release-13
-(runs/release_13.rst) is not a release: its top stopped in the ECO.
+failed the top's slew and area record (Status). Release-14
+(runs/release_14.rst) and release-13 (runs/release_13.rst) are not
+releases: release-14's top failed its sign-off, and release-13's stopped
+in the ECO.
 Release-11 (runs/release_11.rst) and
 release-10 (runs/release_10.rst) are not releases: their tops are not
 signed off.
