@@ -27,8 +27,10 @@ release-14r      46cfcdd  ``make -k -j3 finish-rob_top`` on a clean clone
                           stopped by hand in the top's ECO at about 02:12, to
                           leave the cores to release-14
 release-14-top   46cfcdd  the top's sign-off in release-14's make
-mend-test-14     eb1bc8c  the mend stage of eb1bc8c run by hand on a copy
-                          of release-14's ECO database, twice (section 4)
+mend-test-14     eb1bc8c  the mend stage run by hand on a copy of
+                          release-14's ECO database: first without the
+                          ``pin_access`` line, then as committed in
+                          eb1bc8c (section 4)
 release-14b      eb1bc8c  a copy of release-14's build folder carried on
                           at eb1bc8c; stopped by hand after 2 min, before
                           the top's mend stage, when mend-test-14 had
